@@ -230,13 +230,15 @@ module rxc_classifier (
   end
 
   always_ff @(posedge clk) begin
+    ready_q <= sw_msg_ready;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q      <= 1'b0;
       pending      <= '0;
       sw_msg_valid <= 1'b0;
       sw_msg_type  <= MSG_COR;
     end else begin
-      ready_q <= sw_msg_ready;
       if (ready_q) begin
         pending      <= available & ~chosen;
         sw_msg_valid <= |available;

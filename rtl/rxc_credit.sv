@@ -54,20 +54,28 @@ module rxc_credit (
   end
 
   // Release registered first
-  logic        release_valid;
-  logic [5:0]  release_class;
+  // The pins go straight into flops. A release sampled while the core reset is asserted is
+  // ignored, through a flop that remembers the reset at the same edge.
+  logic        release_pin_valid;
+  logic        release_vc;
+  logic [1:0]  release_type;
   logic [2:0]  release_hdr;
   logic [8:0]  release_data;
+  logic        release_open;
+  logic        release_valid;
+  logic [5:0]  release_class;
 
   always_ff @(posedge clk) begin
-    release_class <= 6'd1 << ({2'd0, sw_fc_release_type} + (sw_fc_release_vc ? 4'd3 : 4'd0));
-    release_hdr   <= sw_fc_release_hdr;
-    release_data  <= sw_fc_release_data;
-    if (rst)
-      release_valid <= 1'b0;
-    else
-      release_valid <= sw_fc_release_valid && sw_fc_release_type != 2'b11;
+    release_pin_valid <= sw_fc_release_valid;
+    release_vc        <= sw_fc_release_vc;
+    release_type      <= sw_fc_release_type;
+    release_hdr       <= sw_fc_release_hdr;
+    release_data      <= sw_fc_release_data;
+    release_open      <= !rst;
   end
+
+  assign release_valid = release_pin_valid && release_open && release_type != 2'b11;
+  assign release_class = 6'd1 << ({2'd0, release_type} + (release_vc ? 4'd3 : 4'd0));
 
   // Credits left and allocated, per class
   logic [5:0][7:0]  available_hdr;

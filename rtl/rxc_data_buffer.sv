@@ -271,14 +271,16 @@ module rxc_data_buffer (
   assign read_issue = east_count != 6'd0 && (!ram_valid || ready_q);
 
   always_ff @(posedge clk) begin
+    ready_q <= sw_data_ready;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
       ram_valid <= 1'b0;
       ram_sof <= 1'b0;
       sw_data_valid <= 1'b0;
       sw_data_sof <= 1'b0;
     end else begin
-      ready_q <= sw_data_ready;
       ram_valid <= read_issue || (ram_valid && !ready_q);
       if (read_issue) begin
         ram_sof <= read_beat == 2'd0;

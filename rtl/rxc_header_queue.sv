@@ -241,11 +241,13 @@ module rxc_header_queue (
   end
 
   always_ff @(posedge clk) begin
+    ready_q <= sw_hdr_ready;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
       sw_hdr_valid <= 1'b0;
     end else begin
-      ready_q <= sw_hdr_ready;
       sw_hdr_valid <= output_pop;
     end
   end
