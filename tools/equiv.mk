@@ -27,6 +27,8 @@ EQUIV_LIB_FILES = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm
 UNITS_DIR = $(realpath $(BUILD))/equiv_units
 EQUIV_UNITS = rxc_capture rxc_flit_crc rxc_flit_check rxc_acknak rxc_tlp_parser rxc_ecrc rxc_credit \
 	rxc_data_buffer rxc_header_queue rxc_classifier rxc_header_log rxc_registers rxc_ring_node
+# Jobs run side by side, the header log first because its proof takes longest.
+EQUIV_JOBS ?= 4
 ALL_EQUIV_LIBS = $(EQUIV_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 
 equiv-units: $(EQUIV_NETLIST)
@@ -46,11 +48,15 @@ equiv-units: $(EQUIV_NETLIST)
 	cp $(UNITS_DIR)/synth/hier_noscan.v $(UNITS_DIR)/flat/in/gold.v
 	python3 scripts/strip_port.py $(EQUIV_NETLIST) $(UNITS_DIR)/flat/in/net.v rxc_top scan_out
 	python3 scripts/equiv_units.py $(UNITS_DIR) $(UNITS_DIR)/synth/hier_noscan.v $(ALL_EQUIV_LIBS)
+	rm -f $(foreach job,$(EQUIV_UNITS) rxc_top flat,$(UNITS_DIR)/$(job)/status)
+	printf '%s\n' rxc_header_log $(filter-out rxc_header_log,$(EQUIV_UNITS)) rxc_top flat | \
+	  xargs -P $(EQUIV_JOBS) -I{} sh -c 'cd $(UNITS_DIR)/{} && eqcheck --config job.yaml > eqcheck.log 2>&1; echo $$? > status'
 	@failed=0; for job in $(EQUIV_UNITS) rxc_top flat; do \
-	  (cd $(UNITS_DIR)/$$job && eqcheck --config job.yaml > eqcheck.log 2>&1); status=$$?; \
+	  status=$$(cat $(UNITS_DIR)/$$job/status 2>/dev/null || echo missing); \
 	  echo "$$job: exit $$status, $$(grep -o 'Verdict: [A-Z-]*' $(UNITS_DIR)/$$job/eqcheck.log | tail -1)"; \
-	  if grep -q "^equiv_unit_$$job " signoff/pending 2>/dev/null; then \
-	    if [ $$status -eq 0 ]; then echo "$$job: proved, so its open row in signoff/pending must go"; failed=1; \
+	  if [ "$$status" = missing ]; then echo "$$job: no exit status, the job did not run"; failed=1; \
+	  elif grep -q "^equiv_unit_$$job " signoff/pending 2>/dev/null; then \
+	    if [ "$$status" = 0 ]; then echo "$$job: proved, so its open row in signoff/pending must go"; failed=1; \
 	    else echo "$$job: OPEN, listed in signoff/pending"; fi; \
-	  elif [ $$status -ne 0 ]; then failed=1; fi; \
+	  elif [ "$$status" != 0 ]; then failed=1; fi; \
 	done; [ $$failed -eq 0 ]
