@@ -62,11 +62,14 @@ module rxc_header_log (
   logic [2:0] room;
   logic [2:0] stage_count_next;
   logic [6:0] ram_count_next;
-  logic [4:0][2:0] room_choice;
+  logic [7:0][2:0] room_choice;
 
   assign held = ram_count + 7'(stage_count);
 
+  // Accept counts above STAGES never occur. They select no room, so that every index of the
+  // select is defined and synthesis cannot choose a value of its own.
   always_comb begin
+    room_choice = '0;
     for (int count = 0; count <= STAGES; count++) begin
       logic [6:0] held_after;
       logic [6:0] log_room_after;
