@@ -12,11 +12,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rxc_flit as fmt
 from rxc_flit import CLASS_P, CLASS_NP, CLASS_CPL, make_tlp
 from rxc_model import GenError, RELEASE_SURELY_APPLIED
-from rxc_scenario import (Scenario, OP_LINK, READY_DATA, READY_HEADER, READY_LOW, READY_HIGH, READY_RANDOM,
-                          READY_PERIODIC, FIGURE_RATE_START, FIGURE_RATE_STOP, FIGURE_DRAIN_START,
-                          FIGURE_DRAIN_STOP, FIGURE_LATENCY, RING_BLOCKING, RING_ERROR_ALLOWED,
-                          RING_RESPONSE_OPTIONAL, RING_TWICE, RING_REMEMBER, RING_MULTIPLE, RING_READ, RING_WRITE,
-                          OP_RING_TRAFFIC, OP_CREDIT_DEADLINE)
+from rxc_scenario import (Scenario, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
+                          READY_RANDOM, READY_PERIODIC, READY_PATTERN, PORT_DATA, PORT_HEADER, PORT_MESSAGE,
+                          FIGURE_RATE_START, FIGURE_RATE_STOP, FIGURE_DRAIN_START, FIGURE_DRAIN_STOP, FIGURE_LATENCY,
+                          RING_BLOCKING, RING_ERROR_ALLOWED, RING_NO_RESPONSE, RING_RESPONSE_OPTIONAL, RING_TWICE,
+                          RING_REMEMBER, RING_MULTIPLE, RING_AFTER_WRITE, RING_READ, RING_WRITE, OP_RING_TRAFFIC,
+                          OP_CREDIT_DEADLINE, OP_OWNED, OP_AHEAD)
 
 GENERATOR_COMMAND = "python3 model/gen_cases.py"
 
@@ -235,9 +236,72 @@ def run_workload(scenario):
     scenario.quiet()
     scenario.figure(FIGURE_RATE_STOP)
     wrap_duplicates(scenario, scenario.flits[first:first + 1024])
+    data_ahead_of_descriptors(scenario)
     scenario.phase()
     scenario.check_status()
     scenario.end()
+
+
+def data_ahead_of_descriptors(scenario):
+    """Flits of fourteen one-DW writes, then 1 KB writes over several flits at once. Their descriptors queue up
+    behind the small writes while sw_data forwards the large writes' flits ahead of them. The first burst
+    keeps sw_hdr_ready at 1 and needs the credits of the first flit's writes back, the second holds
+    sw_hdr_ready low for 200 cycles and stays within the credits."""
+    rng = scenario.rng
+    scenario.write(0x004, control_value(max_payload=3))
+
+    def small(kind, tc):
+        if kind == CLASS_P:
+            return mwr(rng, 1, tc=tc)
+        if kind == CLASS_NP:
+            return make_tlp(rng, rng.choice([0x44, 0x45]), length=1, tc=tc)
+        return cpld(rng, 1, tc=tc)
+
+    for hold_headers in (False, True):
+        scenario.phase()
+        scenario.command(OP_OWNED, 1)
+        scenario.command(OP_AHEAD, 1)
+        for vc in (0, 1):
+            assert scenario.model.credits_available(vc, CLASS_P) == (48, 256)
+        overflows = scenario.model.error_counts.get("unc17", 0)
+
+        # Per VC: 50 posted writes (43 when sw_hdr_ready is held low), 16 non-posted and 32 completions
+        kinds = []
+        first = []
+        last = []
+        if not hold_headers:
+            first = [(CLASS_P, 4 * (index % 2)) for index in range(14)]
+            last = [(CLASS_P, 4 * (index % 2)) for index in range(4)]
+        for tc in (0, 4):
+            posted = (43 if hold_headers else 50) - sum(1 for kind in first + last if kind[1] == tc)
+            kinds += [(CLASS_P, tc)] * posted + [(CLASS_NP, tc)] * 16 + [(CLASS_CPL, tc)] * 32
+        rng.shuffle(kinds)
+        kinds = first + kinds + last
+        assert len(kinds) % 14 == 0
+        bodies = [fill([small(kind, tc) for kind, tc in kinds[start:start + 14]]) for start in range(0, len(kinds), 14)]
+        packer = fmt.Packer()
+        for index in range(6):
+            packer.add(mwr(rng, 256, tc=4 * (index % 2)))
+        bodies += packer.take()
+
+        base = max(scenario.now, scenario.west_free)
+        sends = [(base + 4 * index, scenario.payload_flit(body)) for index, body in enumerate(bodies)]
+        releases = []
+        extra = []
+        if hold_headers:
+            extra = [(base, lambda step: step.set_ready(READY_HEADER, READY_LOW)),
+                     (base + 200, lambda step: step.set_ready(READY_HEADER, READY_HIGH))]
+        else:
+            releases = [(base + 40, 0, CLASS_P, 3, 3), (base + 41, 1, CLASS_P, 3, 3), (base + 80, 0, CLASS_P, 4, 4),
+                        (base + 81, 1, CLASS_P, 4, 4)]
+        emit_timeline(scenario, sends, releases, extra)
+        assert scenario.model.error_counts.get("unc17", 0) == overflows
+        scenario.quiet()
+        scenario.command(OP_AHEAD, 0)
+        scenario.check_status()
+        scenario.return_consumed()
+        scenario.quiet()
+        scenario.command(OP_OWNED, 0)
 
 
 def wrap_duplicates(scenario, lap):
@@ -392,6 +456,7 @@ def run_replay(scenario):
     digest_carry(scenario)
     lone_payload(scenario)
     replay_sequences(scenario)
+    checkpoint_after_drops(scenario)
     restart_link(scenario)
 
     # Bad CRC, then two flits ahead, then the replay
@@ -523,6 +588,19 @@ def run_replay(scenario):
     for raw in raws:
         scenario.send(raw)
     settle(scenario)
+
+    # With DLPE masked: 3-DW TLPs back to back give 6, 5, 5 and 3 starts in the beats of a good-CRC flit,
+    # which breaks the packing rule in both halves; the next flit is legal with six starts in beat 0.
+    scenario.phase()
+    scenario.write(0x108, 1 << 4)
+    for tcs in ((0, 4), (4, 0)):
+        first = fill([three_dword(rng, tc=tcs[index % 2]) for index in range(19)])
+        tlps = [three_dword(rng, tc=tcs[index % 2]) for index in range(5)] + [mwr(rng, 8, tc=tcs[0])]
+        second = fill(tlps + [cpld(rng, 4, tc=tcs[1]), mrd(rng, tc=tcs[0])])
+        scenario.send(scenario.payload_flit(first))
+        scenario.send(scenario.payload_flit(second))
+    settle(scenario)
+    scenario.write(0x108, 0)
 
     # Reserved encodings and Ack/Nak numbers outside the transmit window
     scenario.phase()
@@ -693,6 +771,32 @@ def replay_sequences(scenario):
     scenario.write(0x114, 0x0000E000)
     scenario.set_ready(READY_DATA | READY_HEADER, READY_RANDOM)
 
+
+
+def checkpoint_after_drops(scenario):
+    """Flit 19 ends inside a write with 40 DW to go. A bad flit and the two flits behind it are dropped, and
+    the replay follows the last dropped flit at once, so the parser must take the replayed flit from the
+    state after the last good one. The bad flit is 20, then 21 with flit 20 good."""
+    rng = scenario.rng
+    scenario.phase()
+    head = [fill([mwr(rng, 4 + index % 8, tc=4 * (index % 2)), mrd(rng)]) for index in range(18)]
+    packer = fmt.Packer()
+    packer.add(mrd(rng))
+    packer.add(cpld(rng, 6, tc=4))
+    packer.pad(46 - packer.dword_count())
+    for tlp in (mwr(rng, 50), cpld(rng, 10, tc=4), mwr(rng, 30, tc=4), make_tlp(rng, 0x60, length=20), cpld(rng, 25),
+                mrd(rng), mwr(rng, 60, tc=4), cpld(rng, 40), mrd(rng)):
+        packer.add(tlp)
+    tail = packer.take()
+    assert len(tail) == 6 and tlp_sizes(tail)[2] == 53
+    bodies = head + tail
+    for bad in (20, 21):
+        good = [None] + [link_flit(scenario, body, sequence) for sequence, body in enumerate(bodies, 1)]
+        steps = [(good[sequence], acked(sequence)) for sequence in range(1, bad)]
+        steps.append((link_flit(scenario, bodies[bad - 1], bad, crc_good=False), naked(bad - 1)))
+        steps += [(good[bad + 1], None), (good[bad + 2], None)]
+        steps += [(good[sequence], acked(sequence)) for sequence in range(bad, len(bodies) + 1)]
+        play(scenario, steps)
 
 
 def entry(scenario, tlp_type, dwords, tc):
@@ -1169,7 +1273,85 @@ def run_stalls(scenario):
         for raw in raws[32:]:
             scenario.send(raw)
         settle(scenario)
+
+    east_patterns(scenario)
     scenario.end()
+
+
+# Ready patterns, bit 0 first: toggling, a single low cycle in four, and lows of one and two cycles
+READY_PATTERNS = ((0b01, 2), (0b0111, 4), (0b11001101, 8))
+
+
+def east_patterns(scenario):
+    """Short ready patterns on each east port. Every item must come two cycles after a ready of 1 while
+    items wait, and one per cycle once ready stays at 1."""
+    rng = scenario.rng
+
+    # sw_data at line rate with payload in every flit, each burst within 60 stalled cycles
+    for mask, length in READY_PATTERNS:
+        scenario.phase()
+        lows = length - bin(mask).count("1")
+        pattern_cycles = 60 * length // lows
+        gapless = []
+
+        def pattern_on(step, mask=mask, length=length):
+            step.set_ready(READY_DATA, READY_PATTERN, mask, length)
+
+        def pattern_off(step):
+            step.set_ready(READY_DATA, READY_HIGH)
+
+        def check_on(step):
+            gapless.append(step.gapless(PORT_DATA, 0))
+
+        def full(index):
+            tc = rng.randrange(8)
+            return [entry(scenario, 0x4A, cpld(rng, 56, tc=tc), tc)]
+
+        first = len(scenario.model.data_expected)
+        flits = pattern_cycles // 4 + 8
+        flit_stream(scenario, full, flits, extra=[(0, pattern_on), (96, check_on), (pattern_cycles, pattern_off)])
+        assert len(scenario.model.data_expected) - first == flits
+        scenario.patch(gapless[0], 1, len(scenario.model.data_expected))
+        settle(scenario, status=False)
+
+    # sw_hdr with 56 descriptors waiting, then ready at 1
+    for mask, length in READY_PATTERNS:
+        scenario.phase()
+        scenario.set_ready(READY_HEADER, READY_LOW)
+        for _ in range(4):
+            tlps = [mwr(rng, 1, tc=4 * (index % 2)) for index in range(8)]
+            tlps += [cpld(rng, 1, tc=4 * (index % 2)) for index in range(6)]
+            scenario.send(scenario.payload_flit(fill(tlps)))
+        scenario.quiet()
+        scenario.set_ready(READY_HEADER, READY_PATTERN, mask, length)
+        scenario.gapless(PORT_HEADER, len(scenario.model.header_expected))
+        scenario.wait(60)
+        scenario.set_ready(READY_HEADER, READY_HIGH)
+        scenario.quiet()
+        scenario.return_consumed()
+        scenario.quiet()
+
+    # sw_msg with all three kinds pending, then ready at 1
+    for mask, length in READY_PATTERNS + ((1, 1),):
+        scenario.phase()
+        body = pack(scenario, mixed_chooser(scenario), 1)[0]
+        scenario.send(fmt.flit_bytes(body, fmt.USAGE_PAYLOAD, scenario.sequence, rng=rng, crc_good=False))
+        scenario.send(scenario.payload_flit(body))
+        scenario.quiet()
+        send_tlps(scenario, [poisoned(rng, 0x44, 1)])
+        scenario.quiet()
+        send_tlps(scenario, [make_tlp(rng, 0x02)])
+        scenario.quiet()
+        assert len(scenario.model.pending_messages) == 3
+        scenario.set_ready(READY_MESSAGE, READY_PATTERN, mask, length)
+        scenario.gapless(PORT_MESSAGE, len(scenario.model.message_expected) + 3)
+        scenario.drain_messages()
+        scenario.quiet()
+        scenario.set_ready(READY_MESSAGE, READY_HIGH)
+        scenario.check_status()
+        scenario.clear_errors()
+        scenario.return_consumed()
+        scenario.quiet()
 
 
 def run_resets(scenario):
@@ -1185,12 +1367,21 @@ def run_resets(scenario):
     scenario.quiet()
     scenario.drain_messages()
     scenario.check_status()
+    # An Ack falls due at the second edge after core_rst_n falls, before the reset reaches the logic.
     stream(scenario, choose, 30, give_back=False, enqueue_all=True)
-    scenario.wait(62)
+    scenario.wait(63)
     scenario.core_reset_assert(0)
-    scenario.wait(10)
+
+    # Releases sampled while the reset holds the credit check are ignored, up to the fourth edge after
+    # core_rst_n rises; the one at the fifth edge counts and sends an update with the advertised totals.
+    scenario.wait(4)
+    scenario.release(0, CLASS_P, 7, 100, ignored=True)
+    scenario.wait(5)
     scenario.core_reset_release(0)
-    scenario.wait(30)
+    scenario.wait(3)
+    scenario.release(1, CLASS_CPL, 5, 50, ignored=True)
+    scenario.release(0, CLASS_NP, 0, 0)
+    scenario.quiet()
     scenario.link(1)
     scenario.quiet()
     for offset in (0x004, 0x104, 0x10C, 0x110, 0x114, 0x118, 0x138, 0x11C):
@@ -1286,6 +1477,27 @@ def run_resets(scenario):
     stream(scenario, choose, 6)
     scenario.quiet()
 
+    # Register writes that reach the core around the end of its reset, one core cycle apart: a write
+    # answered OK has taken effect, and one answered with an error has touched nothing
+    scenario.phase()
+    for lead in range(-3, 7):
+        scenario.core_reset_assert(0)
+        scenario.wait(10)
+        header = scenario.ring_header(RING_WRITE, 0x108)
+        if lead < 0:
+            scenario.core_reset_release(0)
+            scenario.wait(-lead)
+        scenario.ring_access(header, 0x00001000, 0, flags=RING_ERROR_ALLOWED)
+        if lead >= 0:
+            scenario.wait(lead)
+            scenario.core_reset_release(0)
+        scenario.ring_wait()
+        scenario.ring_access(scenario.ring_header(RING_READ, 0x108), 0, 0, flags=RING_BLOCKING | RING_AFTER_WRITE,
+                             extra=0x00001000)
+    scenario.wait(40)
+    scenario.link(1)
+    scenario.quiet()
+
     # Core reset later in a register access: an error, or the access done before the reset
     scenario.phase()
     for delay in (10, 12, 14, 16, 18):
@@ -1301,7 +1513,145 @@ def run_resets(scenario):
     scenario.wait(40)
     scenario.link(1)
     scenario.quiet()
+    link_drops(scenario)
+    descriptors_across_link_event(scenario)
+    credits_across_link_event(scenario)
     scenario.end()
+
+
+def descriptors_across_link_event(scenario):
+    """Two hundred descriptors wait behind a low sw_hdr_ready while the link goes down and up, and the new
+    link's partner then uses every credit left. The header queue holds them all, with no Receiver Overflow."""
+    rng = scenario.rng
+    scenario.phase()
+    scenario.write(0x004, control_value(messages=0, max_payload=0, vc1=True, tc_map=0xF0))
+    scenario.set_ready(READY_HEADER, READY_LOW)
+    first = len(scenario.model.header_expected)
+
+    def batch(posted, non_posted, completions):
+        tlps = []
+        for tc in (0, 4):
+            tlps += [mwr(rng, 1, tc=tc) for _ in range(posted)] + [mrd(rng, tc=tc) for _ in range(non_posted)]
+            tlps += [cpld(rng, 1, tc=tc) for _ in range(completions)]
+        rng.shuffle(tlps)
+        send_tlps(scenario, tlps)
+
+    batch(44, 28, 28)
+    scenario.quiet()
+    restart_link(scenario)
+    for vc in (0, 1):
+        for tlp_class in (CLASS_P, CLASS_NP, CLASS_CPL):
+            assert scenario.model.credits_available(vc, tlp_class)[0] == 4
+    batch(4, 4, 4)
+    scenario.quiet()
+    scenario.set_ready(READY_HEADER, READY_HIGH)
+    scenario.quiet()
+    assert len(scenario.model.header_expected) - first == 224
+    assert scenario.model.error_counts.get("unc17", 0) == 0
+    scenario.check_status()
+    scenario.return_consumed()
+    scenario.quiet()
+    scenario.write(0x004, 0)
+
+
+def link_drops(scenario):
+    """The shortest link drop just after a flit that ends with a checked digest, and drops that cut a TLP:
+    an MWr whose payload runs into the next flit, with and without a digest, and a header waiting for its
+    last DWs. A cut TLP sends no descriptor and takes no credits, so the first updates of the new link show
+    only the TLPs that ended."""
+    rng = scenario.rng
+    scenario.write(0x118, 1 << 8)
+
+    # dl_link_up falls after the flit check sampled it high at the first two edges after the last beat,
+    # since the flit check drops a flit whose verdict pipeline sees the link down.
+    def drop(low_cycles):
+        scenario.wait_west()
+        scenario.wait(2)
+        scenario.link(0)
+        scenario.wait(low_cycles)
+        scenario.link(1)
+        scenario.quiet()
+
+    # Down for exactly 32 cycles; the last TLP ends at DW 58 with a bad digest
+    scenario.phase()
+    send_tlps(scenario, [mwr(rng, 20), cpld(rng, 8, tc=1)])
+    head = mrd(rng) + cpld(rng, 8, ts=1)
+    tail = mwr(rng, 24, ts=1, digest="bad")
+    scenario.send(scenario.payload_flit(head + [0] * (fmt.TLP_DWORDS - len(head) - len(tail)) + tail))
+    drop(32)
+    send_tlps(scenario, [mwr(rng, 8), cpld(rng, 4)])
+    settle(scenario)
+
+    # Cut TLPs: payload into the next flit without and with a digest, and a 4-DW header with two DWs to come
+    for start, tlp in ((50, mwr(rng, 32)), (47, mwr(rng, 32, ts=1)), (57, make_tlp(rng, 0x60, length=4))):
+        scenario.phase()
+        packer = fmt.Packer()
+        packer.add(mrd(rng))
+        packer.add(cpld(rng, 4))
+        packer.pad(start - packer.dword_count())
+        packer.add(tlp)
+        packer.add(mrd(rng))
+        cut = packer.take()[0]
+        scenario.send(scenario.payload_flit(cut))
+        drop(40)
+        send_tlps(scenario, [mwr(rng, 8), cpld(rng, 4)])
+        settle(scenario)
+    scenario.write(0x118, 0)
+
+
+def credits_across_link_event(scenario):
+    """Twenty posted writes taken east but not released when the link goes down and up. The new link starts
+    with the advertised credits less theirs, and once the core has released them and the new link's TLPs,
+    exactly the advertised credits are free again."""
+    rng = scenario.rng
+    scenario.phase()
+    scenario.set_ready(READY_DATA | READY_HEADER, READY_HIGH)
+    scenario.command(OP_OWNED, 1)
+    assert scenario.model.credits_available(0, CLASS_P) == (48, 256)
+    send_tlps(scenario, [mwr(rng, 8, tc=0) for _ in range(20)])
+    scenario.quiet()
+    restart_link(scenario)
+    assert scenario.model.credit_expected[-6] == (0, CLASS_P, 28, 216, True)
+
+    # Up to the new limit: 27 writes of 32 DW and a message take 28 header and 216 data credits
+    send_tlps(scenario, [mwr(rng, 32, tc=0) for _ in range(27)] + [make_tlp(rng, 0x30, tc=0)])
+    scenario.quiet()
+    scenario.check_status()
+    assert scenario.model.credits_available(0, CLASS_P) == (0, 0)
+
+    # One more overflows
+    send_tlps(scenario, [make_tlp(rng, 0x30, tc=0)])
+    scenario.quiet()
+    assert scenario.model.error_counts.get("unc17") == 1
+    scenario.check_status()
+    scenario.clear_errors()
+
+    # The old twenty are released first, then the new link's TLPs
+    scenario.release_all(0, CLASS_P, 20, 40)
+    scenario.quiet()
+    scenario.return_consumed()
+    scenario.quiet()
+    assert scenario.model.credits_available(0, CLASS_P) == (48, 256)
+
+    # Exactly the advertised credits: 32 writes of 32 DW and 15 messages fit, a write of one DW more overflows
+    # on data, a sixteenth message still fits and a seventeenth overflows on headers
+    send_tlps(scenario, [mwr(rng, 32, tc=0) for _ in range(32)] + [make_tlp(rng, 0x30, tc=0) for _ in range(15)])
+    scenario.quiet()
+    scenario.check_status()
+    send_tlps(scenario, [mwr(rng, 1, tc=0), cpld(rng, 4, tc=0)])
+    scenario.quiet()
+    assert scenario.model.error_counts.get("unc17") == 2
+    scenario.check_status()
+    scenario.clear_errors()
+    for count in (2, 3):
+        send_tlps(scenario, [make_tlp(rng, 0x30, tc=0)])
+        scenario.quiet()
+        assert scenario.model.error_counts.get("unc17") == count
+    scenario.check_status()
+    scenario.clear_errors()
+    scenario.return_consumed()
+    scenario.quiet()
+    scenario.command(OP_OWNED, 0)
 
 
 def run_ringreset(scenario):
@@ -1327,7 +1677,8 @@ def run_ringreset(scenario):
 
     def ring_up_and_read(step):
         step.ring_reset(0)
-        step.ring_access(step.ring_header(RING_READ, 0x000), 0, 0x52584331, flags=RING_RESPONSE_OPTIONAL)
+        step.ring_access(step.ring_header(RING_READ, 0x000), 0, 0x52584331,
+                         flags=RING_RESPONSE_OPTIONAL | RING_NO_RESPONSE)
 
     def read_again(step):
         step.ring_access(step.ring_header(RING_READ, 0x10C), 0, 0x00062010, flags=0)
@@ -1353,14 +1704,31 @@ def run_ringreset(scenario):
     scenario.wait(300)
     scenario.read(0x000)
 
-    # The first ring words after a reset: a packet that meets the first or second rising edge is lost
+    # The first ring words after a reset: a packet that meets one of the first four rising edges is lost
     scenario.phase()
-    for probe in (1, 2, 3, 4, 2, 3):
+    for probe in (1, 2, 3, 4, 5, 6, 4, 5):
         scenario.ring_reset(1)
         scenario.wait(12)
         scenario.ring_reset(0, probe=probe)
         scenario.wait(30)
     scenario.read(0x000)
+
+    # Requests to this node at the fourth edge after the release are lost, at the fifth they are served
+    scenario.phase()
+    lost = RING_RESPONSE_OPTIONAL | RING_NO_RESPONSE
+    for edge in (4, 5):
+        for kind, offset, value in ((RING_READ, 0x10C, 0), (RING_WRITE, 0x108, 0x00001000 * edge)):
+            scenario.ring_reset(1)
+            scenario.wait(12)
+            scenario.ring_reset(0, access_edge=edge)
+            if kind == RING_WRITE and edge == 5:
+                scenario.model.write(offset, value)
+            expected = scenario.model.read(offset) if kind == RING_READ else 0
+            scenario.ring_access(scenario.ring_header(kind, offset), value, expected,
+                                 flags=lost if edge == 4 else RING_BLOCKING)
+            scenario.ring_wait()
+            scenario.read(offset)
+    scenario.write(0x108, 0)
     scenario.end()
 
 

@@ -149,7 +149,7 @@ class Model:
     def set_link(self, value):
         if value and not self.link_up:
             if self.open_tlp is not None:
-                raise GenError("link restart with a TLP open")
+                self._cut(self.open_tlp)
             self._clear_link(keep_allocated=True)
             for vc in (0, 1):
                 for tlp_class in (fmt.CLASS_P, fmt.CLASS_NP, fmt.CLASS_CPL):
@@ -332,6 +332,17 @@ class Model:
         if len(outcomes) > 1:
             raise GenError("receiver overflow depends on release timing or dropped starts")
         return outcomes.pop()
+
+    def _cut(self, tlp):
+        """A TLP still open at link_start sends nothing east and takes no credits, because the block asks for
+        them only at its last DW. The model took them at its first DW, so they are given back here."""
+        if tlp.dropped:
+            raise GenError("a TLP with an error event is cut by a link event")
+        counts = self.credits[(tlp.vc, tlp.tlp_class)]
+        for bound in (0, 1):
+            counts["recv_header"][bound] -= 1
+            counts["recv_data"][bound] -= (tlp.payload_count + 3) // 4
+        self.open_tlp = None
 
     def _header(self, tlp):
         header = list(tlp.dwords[:tlp.header_count])

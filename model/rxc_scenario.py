@@ -22,13 +22,22 @@ OP_RING_TRAFFIC = 13
 OP_FIGURE = 14
 OP_PHASE = 16
 OP_CREDIT_DEADLINE = 17
+OP_GAPLESS = 18
+OP_OWNED = 19
+OP_AHEAD = 20
 
 READY_DATA = 1
 READY_HEADER = 2
+READY_MESSAGE = 4
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
 READY_PERIODIC = 3
+READY_PATTERN = 4
+
+PORT_DATA = 0
+PORT_HEADER = 1
+PORT_MESSAGE = 2
 
 FIGURE_RATE_START = 1
 FIGURE_RATE_STOP = 2
@@ -38,12 +47,14 @@ FIGURE_LATENCY = 5
 
 RING_BLOCKING = 1 << 0
 RING_ERROR_ALLOWED = 1 << 3
+RING_NO_RESPONSE = 1 << 4
 RING_RESPONSE_OPTIONAL = 1 << 5
 RING_ALTERNATIVE = 1 << 6
 RING_MASKED = 1 << 7
 RING_TWICE = 1 << 8
 RING_REMEMBER = 1 << 9
 RING_MULTIPLE = 1 << 10
+RING_AFTER_WRITE = 1 << 11
 
 RING_READ = 0
 RING_WRITE = 1
@@ -92,6 +103,13 @@ class Scenario:
     def command(self, op, a0=0, a1=0, a2=0, a3=0, a4=0):
         self.commands.append((op, self.pending_wait, a0, a1, a2, a3, a4))
         self.pending_wait = 0
+        return len(self.commands) - 1
+
+    def patch(self, index, number, value):
+        """Sets argument number of an earlier command, for a value known only later."""
+        entry = list(self.commands[index])
+        entry[2 + number] = value
+        self.commands[index] = tuple(entry)
 
     def wait(self, cycles):
         assert cycles >= 0
@@ -167,8 +185,13 @@ class Scenario:
 
     # East and south side
 
-    def release(self, vc, tlp_class, header, data, model=True):
+    def release(self, vc, tlp_class, header, data, model=True, ignored=False):
+        """A release by the switch core; an ignored one is sampled while the core reset holds the credit check."""
         assert 0 <= header <= 7 and 0 <= data <= 511
+        if ignored:
+            self.command(OP_RELEASE, (vc << 24) | (tlp_class << 22) | (header << 12) | data)
+            self.wait(1)
+            return
         if tlp_class != 3:
             given = self.returned.setdefault((vc, tlp_class), [0, 0])
             given[0] += header
@@ -252,10 +275,14 @@ class Scenario:
         self.now = 0
         self.west_free = 0
 
-    def ring_reset(self, value, probe=0):
+    def ring_reset(self, value, probe=0, access_edge=0):
         """Assert or release ring_rst_n. On release, probe N sends a pass-through packet whose header meets
-        rising ring clock edge N after the release (lost for N < 3)."""
-        self.command(OP_RING_RESET, int(value), probe)
+        rising ring clock edge N after the release (lost for N < 5), and an access posted next has its header
+        meet edge access_edge."""
+        self.command(OP_RING_RESET, int(value), probe, access_edge)
+
+    def gapless(self, port, target):
+        return self.command(OP_GAPLESS, port, target)
 
     # Ring
 

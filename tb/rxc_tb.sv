@@ -39,14 +39,43 @@ module rxc_tb;
   localparam logic [7:0] OP_FIGURE = 8'd14;
   localparam logic [7:0] OP_PHASE = 8'd16;
   localparam logic [7:0] OP_CREDIT_DEADLINE = 8'd17;
+  localparam logic [7:0] OP_GAPLESS = 8'd18;
+  localparam logic [7:0] OP_OWNED = 8'd19;
+  localparam logic [7:0] OP_AHEAD = 8'd20;
 
   // Clocks and resets
 
   real period_ns = 1.0;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Rising edges of each clock, and the count at the last fall and rise of each reset pin. The logic
+  // behind a synchronizer is in reset from the second edge after its pin falls to the fourth edge after
+  // it rises, so its outputs are 0 from the third edge after the fall through the fourth after the rise.
+  longint core_edges = 0;
+  longint ring_edges = 0;
+  longint core_fall_edge = 0;
+  longint core_rise_edge = 0;
+  longint ring_fall_edge = 0;
+  longint ring_rise_edge = 0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+  end
+
+  function automatic bit core_outputs_held();
+    return core_edges - core_fall_edge >= 3 && (!core_rst_n || core_edges - core_rise_edge <= 4);
+  endfunction
+
+  function automatic bit ring_outputs_held();
+    return ring_edges - ring_fall_edge >= 3 && (!ring_rst_n || ring_edges - ring_rise_edge <= 4);
+  endfunction
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -228,10 +257,11 @@ module rxc_tb;
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL (%0d failures)", failures);
+      $fatal(1, "bench run failed");
     end
-    $finish;
   endtask
 
   // West driver state
@@ -290,16 +320,30 @@ module rxc_tb;
   logic [1:0] header_ready_history = 2'b00;
   logic [1:0] message_ready_history = 2'b00;
 
-  // East ready generators, index 0 for sw_data and 1 for sw_hdr
+  // East ready generators, index 0 for sw_data, 1 for sw_hdr and 2 for sw_msg while messages are drained
 
-  int ready_mode [2] = '{1, 1};
-  int ready_first [2] = '{0, 0};
-  int ready_second [2] = '{1, 1};
-  int ready_low_left [2] = '{0, 0};
-  int ready_high_run [2] = '{0, 0};
-  int ready_period [2] = '{0, 0};
+  int ready_mode [3] = '{1, 1, 1};
+  int ready_first [3] = '{0, 0, 0};
+  int ready_second [3] = '{1, 1, 1};
+  int ready_low_left [3] = '{0, 0, 0};
+  int ready_high_run [3] = '{0, 0, 0};
+  int ready_period [3] = '{0, 0, 0};
   int message_mode = 0;
   int message_drain_target = -1;
+
+  // Gapless windows: while a port's index is below its target, a ready of 1 two cycles back must
+  // bring an item
+  int gapless_target [3] = '{-1, -1, -1};
+
+  // Credits owned by the bench core: header and data credits of the descriptors it took, less its releases
+  bit owned_active = 1'b0;
+  int owned_header [6];
+  int owned_data [6];
+
+  // Forwarded flits ahead of the next descriptor with data
+  bit ahead_active = 1'b0;
+  int ahead_max = 0;
+  int kept_count = 0;
 
   // Sequencer state
 
@@ -313,7 +357,9 @@ module rxc_tb;
   int quiet_header = 0;
   int quiet_credit = 0;
   int quiet_message = 0;
-  int core_reset_cycles = 0;
+  bit flush_pending = 1'b0;
+  logic [191:0] flush_entry;
+  int flush_program_counter = 0;
   longint link_low_since = -1000;
   bit started = 1'b0;
 
@@ -331,6 +377,7 @@ module rxc_tb;
   int ring_probe_post = 0;
   int traffic_post_count = 0;
   int traffic_post_idle = 0;
+  int access_edge_post = 0;
 
   function automatic logic [7:0] op_of(logic [191:0] entry);
     return entry[191:184];
@@ -418,6 +465,10 @@ module rxc_tb;
     advance_credit_base();
     message_index = int'(argument(entry, 4));
     drain_sure = header_index;
+    kept_count = 0;
+    for (int port = 0; port < 3; port++) begin
+      gapless_target[port] = -1;
+    end
   endtask
 
   // One command; returns 1 when the sequencer must stop for this cycle.
@@ -445,6 +496,16 @@ module rxc_tb;
         send_tail++;
       end
       OP_RELEASE: begin
+        if (owned_active && a0[23:22] != 2'b11) begin
+          int index;
+          index = 3 * int'(a0[24]) + int'(a0[23:22]);
+          if (owned_header[index] < int'(a0[14:12]) || owned_data[index] < int'(a0[8:0])) begin
+            fail($sformatf("case files release VC%0d type %0d credits %0d/%0d that the core has not taken (%0d/%0d)",
+                           a0[24], a0[23:22], a0[14:12], a0[8:0], owned_header[index], owned_data[index]));
+          end
+          owned_header[index] -= int'(a0[14:12]);
+          owned_data[index] -= int'(a0[8:0]);
+        end
         sw_fc_release_valid = 1'b1;
         sw_fc_release_vc = a0[24];
         sw_fc_release_type = a0[23:22];
@@ -462,7 +523,7 @@ module rxc_tb;
         hold = 1'b1;
       end
       OP_READY: begin
-        for (int port = 0; port < 2; port++) begin
+        for (int port = 0; port < 3; port++) begin
           if (a0[port]) begin
             ready_mode[port] = int'(a1);
             ready_first[port] = int'(a2);
@@ -507,20 +568,25 @@ module rxc_tb;
         dl_link_up = a0[1];
         south_restart();
         if (a0[0]) begin
+          // The scoreboard is flushed once the reset holds the outputs; until then they are checked.
           core_rst_n = 1'b0;
-          core_reset_cycles = 0;
-          flush_core(entry);
-          load_limits(program_counter + 1);
+          core_fall_edge = core_edges;
+          flush_pending = 1'b1;
+          flush_entry = entry;
+          flush_program_counter = program_counter + 1;
         end else begin
           core_rst_n = 1'b1;
+          core_rise_edge = core_edges;
         end
       end
       OP_RING_RESET: begin
         if (a0[0]) begin
           ring_rst_n = 1'b0;
+          ring_fall_edge = ring_edges;
         end else begin
           ring_release_post = 1'b1;
           ring_probe_post = int'(a1);
+          access_edge_post = int'(a2);
         end
       end
       OP_RING_ACCESS: begin
@@ -584,6 +650,26 @@ module rxc_tb;
         credit_deadline_vc = a0[2];
         credit_deadline_type = a0[1:0];
         credit_deadline_at = core_cycle + longint'(a1);
+      end
+      OP_GAPLESS: begin
+        gapless_target[a0[1:0]] = int'(a1);
+      end
+      OP_OWNED: begin
+        owned_active = a0[0];
+        for (int index = 0; index < 6; index++) begin
+          owned_header[index] = 0;
+          owned_data[index] = 0;
+        end
+      end
+      OP_AHEAD: begin
+        if (a0[0]) begin
+          ahead_active = 1'b1;
+          ahead_max = 0;
+        end else begin
+          ahead_active = 1'b0;
+          $display("DATA AHEAD phase %0d: at most %0d forwarded flits ahead of the next descriptor", phase_number,
+                   ahead_max);
+        end
       end
       OP_END: begin
         sequencer = DONE;
@@ -744,6 +830,11 @@ module rxc_tb;
         ready = ready_period[port] >= ready_first[port];
         ready_period[port] = (ready_period[port] + 1) % ready_second[port];
       end
+      // Bit pattern, bit 0 first
+      4: begin
+        ready = ready_first[port][ready_period[port]];
+        ready_period[port] = (ready_period[port] + 1) % ready_second[port];
+      end
       default: ready = 1'b1;
     endcase
     return ready;
@@ -858,6 +949,8 @@ module rxc_tb;
       end
     end
     if (credit_expected[match][31]) begin
+      $display("LINK START UPDATE phase %0d cycle %0d: VC%0d type %0d header %0d data %0d", phase_number, core_cycle,
+               dl_fc_vc, dl_fc_type, dl_fc_hdr, dl_fc_data);
       for (int index = credit_base; index < match; index++) begin
         if (!credit_done[index] && credit_expected[index][31]) begin
           fail($sformatf("link start credit update VC%0d type %0d out of order", dl_fc_vc, dl_fc_type));
@@ -874,7 +967,26 @@ module rxc_tb;
 
   // East checks
 
+  task automatic check_gapless();
+    if (gapless_target[0] >= 0 && data_index < gapless_target[0] && data_ready_history[1]
+        && sw_data_valid !== 1'b1) begin
+      fail($sformatf("no sw_data beat two cycles after sw_data_ready was 1, flit %0d of %0d waiting", data_index,
+                     gapless_target[0]));
+    end
+    if (gapless_target[1] >= 0 && header_index < gapless_target[1] && header_ready_history[1]
+        && sw_hdr_valid !== 1'b1) begin
+      fail($sformatf("no descriptor two cycles after sw_hdr_ready was 1, descriptor %0d of %0d waiting", header_index,
+                     gapless_target[1]));
+    end
+    if (gapless_target[2] >= 0 && message_index < gapless_target[2] && message_ready_history[1]
+        && sw_msg_valid !== 1'b1) begin
+      fail($sformatf("no message two cycles after sw_msg_ready was 1, message %0d of %0d waiting", message_index,
+                     gapless_target[2]));
+    end
+  endtask
+
   task automatic check_east();
+    check_gapless();
     if (sw_data_valid === 1'b1) begin
       if (!data_ready_history[1]) begin
         fail("sw_data_valid two cycles after sw_data_ready was low");
@@ -914,6 +1026,10 @@ module rxc_tb;
       fail("sw_hdr_valid unknown");
     end
 
+    if (ahead_active) begin
+      measure_ahead();
+    end
+
     if (sw_msg_valid === 1'b1) begin
       if (!message_ready_history[1]) begin
         fail("sw_msg_valid two cycles after sw_msg_ready was low");
@@ -922,6 +1038,7 @@ module rxc_tb;
     end else if (sw_msg_valid !== 1'b0) begin
       fail("sw_msg_valid unknown");
     end
+    close_gapless();
   endtask
 
   task automatic check_data_beat();
@@ -934,6 +1051,9 @@ module rxc_tb;
         fail("unexpected flit on sw_data");
         return;
       end
+    end
+    if (data_beat == 0) begin
+      kept_count++;
     end
     if (sw_data_sof !== (data_beat == 0)) begin
       fail($sformatf("sw_data_sof %b on beat %0d of forwarded flit %0d", sw_data_sof, data_beat, data_index));
@@ -961,7 +1081,27 @@ module rxc_tb;
     if (sw_hdr !== header_expected[header_index][255:0]) begin
       fail($sformatf("descriptor %0d is %h, expected %h", header_index, sw_hdr, header_expected[header_index][255:0]));
     end
+    if (owned_active) begin
+      int index;
+      index = 3 * int'(sw_hdr[2]) + int'(sw_hdr[1:0]);
+      owned_header[index]++;
+      owned_data[index] += sw_hdr[5] ? (int'(sw_hdr[16:6]) + 3) / 4 : 0;
+    end
     header_index++;
+  endtask
+
+  // Flits already on sw_data past the one that holds the first payload DW of the next descriptor to come
+  task automatic measure_ahead();
+    for (int index = header_index; index < header_limit && index < header_index + 8; index++) begin
+      if (header_expected[index][5]) begin
+        int ahead;
+        ahead = int'(8'(kept_count - 1 - int'(header_expected[index][24:17])));
+        if (ahead < 128 && ahead > ahead_max) begin
+          ahead_max = ahead;
+        end
+        break;
+      end
+    end
   endtask
 
   task automatic check_message();
@@ -975,6 +1115,12 @@ module rxc_tb;
     message_index++;
   endtask
 
+  task automatic close_gapless();
+    if (gapless_target[0] >= 0 && data_index >= gapless_target[0]) gapless_target[0] = -1;
+    if (gapless_target[1] >= 0 && header_index >= gapless_target[1]) gapless_target[1] = -1;
+    if (gapless_target[2] >= 0 && message_index >= gapless_target[2]) gapless_target[2] = -1;
+  endtask
+
   // Core clock process: drive inputs and check outputs at the falling edge
 
   always @(negedge core_clk) begin
@@ -986,14 +1132,26 @@ module rxc_tb;
       end
       sw_fc_release_valid = 1'b0;
 
-      if (!core_rst_n) begin
-        core_reset_cycles++;
-        if (core_reset_cycles >= 2 && (sw_data_valid !== 1'b0 || sw_hdr_valid !== 1'b0 || sw_msg_valid !== 1'b0
-            || dl_acknak_valid !== 1'b0 || dl_ackd_valid !== 1'b0 || dl_fc_valid !== 1'b0)) begin
-          fail("a valid output is not 0 during core reset");
+      if (core_outputs_held()) begin
+        if (flush_pending) begin
+          flush_pending = 1'b0;
+          flush_core(flush_entry);
+          load_limits(flush_program_counter);
         end
+        if (sw_data_valid !== 1'b0 || sw_hdr_valid !== 1'b0 || sw_msg_valid !== 1'b0 || dl_acknak_valid !== 1'b0
+            || dl_ackd_valid !== 1'b0 || dl_fc_valid !== 1'b0) begin
+          fail($sformatf("a valid output is not 0 %0d edges after core_rst_n %s", core_rst_n ? core_edges - core_rise_edge
+                         : core_edges - core_fall_edge, core_rst_n ? "rose" : "fell"));
+        end
+      end
+
+      if (!core_rst_n) begin
         phy_rx_valid = 1'b0;
         if (started) begin
+          if (!core_outputs_held()) begin
+            check_south();
+            check_east();
+          end
           run_sequencer();
         end
       end else begin
@@ -1008,7 +1166,7 @@ module rxc_tb;
       // Ready for this cycle, kept two cycles for the checks; it runs on in reset too
       sw_data_ready = next_ready(0);
       sw_hdr_ready = next_ready(1);
-      sw_msg_ready = message_drain_target >= 0 ? 1'b1 : message_mode != 0;
+      sw_msg_ready = message_drain_target >= 0 ? next_ready(2) : message_mode != 0;
       data_ready_history = {data_ready_history[0], sw_data_ready};
       header_ready_history = {header_ready_history[0], sw_hdr_ready};
       message_ready_history = {message_ready_history[0], sw_msg_ready};
@@ -1035,10 +1193,48 @@ module rxc_tb;
   int traffic_idle = 0;
   bit packet_open = 1'b0;
   logic [31:0] packet_data;
-  int ring_reset_cycles = 0;
   int ring_quiet = 0;
   int release_age = 0;
   int probe_edge = 0;
+  int access_edge = 0;
+  logic [1:0] last_status = 2'b00;
+  logic [1:0] previous_status = 2'b00;
+
+  task automatic ring_check_output(int slot);
+    if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
+      fail("ring_out_valid unknown");
+    end
+    if (predicted_valid[slot]) begin
+      if (ring_out_valid !== 1'b1 || ring_out_data !== predicted_word[slot]) begin
+        fail($sformatf("ring pass-through word %h missing (seen %b %h)", predicted_word[slot], ring_out_valid, ring_out_data));
+      end
+      if (response_open) begin
+        fail("ring response data word displaced by pass-through traffic");
+        response_open = 1'b0;
+      end
+    end else if (response_open) begin
+      if (ring_out_valid !== 1'b1) begin
+        fail("ring response data word missing");
+      end else begin
+        check_response_data(ring_out_data);
+      end
+      response_open = 1'b0;
+      ring_state = RING_IDLE;
+      ring_busy = 1'b0;
+    end else if (ring_out_valid === 1'b1) begin
+      if (ring_state != RING_WAIT_RESPONSE) begin
+        fail($sformatf("unexpected ring word %h", ring_out_data));
+      end else if (access_flags[4]) begin
+        fail($sformatf("ring response %h to request %h, which the node must have lost", ring_out_data, access_header));
+      end else begin
+        check_response_header(ring_out_data);
+        response_header = ring_out_data;
+        last_status = ring_out_data[19:18];
+        response_open = 1'b1;
+      end
+    end
+    predicted_valid[slot] = 1'b0;
+  endtask
 
   function automatic logic [31:0] random_packet_header();
     logic [1:0] kind;
@@ -1068,6 +1264,10 @@ module rxc_tb;
     if (word[19:18] !== access_flags[2:1] && !(access_flags[3] && word[19:18] === 2'b01)) begin
       fail($sformatf("ring response status %0d, expected %0d (request %h)", word[19:18], access_flags[2:1], access_header));
     end
+    if (access_flags[3]) begin
+      $display("RING STATUS phase %0d cycle %0d: request %h answered with status %0d", phase_number, core_cycle,
+               access_header, word[19:18]);
+    end
   endtask
 
   task automatic check_response_data(logic [31:0] word);
@@ -1083,6 +1283,11 @@ module rxc_tb;
     end
     if (access_flags[10]) begin
       expected = remembered_read * access_expected;
+    end
+    // A read after a write whose answer was left open: the written value if the write was answered OK,
+    // the old one if it was answered with an error
+    if (access_flags[11]) begin
+      expected = previous_status == 2'b00 ? access_extra : access_expected;
     end
     if (response_header[19:18] == 2'b01 && access_flags[3]) begin
       expected = 32'd0;
@@ -1106,15 +1311,23 @@ module rxc_tb;
       if (ring_release_post) begin
         ring_release_post = 1'b0;
         ring_rst_n = 1'b1;
+        ring_rise_edge = ring_edges;
         release_age = 0;
         probe_edge = ring_probe_post;
+        access_edge = access_edge_post;
       end
 
-      if (!ring_rst_n) begin
-        ring_reset_cycles++;
-        if (ring_reset_cycles >= 2 && ring_out_valid !== 1'b0) begin
-          fail("ring_out_valid is not 0 during ring reset");
+      if (ring_outputs_held() && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid is not 0 %0d edges after ring_rst_n %s", ring_rst_n ? ring_edges - ring_rise_edge
+                       : ring_edges - ring_fall_edge, ring_rst_n ? "rose" : "fell"));
+      end
+
+      if (!ring_rst_n && !ring_outputs_held()) begin
+        // The reset has not reached the node yet: words already sent still pass, nothing new is sent.
+        if (started) begin
+          ring_check_output(slot);
         end
+      end else if (!ring_rst_n) begin
         for (int index = 0; index < 4; index++) begin
           predicted_valid[index] = 1'b0;
         end
@@ -1129,48 +1342,19 @@ module rxc_tb;
           ring_busy = 1'b0;
         end
       end else begin
-        ring_reset_cycles = 0;
         ring_quiet++;
+        ring_check_output(slot);
 
-        // Output check
-        if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
-          fail("ring_out_valid unknown");
-        end
-        if (predicted_valid[slot]) begin
-          if (ring_out_valid !== 1'b1 || ring_out_data !== predicted_word[slot]) begin
-            fail($sformatf("ring pass-through word %h missing (seen %b %h)", predicted_word[slot], ring_out_valid, ring_out_data));
-          end
-          if (response_open) begin
-            fail("ring response data word displaced by pass-through traffic");
-            response_open = 1'b0;
-          end
-        end else if (response_open) begin
-          if (ring_out_valid !== 1'b1) begin
-            fail("ring response data word missing");
-          end else begin
-            check_response_data(ring_out_data);
-          end
-          response_open = 1'b0;
-          ring_state = RING_IDLE;
-          ring_busy = 1'b0;
-        end else if (ring_out_valid === 1'b1) begin
-          if (ring_state != RING_WAIT_RESPONSE) begin
-            fail($sformatf("unexpected ring word %h", ring_out_data));
-          end else begin
-            check_response_header(ring_out_data);
-            response_header = ring_out_data;
-            response_open = 1'b1;
-          end
-        end
-        predicted_valid[slot] = 1'b0;
-
-        // Requests from the sequencer
-        if (ring_post && ring_state == RING_IDLE) begin
+        // Requests from the sequencer; one posted with an edge number waits until its header meets that
+        // rising edge after the release
+        if (ring_post && ring_state == RING_IDLE && (access_edge == 0 || release_age >= access_edge - 1)) begin
           access_header = ring_post_header;
           access_data = ring_post_data;
           access_expected = ring_post_expected;
           access_flags = ring_post_flags;
           access_extra = ring_post_extra;
+          access_edge = 0;
+          previous_status = last_status;
           ring_post = 1'b0;
           ring_busy = 1'b1;
           ring_state = RING_SEND_HEADER;
@@ -1184,11 +1368,11 @@ module rxc_tb;
 
         // Input drive; packets never split and nothing is sent in the first cycles after reset
         // A probe packet has its header sampled at rising edge probe_edge after the release. The node takes
-        // words from the third edge on, so an earlier probe is lost together with its data word.
+        // words from the fifth edge on, so an earlier probe is lost together with its data word.
         if (probe_edge > 0 && release_age == probe_edge - 1) begin
-          ring_drive_word({2'b10, NODE_ID + 5'd1, NODE_ID, 2'b00, 6'(probe_edge), 12'h5A4}, probe_edge >= 3);
+          ring_drive_word({2'b10, NODE_ID + 5'd1, NODE_ID, 2'b00, 6'(probe_edge), 12'h5A4}, probe_edge >= 5);
         end else if (probe_edge > 0 && release_age == probe_edge) begin
-          ring_drive_word(32'hC0DE_0000 + 32'(probe_edge), probe_edge >= 3);
+          ring_drive_word(32'hC0DE_0000 + 32'(probe_edge), probe_edge >= 5);
           probe_edge = 0;
         end else if (packet_open) begin
           ring_drive_word(packet_data, 1'b1);
@@ -1250,6 +1434,11 @@ module rxc_tb;
 
   initial begin
     string directory;
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_fall_edge = core_edges;
+    ring_fall_edge = ring_edges;
     for (int index = 0; index < MAX_SENDS; index++) begin
       beat3_cycle[index] = -1;
     end
@@ -1265,13 +1454,13 @@ module rxc_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test=NAME given");
-      $finish;
+      $fatal(1, "no run named");
     end
     directory = {"tests/cases/", test_name, "/"};
     foreach (file_names[index]) begin
       if (!file_present({directory, file_names[index]})) begin
         $display("BENCH FAIL: case file %s%s missing", directory, file_names[index]);
-        $finish;
+        $fatal(1, "case file missing");
       end
     end
     $readmemh({directory, "beats.hex"}, beat_memory);
@@ -1286,7 +1475,9 @@ module rxc_tb;
     repeat (10) @(negedge core_clk);
     ring_rst_n = 1'b1;
     core_rst_n = 1'b1;
-    repeat (4) @(negedge core_clk);
+    core_rise_edge = core_edges;
+    ring_rise_edge = ring_edges;
+    repeat (6) @(negedge core_clk);
     started = 1'b1;
   end
 
