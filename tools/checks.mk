@@ -1,10 +1,11 @@
-# Netlist checks in the simulator (poppy): scan shift through every chain, and control outputs known
-# after reset. The netlist of the layout, the cell models and the chain lengths come from the Makefile's
-# checks-layout-netlist and checks-synth-models, which never rebuild synthesis or the layout.
+# Own checks in the simulator (poppy): scan shift through every chain, control outputs known after
+# reset, and the reset synchronizer's unit bench on its RTL. The netlist of the layout, the cell
+# models and the chain lengths come from the Makefile's checks-layout-netlist and
+# checks-synth-models, which never rebuild synthesis or the layout.
 
 CHECKS_SIM := poppy sim --timescale 1ns/1ps --seed 1
 
-.PHONY: scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases
+.PHONY: scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases reset-sync-check reset-sync-check-cases
 
 # scan shift on the netlist of the layout
 scan-shift: scan-shift-cases
@@ -61,3 +62,27 @@ reset-xcheck-cases:
 	  fi; \
 	done; \
 	echo "reset xcheck cases: $$count run, $$missed not failing as expected"; [ $$count -gt 0 ] && [ $$missed -eq 0 ]
+
+# reset synchronizer unit bench; RESET_SYNC_RTL may name another copy of the module
+RESET_SYNC_RTL ?= rtl/rxc_reset_sync.sv
+
+reset-sync-check: reset-sync-check-cases
+	@mkdir -p $(BUILD)/reset_sync
+	@$(CHECKS_SIM) $(RESET_SYNC_RTL) tb/rxc_reset_sync_tb.sv --top rxc_reset_sync_tb > $(BUILD)/reset_sync/run.log 2>&1; \
+		status=$$?; grep -E "^reset sync|^RESET SYNC" $(BUILD)/reset_sync/run.log | tail -8; \
+		[ $$status -eq 0 ] && grep -q "^RESET SYNC PASS" $(BUILD)/reset_sync/run.log
+
+# Each bad case is a whole module that must fail the unit bench.
+reset-sync-check-cases:
+	@count=0; missed=0; \
+	for case in tests/cases/reset_sync/*.sv; do \
+	  name=$$(basename $$case .sv); mkdir -p $(BUILD)/reset_sync/$$name; count=$$((count + 1)); \
+	  $(CHECKS_SIM) $$case tb/rxc_reset_sync_tb.sv --top rxc_reset_sync_tb > $(BUILD)/reset_sync/$$name/run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^RESET SYNC FAIL" $(BUILD)/reset_sync/$$name/run.log; then \
+	    echo "bad case $$name: fails as expected"; \
+	  else \
+	    echo "bad case $$name: exit $$status, expected RESET SYNC FAIL"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "reset sync cases: $$count run, $$missed not failing as expected"; [ $$count -gt 0 ] && [ $$missed -eq 0 ]
