@@ -1,38 +1,66 @@
 #!/bin/bash
-# Landing checks: each step runs even if an earlier one failed, and the summary counts them.
+# Landing checks. Two lanes run side by side: the sign-off command's front-end groups, and the
+# flow through placement with the checks of the placed block, of which the unit-by-unit
+# equivalence runs beside the others. Every step runs even if an earlier one failed, each lane
+# keeps its own log, and the summary counts the steps.
 set -u
 cd "$(dirname "$0")/.."
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+rm -f build/ci/*.log build/ci/*.result
 
 step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "--- $name: pass"
+    local lane=$1 name=$2
+    shift 2
+    local start=$SECONDS
+    echo "=== $name" >> "build/ci/$lane.log"
+    if "$@" >> "build/ci/$lane.log" 2>&1; then
+        echo "pass $((SECONDS - start)) s: $name" >> "build/ci/$lane.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name: FAIL"
+        echo "FAIL $((SECONDS - start)) s: $name" >> "build/ci/$lane.result"
     fi
 }
 
-step "sign-off lock, design, bench, coverage and mutants" signoff run signoff/rxc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
-step "synthesis" make synth
-step "layout through placement" make place
-step "placement checks" make place-check
-step "floorplan and scan targets" make floorplan-check
-step "early sign-off on the placed layout" make early
-step "equivalence of the placed netlist with the RTL, unit by unit" make equiv-units EQUIV_NETLIST=build/layout/placed.v
-step "utilization and SLVT share" make area-vt-check
-step "scan shift through every chain" make scan-shift
-step "control outputs known after reset" make reset-xcheck
+front() {
+    step front "sign-off lock, design, bench, coverage and mutants" \
+        signoff run signoff/rxc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
+}
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+placed_checks() {
+    step checks "placement checks" make place-check
+    step checks "floorplan and scan targets" make floorplan-check
+    step checks "early sign-off on the placed layout" make early
+    step checks "utilization and SLVT share" make area-vt-check
+    step checks "scan shift through every chain" make scan-shift
+    step checks "control outputs known after reset" make reset-xcheck
+    step checks "reset synchronizer unit bench" make reset-sync-check
+}
+
+back() {
+    step back "synthesis" make synth
+    step back "layout through placement" make place
+    step back "placed netlist" make build/layout/placed.v
+    placed_checks &
+    step back "equivalence of the placed netlist with the RTL, unit by unit" \
+        make equiv-units EQUIV_NETLIST=build/layout/placed.v
+    wait
+}
+
+front &
+back &
+wait
+
+for lane in front back checks; do
+    echo "##### $lane"
+    cat "build/ci/$lane.log" 2>/dev/null
 done
-echo "ci: $passed passed, $failed failed"
+echo "##### summary"
+cat build/ci/*.result
+total=$(cat build/ci/*.result | wc -l)
+failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
+# Twelve steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 12 ]; then
+    echo "ci: $total of 12 steps reported"
+    failed=$((failed + 1))
+fi
+echo "ci: $((total - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]

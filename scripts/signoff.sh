@@ -29,6 +29,7 @@ step "floorplan and scan targets" make floorplan-check CHECKS_DEF=build/layout/f
 step "utilization and SLVT share" make area-vt-check CHECKS_DEF=build/layout/final.def
 step "scan shift through every chain" make scan-shift CHECKS_DEF=build/layout/final.def
 step "control outputs known after reset" make reset-xcheck
+step "reset synchronizer unit bench" make reset-sync-check
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
