@@ -5,8 +5,11 @@ rxc design review
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it. Rows 1 to 13 are the findings of that review (rxc plan: design review
 findings), rephrased. Rows 14 to 22 are faults found while the specification was written, and
-rows 23 and 24 were found by reading the RTL. Every fix that changes the RTL is in the RTL frozen
-at commit 1437445.
+rows 23 and 24 were found by reading the RTL. Every fix of rows 1 to 24 that changes the RTL is in
+the RTL frozen at commit 1437445. Rows 25 to 29 come from a second reading of the plan against the
+requirements, after the freeze. Each of them holds for the plan as written. Row 28 changed the
+RTL (the reset synchronizer), row 29 the switch core's contract, and rows 25 to 27 were already
+met by the design.
 
 Bench runs are runs of the top-level testbench selected with ``+test=NAME``, one of workload,
 small, replay, errors, credits, stalls, resets, ringreset and ring. All nine pass on the frozen
@@ -113,8 +116,9 @@ they are estimates.
        request to go idle. In the RTL.
      - Bench runs resets (core reset during a register write and a read) and ringreset (ring
        reset during traffic and register accesses), each with an access in the first cycle
-       after the reset ends. Both pass. A request that meets the first or second ring clock
-       edge after the ring reset is dropped with no response (interface, Ring).
+       after the reset ends. Both pass. A request that meets one of the first four ring clock
+       edges after the ring reset is dropped with no response (interface, Ring), and one at the
+       fifth edge is served.
    * - 10
      - Checkpoint depth. A verdict moved past edge 4 needs a second pending snapshot.
      - minor
@@ -203,7 +207,8 @@ they are estimates.
        (classifier, header log).
      - Bench run errors passes. It has the DLPE of a flit with a reserved Flit Usage and, apart
        from it, bursts of 16 malformed TLPs. The DLPE meeting parser events in one cycle while
-       the staging queue is partly full is not yet a case.
+       the staging queue is partly full is not yet a case, because the reference model does not
+       order events of one cycle between the parser and the flit check.
    * - 19
      - Backlog after a packing violation. A good-CRC flit with 6 and 3 starts in half flit 1
        ends with a backlog of 3. The next flit, with 6 starts in beat 0, keeps the rule but loses
@@ -212,8 +217,10 @@ they are estimates.
      - Drop any backlog above 2 at the end of a half flit, since only a half that broke the rule
        leaves more (specification, Sizing). DLPE is fatal by default, so this matters with the
        error masked or made non-fatal. Fixed in the RTL (parser).
-     - Bench run replay passes with a good-CRC flit of nine TLPs in one half flit followed by
-       legal flits. The pair of flits above, sent with DLPE masked, is not yet a case.
+     - Bench run replay, with a good-CRC flit of nine TLPs in one half flit followed by legal
+       flits, and with DLPE masked a good-CRC flit with 6, 5, 5 and 3 starts followed by a legal
+       flit with six starts in beat 0. Passes. A copy of the RTL without the drop at the end of
+       a half flit fails it.
    * - 20
      - Severity reset value. 0x00062030 sets bit 5 (Surprise Down), which the block does not
        implement, although an unimplemented error's severity bit must read 0 (PCIe error
@@ -232,7 +239,8 @@ they are estimates.
        sooner.
      - The testbench fails any case file that raises ``dl_link_up`` less than 32 cycles after it
        fell. Bench runs resets and replay pass with link drops of 40 cycles, one of them while a
-       flit is half way in. A drop of exactly 32 cycles is not yet a case.
+       flit is half way in, and run resets with a drop of exactly 32 cycles after a flit whose
+       last TLP carries a bad digest.
    * - 22
      - Credits after a link event. The link goes down with descriptors still queued east.
        ``link_start`` sets the allocated credits to the advertised ones, and the core then
@@ -242,9 +250,9 @@ they are estimates.
      - ``link_start`` keeps the available credits, with received := 0 and allocated :=
        allocated minus received, so the releases for old TLPs bring the total back to the
        advertised one. Fixed in the RTL (credit check).
-     - Bench run resets passes with link events while flits wait east. The case with 200
-       descriptors waiting behind a low ``sw_hdr_ready`` and traffic at full credits after the
-       link event is not yet in it.
+     - Bench run resets passes with link events while flits wait east, and with 224
+       descriptors held behind a low ``sw_hdr_ready`` across a link event and traffic at the
+       new link's full credits, with no Receiver Overflow.
    * - 23
      - TLP cut by a link drop after its header. The header is complete in an accepted flit, so
        its descriptor is already written, and the link drops before the flits with the rest of
@@ -255,9 +263,8 @@ they are estimates.
      - A TLP's descriptor, credit request, error event and digest mark wait until its last DW has
        passed the verdict gate, so a TLP cut by a link drop sends nothing east. Fixed in the RTL
        (parser).
-     - Bench run resets, with a link drop inside an MWr whose payload spans two flits, with and
-       without a digest. Not yet a case. The bench's streams end at a TLP boundary before every
-       link drop, so the fix rests on the RTL change alone.
+     - Bench run resets, with a link drop inside an MWr whose payload runs into the next flit,
+       with and without a digest. Nothing of the cut TLP goes east. Passes.
    * - 24
      - Credits of a header waiting for its tail. A TLP whose header runs into the next accepted
        beat takes its credits at once and waits in the parser for the rest of the header. If
@@ -267,9 +274,86 @@ they are estimates.
      - The same change as row 23. The parser asks for a TLP's credits only when its last DW has
        passed the gate, so a TLP cut by ``link_start`` takes none, and no new signal is needed.
        Fixed in the RTL (parser).
-     - Bench run resets, with a link drop while a header waits for its tail, checking the
-       credits of the first updates after ``link_start``. Not yet a case, for the reason given
-       in row 23.
+     - Bench run resets, with a link drop while a 4-DW header waits for its last two DWs. The
+       first updates after ``link_start`` show the advertised credits. Passes, and a reference
+       model that keeps the cut TLPs' credits fails it.
+
+   * - 25
+     - Checkpoint after dropped flits. Flit 19 is good and ends inside a TLP with 40 DW left, 20
+       is bad, 21 and 22 are dropped, and the replayed 20 follows 22 with no gap. With every
+       unit working ahead of the verdict, beats 0 and 1 of the replayed 20 are processed from
+       22's state before 22's verdict restores the state after 19, so the TLP is split at the
+       wrong DW and the replayed flit is Acked with its TLPs lost. A good verdict likewise finds
+       live state that already holds the next flit.
+     - serious
+     - Already met by the fix of row 14. Only the start finder works ahead of the verdict, and
+       it reads its carry for a flit's beat 0 four edges after capture, after the previous
+       verdict has been applied. Everything else takes accepted beats only. The flit CRC runs
+       undelayed, and a slot is refused only when no slot is free.
+     - Bench run replay, with this case and the variant in which 21 is the bad flit. Passes,
+       with one Ack for the replayed flit. A copy of the RTL that checkpoints the live carry
+       fails it.
+   * - 26
+     - Registered ready on the east ports. With a plain valid and ready handshake and ready
+       going straight into a flop, the block learns of a refused item only after the edge. It
+       either loses the refused item or sends an accepted one twice, unless it drops valid after
+       every item, which halves the rate. The workload keeps ready at 1 and cannot show it.
+     - serious
+     - Already met. All three east ports use a ready latency of two cycles, so every item shown
+       is taken, and the inputs go straight into flops (specification, East side). The ready
+       flops lost their synchronous reset in the RTL change of row 28, so no logic sits in front
+       of them.
+     - Bench run stalls, with ``sw_data_ready`` toggling every cycle, single-cycle lows and lows
+       of one and two cycles at line rate, and the same on ``sw_hdr_ready`` and
+       ``sw_msg_ready``. The bench checks every valid against the ready two cycles before and
+       that a ready of 1 brings an item two cycles later while items wait. Passes. A copy of the
+       RTL that uses ready unregistered fails it on all three ports.
+   * - 27
+     - Credits after a link event with TLPs still in the switch core. If ``link_start``
+       restored the advertised credits, a partner could send 48 posted TLPs into places of
+       which 20 are still held, and the releases of the old TLPs would then raise its allowance
+       by 20 for good.
+     - serious
+     - Already met by the fix of row 22. ``link_start`` keeps the available credits, so the
+       initial update carries only the free places and the old releases bring the total back to
+       the advertised one. The initial updates can then carry fewer credits than advertised, or
+       none, which a PCIe initial advertisement cannot express. The data link layer therefore
+       finishes flow control initialization only once the updates show the advertised credits
+       for every class, which confirms that the port has drained (interface, South).
+     - Bench run resets, with 20 VC0 posted TLPs held by the core across a link event. The
+       initial VC0 P update carries 28 header and 216 data credits, 28 TLPs fit and one more is
+       a Receiver Overflow, and once the old TLPs are released exactly 48 header and 256 data
+       credits fit. Passes.
+   * - 28
+     - Asynchronous reset assertion into running logic. The ring reset alone clears the
+       synchronizer that resets the core half of the register crossing, whose output goes into
+       the synchronous resets as ordinary logic. It can fall just before a core clock edge, so
+       some flops see the reset at that edge and others one edge later, and a register write
+       can survive for a cycle with some bits cleared. The core reset can likewise damage a
+       packet on the live ring. RTL simulation resets every flop together, and the path is not
+       timed.
+     - serious
+     - Fixed in the RTL. ``rxc_reset_sync`` passes its two cleared flops through two plain
+       flops, so every reset leaves it at a clock edge and reaches its domain as a timed path.
+       The logic now enters reset at the second edge after the pin falls and leaves it at the
+       fourth after it rises (specification, Resets).
+     - The reset synchronizer's unit bench (``make reset-sync-check``), which moves the reset
+       pin at random points between clock edges in 4,000 trials and checks that the output
+       changes only at a clock edge, at the stated edges. Passes. Its bad case, the frozen
+       module, fails it. The top-level bench checks the new reset timing at every port.
+   * - 29
+     - Payload ahead of its descriptor. Flits go east after their verdict, descriptors after
+       their TLP's last flit and the queue ahead of them. A core that holds
+       ``sw_data_ready`` low until a flit's descriptor arrives stalls the data port behind
+       descriptors of 14 flits of one-DW writes while larger writes keep arriving, and the 32
+       slots overflow, so legal flits are Naked.
+     - serious
+     - Fixed in the switch core's contract. The core takes ``sw_data`` under the stall rule
+       alone, stores flits by their count and finds each payload from its descriptor
+       (specification, East side, and interface, East). No RTL change.
+     - Bench run workload, with 14 flits of 14 one-DW writes and then large writes, and a
+       variant with ``sw_hdr_ready`` low for 200 cycles. Passes with no Nak. Up to 31 forwarded
+       flits were ahead of the next descriptor, and 39 in the variant.
 
 Status of the checks
 ====================

@@ -102,9 +102,11 @@ registered in the ring domain. No combinational path runs from an input to an ou
 Outputs in reset
 ----------------
 
-While the core reset is asserted and until its synchronized release, ``sw_data_valid``,
-``sw_hdr_valid``, ``sw_msg_valid``, ``dl_acknak_valid``, ``dl_ackd_valid`` and ``dl_fc_valid``
-are 0. While the ring reset is asserted, ``ring_out_valid`` is 0.
+From the third rising ``core_clk`` edge after ``core_rst_n`` falls until the synchronized
+release, ``sw_data_valid``, ``sw_hdr_valid``, ``sw_msg_valid``, ``dl_acknak_valid``,
+``dl_ackd_valid`` and ``dl_fc_valid`` are 0. The release comes at the fourth rising edge after
+``core_rst_n`` rises. ``ring_out_valid`` is 0 from the third rising ``ring_clk`` edge after
+``ring_rst_n`` falls until its release, also at the fourth edge. The clocks must run during reset.
 
 ``dl_acknak_nak``, ``dl_acknak_seq``, ``dl_ackd_nak`` and ``dl_ackd_seq`` hold the values of the
 last pulse between pulses. The core reset and ``link_start`` set them to 0, no later than 6
@@ -178,6 +180,12 @@ uses the values sampled at edge 0 of that flit. ``dl_link_up`` is registered as 
 and the cycle after a rising edge of ``link_up_q`` starts the link (specification, section Link
 state). ``dl_link_up`` must stay low for at least 32 core cycles once it falls.
 
+After a link event the six initial updates on ``dl_fc_*`` carry the credits that are free at
+that moment, which are fewer than the advertised ones while the switch core still holds TLPs of
+the old link, and can be 0. The data link layer must finish flow control initialization only
+once the updates show the advertised credits (specification, section Credits) for all six
+classes, which confirms that the port holds nothing of the old link.
+
 ``dl_acknak_*``, ``dl_ackd_*`` and ``dl_fc_*`` are pulses with no handshake. The transmit side
 must take them in the cycle they are valid.
 
@@ -199,10 +207,14 @@ East
 
 After the core drops ready, at most two more items arrive. With ready held at 1 the port can
 carry one item per cycle. Valid, payload and ready go straight to or from flops at the pins, and
-valid is 0 while the core reset lasts.
+valid is 0 while the core reset lasts (section Outputs in reset).
 
 Kept flits leave on ``sw_data`` in order, four beats each, with ``sw_data_sof`` on beat 0. Valid
-may drop between beats, so the core must not rely on a flit's beats being back to back. With
+may drop between beats, so the core must not rely on a flit's beats being back to back. A flit
+can leave long before the descriptors of the TLPs whose payload it holds. The core must take
+``sw_data`` under the stall rule below whatever the state of ``sw_hdr``, store the flits by
+their count on ``sw_data``, and find a TLP's payload from its descriptor's data flit and data DW
+fields. Holding ``sw_data_ready`` low until a descriptor arrives breaks the stall rule. With
 ``sw_data_ready`` held at 1 the port sustains one beat per cycle. A flit that holds no payload
 byte is not forwarded. A digest DW counts as no payload, so a flit whose only content besides
 headers is the digest DW of a TLP from the flit before is not forwarded either. Descriptors leave
@@ -296,9 +308,9 @@ and it is 0 otherwise.
   before the first response has left is dropped without a response.
 * While the core is in reset, a request to this node gets an error response (status 01, data 0)
   and no register is touched.
-* After ``ring_rst_n`` rises, the node takes ring words from the third rising edge of ``ring_clk``
-  on (two synchronizer edges, then the input flop). A packet whose header arrives at the first or
-  second edge is lost together with its data word. It is neither passed on nor answered.
+* After ``ring_rst_n`` rises, the node takes ring words from the fifth rising edge of ``ring_clk``
+  on (four reset synchronizer edges, then the input flop). A packet whose header arrives at the
+  first to fourth edge is lost together with its data word. It is neither passed on nor answered.
 
 Registers
 =========
@@ -497,8 +509,8 @@ Concurrent requests
    * - a ring request to this node in the first cycle after the core reset ends
      - served normally, or answered with an error response while the core is still seen in
        reset through the crossing
-   * - a ring request to this node in the first two ring cycles after the ring reset ends
-     - dropped with no response, because the node takes words only from the third rising
+   * - a ring request to this node in the first four ring cycles after ``ring_rst_n`` rises
+     - dropped with no response, because the node takes words only from the fifth rising
        ``ring_clk`` edge after ``ring_rst_n`` rises
    * - several errors in one cycle
      - each is handled separately. Status bits are ORed, messages of one type merge, and events

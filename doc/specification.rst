@@ -543,6 +543,20 @@ the old link come back through ``sw_fc_release_*`` and the new partner never get
 queues hold. With nothing outstanding the result equals the advertised credits. A release that
 reaches the credit check in the ``link_start`` cycle still counts (design review, finding 22).
 
+For example, the core holds 20 VC0 posted TLPs of the old link for a congested egress port when
+the link comes back. The initial VC0 P update then carries 48 − 20 = 28 header credits. A partner
+given these credits can send 28 TLPs into the 28 free places, and a 29th is a Receiver Overflow. As the old
+TLPs drain, their releases raise the allocation to the advertised 48 plus the new link's own
+releases, and never beyond (design review, finding 27).
+
+The initial updates can therefore carry fewer credits than advertised, down to 0. In a PCIe
+initial flow control advertisement a value of 0 means infinite credits, and a class below the
+smallest legal advertisement cannot be initialized at all. The data link layer must therefore
+finish flow control initialization only once the updates after ``link_start`` show the
+advertised credits of the specification's table for all six classes. That confirms that the
+block and the switch core hold nothing of the old link, and it costs nothing when the port was
+idle, because the six initial updates then carry the advertised values at once.
+
 A TLP asks for its credits only when its last DW has passed the verdict gate. A TLP cut by
 ``link_start`` has asked for nothing, so no credits leak at a link event (design review,
 finding 24).
@@ -568,11 +582,29 @@ latency of two cycles. The block samples ``sw_X_ready`` into a flop in every cyc
 ``sw_X_valid`` = 1 transfers one item, and the switch core must take it. After the core drops
 ready, at most two more items arrive, and with ready held at 1 one item per cycle flows. The
 valid, payload and ready flops sit at the pins with no logic and no clock gate between them and
-the port.
+the port, and the ready flops have no reset.
+
+The latency of two is what lets every east input go straight into a flop at full rate. With a
+plain valid and ready handshake the block would see the core's ready only after the edge at which
+the core took or refused an item. Advancing the output register at that edge could lose an item
+that was refused, and holding it could send an item twice, so only a port that drops valid after
+every item would be safe, at half the rate. With the latency the block never needs to know
+whether the current item is taken, because every item shown is taken (design review, finding 26).
 
 Kept flits leave on ``sw_data`` in order, four beats each, with ``sw_data_sof`` on beat 0. With
 ``sw_data_ready`` held at 1 the data port sustains one beat per cycle, which is exactly the PHY's
 rate. Descriptors leave on ``sw_hdr`` in TLP order, one per cycle at most.
+
+Payload goes east ahead of its descriptor. A flit leaves once its verdict and the parser's
+per-flit record are in, while a descriptor waits for its TLP's last DW and then for the
+descriptors ahead of it in the queue. A 4 KB write has about 17 flits on ``sw_data`` before its
+descriptor can leave, and 200 small descriptors waiting in the queue keep the next descriptor
+back for another 200 cycles, 50 flit times. The core must therefore take ``sw_data`` under the
+stall rule alone and never wait for a descriptor. It stores the forwarded flits in a common
+buffer by their count on ``sw_data`` and finds each TLP's payload there from the descriptor's
+data flit and data DW fields. A core that held ``sw_data_ready`` low until a flit's descriptor
+arrived would break the stall rule, and the block would then Nak legal flits for lack of a slot
+(design review, finding 29).
 
 The switch core holds the real receive buffers, one queue per class and VC, sized to the credits
 that this block advertises. It must accept descriptors in arrival order into those queues without
@@ -785,6 +817,13 @@ and ``dl_fc_type`` outputs a reset. Its synthesis counted 88,246 cells, 22,464 o
 in 24,914.2 um² including the macros. After the scan swap the standard cells take 15,254 um²,
 which fixes the outline (section Floorplan).
 
+Three changes followed the freeze, each for a reason found in a review or a proof. The reset
+synchronizers gained two plain flops (design review, finding 28), the east ready and release
+inputs lost the synchronous reset in front of their flops (finding 26), and the header log's
+room table got all eight entries that its three-bit index can select, which let its unit
+equivalence proof finish. Synthesis of commit 7135148 counts 88,251 cells, 22,470 of them
+registers, in 24,902.5 um², and the outline stays as frozen.
+
 Errors and AER
 ==============
 
@@ -983,14 +1022,29 @@ Resets
 ------
 
 Each domain has an active-low reset (``core_rst_n``, ``ring_rst_n``). Each is asserted
-asynchronously and released through ``rxc_reset_sync`` in its own domain, and the logic behind
+asynchronously at the pin and taken into its own domain by ``rxc_reset_sync``, and the logic behind
 the synchronizer uses a synchronous, active-high reset, because the ASAP7 scan flops have no
-asynchronous clear. The synchronizer flops are the only flops with an asynchronous clear, and
-they stay off the scan chains. No port accepts a transfer while the logic behind it is in reset.
+asynchronous clear. The synchronizer clears its first two flops at once and passes their state
+through two plain flops, so its output changes only at a clock edge, when the reset asserts as well
+as when it releases. Counted in rising edges of the domain's clock, which must run during reset,
+the logic is in reset from the second edge after the pin falls to the fourth edge after it rises.
+The two cleared flops are the only flops with an asynchronous clear, and all four stay off the
+scan chains. No port accepts a transfer while the logic behind it is in reset.
+
+The plain flops matter where one domain's reset reaches logic that keeps running. The ring reset
+clears the core half of the register crossing while the core works, and the core reset clears the
+ring half while the ring carries other nodes' packets. If the cleared flops drove the synchronous
+resets directly, their fall could meet a clock edge a few picoseconds before some flops and after
+others. For one cycle a register write could then survive with some address or data bits cleared,
+or a damaged packet could go out on the live ring. Behind the plain flops every flop of the
+domain sees the reset at the same edge, and the path is timed like any other (design review,
+finding 28).
 
 A core reset alone clears the whole core domain, the AER registers and the header log included.
-While it lasts and until the synchronized reset is released, every ``sw_*_valid`` and
-``dl_*_valid`` output is 0, and the block ignores the ready and release inputs. The link state
+From the third core clock edge after ``core_rst_n`` falls until the synchronized reset is
+released, every ``sw_*_valid`` and ``dl_*_valid`` output is 0, and the block ignores the release
+inputs. The ready inputs are sampled by flops without a reset, and a ready seen in the last reset
+cycle can let an item out two cycles later, which the ready latency allows. The link state
 (expected sequence number, credits) is lost with it, so the chip must take the port's data link
 down with the core reset. Out of reset the block drops every beat until it sees ``dl_link_up`` = 1,
 and the first cycle out of reset with ``dl_link_up`` = 1 counts as a rising edge, which starts
@@ -999,11 +1053,12 @@ reset and answers requests to this node with an error response (status 01, data 
 touching the registers. A request that was in the crossing when the core reset arrived is also
 answered with an error response.
 
-A ring reset alone clears the ring node, and ``ring_out_valid`` is 0 while it lasts. Packets that
-reach the node during the reset are lost. After ``ring_rst_n`` rises, the node takes words from
-the third rising edge of ``ring_clk`` on, because the release passes two synchronizer flops and
-the input flop. A packet whose header arrives at the first or second edge is lost with its data
-word, and a request to this node among them gets no response. The core keeps checking traffic, and its error messages
+A ring reset alone clears the ring node, and ``ring_out_valid`` is 0 from the third ``ring_clk``
+edge after ``ring_rst_n`` falls until the release. Packets that reach the node during the reset
+are lost. After ``ring_rst_n`` rises, the node takes words from the fifth rising edge of
+``ring_clk`` on, because the release passes the synchronizer's four flops and then the input flop.
+A packet whose header arrives at the first to fourth edge is lost with its data word, and a
+request to this node among them gets no response. The core keeps checking traffic, and its error messages
 go out on ``sw_msg_*`` as usual. An access in flight is ended with an error response
 if the ring side is alive to send it. After a ring reset the core half drops any pending response
 and waits for the request toggle to return to idle before it serves again, so no stale response
@@ -1023,8 +1078,12 @@ per-link state:
 * credits received := 0 and allocated := allocated − received (section Credits)
 * the credit update flags, all six set for the initial updates
 
-The flit check never sends a verdict after ``link_start`` for a flit captured before it. Flits
-already accepted keep their slots, data already committed in the data buffer and descriptors
+The flit check judges a flit only while ``link_up_q`` stays 1 through its verdict pipeline. A
+flit whose beat 3 is followed by ``dl_link_up`` = 0 at the first or second rising edge after it
+gets no verdict and no Ack or Nak, sends nothing east and takes no credits. The link is down, so
+the partner's replay buffer is discarded with it and nothing is lost that the link still owes.
+A flit judged before the drop keeps its verdict, and the flit check never sends a verdict after
+``link_start`` for a flit captured before it. Flits already accepted keep their slots, data already committed in the data buffer and descriptors
 already in the header queue are not flushed, and they drain east as usual. After ``link_start``
 the block sends an initial credit update for each VC and class, six in all, in the order VC0 P,
 NP, CPL, then VC1 P, NP, CPL.
@@ -1034,8 +1093,8 @@ descriptor, is not per-link state. It restarts only at the core reset, so the da
 stays in step with the core's count on ``sw_data`` while flits of the old link drain (design
 review, finding 16).
 
-``dl_link_up`` must stay low for at least 32 core cycles. The last flit captured before the link
-dropped still gets its verdict, parser record and ECRC result up to about 30 cycles later, and
+``dl_link_up`` must stay low for at least 32 core cycles. The last flit judged before the link
+dropped still gets its parser record and ECRC result up to about 30 cycles later, and
 these must land before ``link_start`` resets the state they update. The parser clears its
 pipeline at ``link_start`` and relies on this rule for the per-flit record of every accepted flit
 to have been sent by then. A retraining link is down for far longer, so the rule costs nothing
