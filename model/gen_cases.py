@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rxc_flit as fmt
 from rxc_flit import CLASS_P, CLASS_NP, CLASS_CPL, make_tlp
-from rxc_model import GenError, RELEASE_SURELY_APPLIED
+from rxc_model import ADVERTISED, GenError, RELEASE_SURELY_APPLIED
 from rxc_scenario import (Scenario, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
                           READY_RANDOM, READY_PERIODIC, READY_PATTERN, PORT_DATA, PORT_HEADER, PORT_MESSAGE,
                           FIGURE_RATE_START, FIGURE_RATE_STOP, FIGURE_DRAIN_START, FIGURE_DRAIN_STOP, FIGURE_LATENCY,
@@ -1516,6 +1516,7 @@ def run_resets(scenario):
     link_drops(scenario)
     descriptors_across_link_event(scenario)
     credits_across_link_event(scenario)
+    updates_pending_at_core_reset(scenario)
     scenario.end()
 
 
@@ -1652,6 +1653,40 @@ def credits_across_link_event(scenario):
     scenario.return_consumed()
     scenario.quiet()
     scenario.command(OP_OWNED, 0)
+
+
+def updates_pending_at_core_reset(scenario):
+    """Releases of all six classes on the last cycles before the core reset takes hold. An update still pending
+    at the second edge after core_rst_n falls must not go out, and the new link gets only its six initial
+    updates."""
+    rng = scenario.rng
+    scenario.phase()
+    scenario.write(0x004, control_value(max_payload=2))
+    send_tlps(scenario, [tlp for tc in (0, 4) for tlp in (mwr(rng, 6, tc=tc), mrd(rng, tc=tc), cpld(rng, 10, tc=tc))])
+    scenario.quiet()
+    releases = []
+    for vc in (0, 1):
+        for tlp_class in (CLASS_P, CLASS_NP, CLASS_CPL):
+            header, data = scenario.model.credits_received(vc, tlp_class)
+            returned = scenario.returned.get((vc, tlp_class), [0, 0])
+            assert 1 <= header - returned[0] <= 7 and data - returned[1] <= 511
+            releases.append((vc, tlp_class, header - returned[0], data - returned[1]))
+
+    # The first four are sampled up to the edge before core_rst_n falls, so their updates leave by the second
+    # edge after it. The last two are sampled at the first and second edges after it, so a pending flag and a
+    # release in the credit check meet the reset, and neither may send an update.
+    for vc, tlp_class, header, data in releases[:4]:
+        scenario.release(vc, tlp_class, header, data)
+    scenario.core_reset_assert(0)
+    for vc, tlp_class, header, data in releases[4:]:
+        scenario.release(vc, tlp_class, header, data, ignored=True)
+    scenario.wait(20)
+    scenario.core_reset_release(0)
+    scenario.wait(40)
+    scenario.link(1)
+    scenario.quiet()
+    assert scenario.model.credit_expected[-6:] == [(vc, tlp_class, header, data, True) for vc in (0, 1)
+                                                   for tlp_class, (header, data) in ADVERTISED.items()]
 
 
 def run_ringreset(scenario):
