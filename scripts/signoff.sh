@@ -21,6 +21,7 @@ step() {
 
 step "synthesis" make synth
 step "layout to GDS" make layout
+step "hand-off views" make handoff
 step "sign-off command" signoff run signoff/rxc.toml -j 4
 step "manufacturability rules" make rule-check
 step "clock groups" make clock-report
