@@ -138,3 +138,33 @@ ir-review:
 	IR_DEF=$(LAYOUT_DIR)/final.def IR_REPORT=$(LAYOUT_DIR)/ir_review.rpt \
 		openroad -exit -no_init -threads 8 scripts/ir_review.tcl > $(LAYOUT_DIR)/ir_review.log 2>&1; \
 		status=$$?; cat $(LAYOUT_DIR)/ir_review.rpt; exit $$status
+
+# hand-off views of the routed block: GDS, netlist, LEF abstract, SPEF and Liberty at the slow and
+# fast corners, pin order, the constraints and the rule check report; laypnr writes the views, one
+# session a corner
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
+HANDOFF_LEFS := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64 fakeram7_64x256,$(HANDOFF_PLATFORM)/lef/$(lef).lef)
+handoff_libs = $(foreach vt,LVT SLVT,$(addprefix $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
+	$(HANDOFF_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+
+.PHONY: handoff
+
+handoff:
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=slow HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+		HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
+		> $(HANDOFF_DIR)/handoff_slow.log 2>&1
+	HANDOFF_CORNER=fast HANDOFF_LIBS="$(call handoff_libs,FF)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+		HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
+		> $(HANDOFF_DIR)/handoff_fast.log 2>&1
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/rxc.gds
+	cp constraints/rxc_func.sdc constraints/rxc_shift.sdc constraints/rxc_common.tcl constraints/rxc_ports.tcl \
+		constraints/rxc_views.sdc $(HANDOFF_DIR)/
+	python3 scripts/rule_check.py --def $(LAYOUT_DIR)/final.def $(RULE_LEFS) --report $(HANDOFF_DIR)/rule_check.rpt
+	ls -l $(HANDOFF_DIR)
