@@ -30,6 +30,11 @@ model:
 signoff-ci:
 	signoff run signoff/rxc.toml --only lock,design,bench
 
+# the README's picture of the routed block
+routed-picture:
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(CURDIR)/$(BUILD)/layout/final.def PICTURE=$(CURDIR)/runs/pictures/routed.png \
+		openroad -exit -no_init scripts/routed_picture.tcl
+
 clean:
 	rm -rf $(BUILD)/*
 
