@@ -1,8 +1,8 @@
 #!/bin/bash
 # Landing checks. Two lanes run side by side: the sign-off command's front-end groups, and the
-# flow through placement with the checks of the placed block, of which the unit-by-unit
-# equivalence runs beside the others. Every step runs even if an earlier one failed, each lane
-# keeps its own log, and the summary counts the steps.
+# flow through placement with the checks of the placed block, of which the two equivalence proofs
+# run beside the others. Every step runs even if an earlier one failed, each lane keeps its own
+# log, and the summary counts the steps.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -40,6 +40,7 @@ back() {
     step back "layout through placement" make place
     step back "placed netlist" make build/layout/placed.v
     placed_checks &
+    step back "equivalence of the placed netlist with the RTL" make equiv EQUIV_NETLIST=build/layout/placed.v
     step back "equivalence of the placed netlist with the RTL, unit by unit" \
         make equiv-units EQUIV_NETLIST=build/layout/placed.v
     wait
@@ -57,9 +58,9 @@ echo "##### summary"
 cat build/ci/*.result
 total=$(cat build/ci/*.result | wc -l)
 failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
-# Twelve steps in all; a lane that stopped early leaves fewer lines.
-if [ "$total" -ne 12 ]; then
-    echo "ci: $total of 12 steps reported"
+# Thirteen steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 13 ]; then
+    echo "ci: $total of 13 steps reported"
     failed=$((failed + 1))
 fi
 echo "ci: $((total - failed)) passed, $failed failed"
