@@ -6,9 +6,10 @@ LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/rxc_synth.v
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/rxc/base
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs/asap7/rxc/base
-# Hooks of the clock tree and later stages leave the placed block as it is.
+# Hooks of the clock tree and later stages, and the hand-off script, leave the placed block as it is.
 LAYOUT_LATE_HOOKS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/trunk_nets.tcl flow/pre_route.tcl \
-	flow/stage_timing.tcl flow/post_global_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl
+	flow/stage_timing.tcl flow/post_global_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl \
+	flow/handoff.tcl
 LAYOUT_FILES := flow/config.mk $(filter-out $(LAYOUT_LATE_HOOKS),$(wildcard flow/*.tcl)) constraints/rxc_func.sdc
 
 # The flow treats a ready netlist as its synthesis result. Marking both synthesis outputs as old (-o)
