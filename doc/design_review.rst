@@ -358,8 +358,8 @@ they are estimates.
 Status of the checks
 ====================
 
-The checks below ran on the RTL frozen at commit 1437445 or on its layout. Layout figures rest on
-the typical-only SRAM views and are estimates.
+The checks below ran on the RTL of commit 7135148 or on its layout (run layout-08, run 2), unless
+the row says otherwise. Layout figures rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -370,45 +370,40 @@ the typical-only SRAM views and are estimates.
      - Open
    * - Top-level bench
      - All nine runs pass under the sign-off command, with a line rate of 100 %, an Ack/Nak
-       latency of 5 cycles and a descriptor drain of 100 %.
-     - the cases marked "not yet a case" in rows 18, 19, 21, 22, 23 and 24
+       latency of 5 cycles and a descriptor drain of 100 % (run signoff-02).
+     - the case of row 18
    * - Coverage
-     - passes: 99.8 % of lines (1,637 of 1,640) and 99.0 % of branches (566 of 572)
+     - passes: 99.8 % of lines (1,641 of 1,644) and 99.1 % of branches (565 of 570)
      -
    * - Mutants
-     - 29 of 30 caught, and 19 of 20 in the control logic
+     - 29 of 30 caught, and 20 of 20 in the control logic
      - Mutant 16 inverts the clock of a header log staging slot, which only moves the load to
-       the falling edge and is a timing change. Control mutant 100 removes the core reset of the
-       expected sequence number, which ``link_start`` always sets before it is read.
+       the falling edge and is a timing change.
    * - Replay models
-     - pass (specification, Replay protocol model)
+     - pass (specification, Replay protocol model), with every variant passing or failing as
+       expected, in the latest run of ``make model`` (46 s)
      -
    * - Equivalence
-     - The proof of the whole block found no register relation within about 40 minutes, so the
-       placed netlist is proved unit by unit. Each unit of a synthesis that keeps the unit ports
-       is proved against its RTL, the top level with its units as boxes, and the flat placed
-       netlist against that synthesis register by register. All are equivalent except the header
-       log unit.
-     - The header log unit's proof was not decided within its budget.
+     - The routed netlist is proved equal to the RTL as a whole in under two minutes, and the
+       placed netlist both as a whole and unit by unit (all 13 units, the top with its units as
+       boxes, and the flat netlist against the unit-keeping synthesis). The sign-off command's
+       equiv and rtl checks pass.
+     -
    * - Scan shift
-     - passes on the placed netlist, 17 chains, 1,650 shift cycles
+     - passes on the placed netlist, 17 chains, 1,649 shift cycles
      -
    * - Reset X-check
-     - It found ``dl_fc_vc`` and ``dl_fc_type`` unknown for 4 cycles after reset, and the frozen
-       RTL resets them. On the frozen RTL and its synthesized netlist all 12 control outputs stay
-       known for 300 cycles of each domain after reset.
-     - 
-   * - Routed block (run layout-04, run 2)
+     - all 12 control outputs stay known for 300 cycles of each domain after reset, on the RTL
+       and on its synthesized netlist
+     -
+   * - Reset synchronizer unit bench
+     - passes, 4,000 trials; its bad case (the frozen module) fails
+     -
+   * - Routed block
      - no router marker, no trunk wire off M6 and M7, no padding violation, no shape on a
-       reserved track, setup and hold met on the extracted block
-     - The sign-off command's layout checks are not recorded here.
-   * - Static IR drop
-     - the project's own review of layout-07 reads 3.89 % on VDD and 3.83 % on VSS (specification,
-       Power grid); the sign-off figure is in the README
-     - 3 % per rail is not yet shown.
+       reserved track; sign-off slack, electrical, clocks, lvs and drc are in the README
+     -
    * - East inputs
-     - On the routed block ``sw_data_ready``, ``sw_hdr_ready``, ``sw_msg_ready``,
-       ``sw_fc_release_valid``, ``sw_fc_release_vc`` and ``sw_fc_release_type`` reach their flops
-       through logic.
-     - This breaks the interface rule that every east input goes straight into a flop. The logic
-       is the synchronous reset of the sampling flops; the ports still meet their 500 ps budget.
+     - every east and south input reaches a flop's D pin through buffers alone, or an inverter
+       pair on ``sw_msg_ready`` (run layout-08)
+     -

@@ -1308,11 +1308,19 @@ review) and then every 1.35 um (run layout-07), because the worst drops were lef
 clusters of the CRC trees, whose current ran along the thin M1 and M2 rails to the M5 straps. The
 project's own review of layout-07 reads 27.2 mV (3.89 %) on VDD and 26.8 mV (3.83 %) on VSS.
 
-Static IR drop must stay within 3 % on each rail (21 mV at the nominal 0.7 V). That limit is not
-yet shown for either rail. The sign-off command judges it at the typical corner, and its figure
-is kept in the README with the other results. The analysis takes 3 mW in each macro, 42 mW for
-the 14, and the cells' power from the workload run's activity. The macro figure is an estimate on
-abstract models, so the IR result is an estimate too.
+Static IR drop must stay within 3 % on each rail (21 mV at the nominal 0.7 V). The sign-off
+command judges it at the typical corner with 3 mW in each macro, 42 mW for the 14, and the cells'
+power from the workload run's activity, and it feeds each rail over all of the block's M9 straps.
+On the layout of commit 7135148 it reads 7.14 mV (1.02 %) on VDD and 7.22 mV (1.03 %) on VSS at
+180 mW (run signoff-02). That is the block's own share, and the drop in the chip's grid above M9
+comes on top of it. The macro figure is an estimate on abstract models, so the IR result is an
+estimate too.
+
+The project's own review (``make ir-review``) runs the same kind of analysis with its default
+supply sources on the top metal, and takes every cell's activity from the timer's default
+propagation, which is far busier than the workload. It reads
+26.8 mV (3.83 %) on VDD and 27.5 mV (3.92 %) on VSS on the same layout. It gives no verdict and
+serves to find hot spots, such as the CRC clusters above.
 
 Manufacturability rules
 =======================

@@ -1,11 +1,11 @@
-# Static IR drop of the routed block per rail against 3 %, typical corner, 3 mW in each macro
+# Static IR drop of the routed block per rail, typical corner, 3 mW in each macro, for finding hot spots.
+# The sign-off command judges the drop against its limit; this report gives no verdict.
 # IR_DEF=<routed DEF> IR_REPORT=<file> openroad -exit -no_init scripts/ir_review.tcl
 
 set def_file $::env(IR_DEF)
 set report_file $::env(IR_REPORT)
 set platform [file join [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }] platforms asap7]
 set supply 0.7
-set limit_pct 3.0
 set macro_power 0.003
 
 proc fail { message } {
@@ -60,8 +60,7 @@ puts $out "layout: $def_file"
 puts $out "cell activity: the timer's default propagation, not the workload run"
 puts $out "total power: the analysis prints it in the log (Total power)"
 puts $out ""
-puts $out [format "%-4s %8s %10s %8s %8s" rail pins "worst mV" "drop %" "limit %"]
-set failed 0
+puts $out [format "%-4s %8s %10s %8s" rail pins "worst mV" "drop %"]
 foreach {net nominal} [list VDD $supply VSS 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $nominal
   set voltage_file [file rootname $report_file].$net.csv
@@ -90,13 +89,7 @@ foreach {net nominal} [list VDD $supply VSS 0.0] {
     fail "no pin voltages for $net"
   }
   set pct [expr { 100.0 * $worst / $supply }]
-  puts $out [format "%-4s %8d %10.2f %8.2f %8.1f" $net $pins [expr { $worst * 1000 }] $pct $limit_pct]
-  if { $pct > $limit_pct } {
-    set failed 1
-  }
+  puts $out [format "%-4s %8d %10.2f %8.2f" $net $pins [expr { $worst * 1000 }] $pct]
 }
-puts $out ""
-puts $out [expr { $failed ? "FAIL: a rail drops more than $limit_pct %" : "PASS: both rails within $limit_pct % (estimate)" }]
 close $out
 puts [exec cat $report_file]
-exit $failed

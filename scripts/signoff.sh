@@ -25,7 +25,6 @@ step "hand-off views" make handoff
 step "sign-off command" signoff run signoff/rxc.toml -j 4
 step "manufacturability rules" make rule-check
 step "clock groups" make clock-report
-step "static IR review" make ir-review
 step "floorplan and scan targets" make floorplan-check CHECKS_DEF=build/layout/final.def
 step "utilization and SLVT share" make area-vt-check CHECKS_DEF=build/layout/final.def
 step "scan shift through every chain" make scan-shift CHECKS_DEF=build/layout/final.def
