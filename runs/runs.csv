@@ -10,3 +10,6 @@ layout-04-run2,commit 1437445 (88246 cells) on the frozen outline; columns two s
 layout-06-grid,commit 1437445 (88246 cells); M6/M7 straps 0.16 um; M5 0.216 um every 2.7 um; M8/M9 every 6 um,routed,0.028,0.000,0.006,176,0,59698
 layout-07-m5-pitch,commit 1437445 (88246 cells); layout-06 grid with M5 straps every 1.35 um,routed,0.026,0.000,0.007,685,0,59698
 signoff-full3,commit c00d06e (RTL 1437445); sign-off command on the routed layout of layout-07,signed off in part,0.034,0.000,0.0075,685,not judged,59698
+layout-08-run1,commit f71c8a9 (reset synchronizers and east input flops; 88139 cells); flow as layout-07,routed,0.022,0.000,not read,not read,0,59698
+layout-08-run2,commit 7135148 (run 1 plus the header log room table; 88251 cells); flow as layout-07,routed,0.017,0.000,0.0005,720,0,59698
+signoff-02,commit 7135148; sign-off command on the routed layout of layout-08 run 2,signed off,0.0289,0.000,0.0029,720,0,59698
