@@ -292,7 +292,8 @@ they are estimates.
        undelayed, and a slot is refused only when no slot is free.
      - Bench run replay, with this case and the variant in which 21 is the bad flit. Passes,
        with one Ack for the replayed flit. A copy of the RTL that checkpoints the live carry
-       fails it.
+       fails it. A copy without the bypass of the verdict into the start finder passes the whole
+       bench, so no bench case yet shows where the bypass is needed.
    * - 26
      - Registered ready on the east ports. With a plain valid and ready handshake and ready
        going straight into a flop, the block learns of a refused item only after the edge. It
