@@ -58,7 +58,7 @@ source.
 | DRC and LVS | no class beyond a stock block's; every pin traced | drc passes (0 markers outside the stock rules, on the command's 128 of 640 windows); lvs passes | sign-off drc and lvs |
 | Coverage | 90 % lines and branches | 99.8 % lines, 99.1 % branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
-| Landing checks | about 20 minutes | 14.4 minutes in a clean clone (12 steps), before the whole-block proof joined | `.ci/run` |
+| Landing checks | about 20 minutes | 10.9 minutes in a clean clone, 13 steps passing | `.ci/run` with an empty HOME |
 
 ## What is closed and open
 
