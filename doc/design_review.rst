@@ -293,7 +293,9 @@ they are estimates.
      - Bench run replay, with this case and the variant in which 21 is the bad flit. Passes,
        with one Ack for the replayed flit. A copy of the RTL that checkpoints the live carry
        fails it. A copy without the bypass of the verdict into the start finder passes the whole
-       bench, so no bench case yet shows where the bypass is needed.
+       bench. That copy applies the verdict one edge later, as the pipeline model's variant with
+       the verdict at edge 4 does, and that variant passes too, so the bypass is margin and no
+       case can show it missing.
    * - 26
      - Registered ready on the east ports. With a plain valid and ready handshake and ready
        going straight into a flop, the block learns of a refused item only after the edge. It

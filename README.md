@@ -78,8 +78,6 @@ Open:
 - the bench does not build the case of review row 18 (a flit check DLPE in the same cycle as parser
   events while the header log's staging queue is partly full), because the reference model does not
   order the events of one cycle between the two sources;
-- a copy of the RTL without the bypass of the verdict into the parser's start finder passes the whole
-  bench, so no case yet shows where that bypass is needed (design review, row 25);
 - hold at the west input `phy_rx_data[467]` is met by only 2.9 ps at FF with the specification's
   minimum input delay of 0;
 - the static IR figure is the block's own share with the supply at every M9 strap; the chip's grid
