@@ -59,5 +59,11 @@ The worst setup path runs inside the credit check, from ``u_credit.request_class
 capture flop with the specification's minimum input delay of 0, met by 2.9 ps at FF. Both are within
 their limits, but the hold margin is small and stays listed in the README.
 
+``make signoff`` then ran as one command in a clean clone of commit ae1c79d in 122 minutes. Its
+synthesis and layout gave the same synthesized netlist and DEF as run 2 (same checksums), and its
+sign-off run ended with ``SIGNOFF PASS rxc: 28 passed``, with the record check within 2 % of the
+figures that run 2 wrote. Lock was not applicable there, because a clone has no lock to compare. The
+script's summary was ``signoff: 11 passed, 0 failed``.
+
 Not checked by these runs: antenna (the kit has none), frozen and rebuilt (nothing listed), levels
 (no hardened partition) and faults (no planted fault listed).

@@ -69,6 +69,11 @@ synchronizer's unit bench, coverage and mutants, constraints for the func and sh
 floorplan, power grid, scan (17 chains), clock tree, routing and GDS, the hand-off views
 (`make handoff`), the rule check, and the equivalence of the placed and routed netlists with the RTL,
 whole and unit by unit. Every east and south input now goes straight into a flop (run layout-08).
+`make signoff` ran as one command in a clean clone of commit ae1c79d, with an empty HOME, in 122
+minutes: synthesis, layout to GDS and the hand-off views gave a DEF and a synthesized netlist identical
+to those of run signoff-02, the sign-off command gave SIGNOFF PASS (its record check within 2 % of
+runs/signoff.csv; lock is not applicable there, since a clone has no lock to compare), and all 11
+steps passed.
 
 Open:
 
@@ -82,11 +87,7 @@ Open:
   minimum input delay of 0;
 - the static IR figure is the block's own share with the supply at every M9 strap; the chip's grid
   above adds to it, and the project's own review with the timer's default activity reads 3.83 % and
-  3.92 % (specification, Power grid);
-- `make signoff` was not run as one command from a clean checkout. Its build stages (synthesis, layout
-  to GDS, hand-off views) ran in a clean clone of commit bc99777 and gave a DEF and a synthesized
-  netlist identical to those that run signoff-02 judged; the project's checks ran on that clone and
-  pass; the sign-off command's whole run is signoff-02 on those same files.
+  3.92 % (specification, Power grid).
 
 ## Building
 
