@@ -88,3 +88,8 @@ min = 100.0
 [[goal]]
 figure = "bench_acknak_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 45 % utilization at 1.6:1, die 197.424 x 313.470 um
+[[goal]]
+figure = "die_area_um2"
+max = 61887
