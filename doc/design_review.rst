@@ -205,10 +205,16 @@ they are estimates.
      - Order parser slots 0 to 3, header queue read-out, header queue full-drop, flit check
        DLPE, with room counted from the entries held at the start of the cycle. Fixed in the RTL
        (classifier, header log).
-     - Bench run errors passes. It has the DLPE of a flit with a reserved Flit Usage and, apart
-       from it, bursts of 16 malformed TLPs. The DLPE meeting parser events in one cycle while
-       the staging queue is partly full is not yet a case, because the reference model does not
-       order events of one cycle between the parser and the flit check.
+     - Bench run errors passes. The DLPE of a flit with a reserved Flit Usage meets one to four
+       malformed-TLP events from the parser in one core cycle, while the staging queue holds 0,
+       2, 3 or 4 entries at the start of that cycle (16 cases), and every logged entry is read
+       back. The reference model orders each cycle's events as specified and gives their
+       cycles. Messages are taken at once, so the bench checks the cycle of each message, which
+       shows the DLPE meeting the parser events and the cycle in which Header Log Overflow sets.
+       An RTL copy that orders the DLPE ahead of the parser slots fails the run, and so does one
+       that counts the room after the cycle's log write. The header queue's read-out and
+       full-drop events have no cycle in the model yet, so their order against the others in one
+       cycle is not a case.
    * - 19
      - Backlog after a packing violation. A good-CRC flit with 6 and 3 starts in half flit 1
        ends with a backlog of 3. The next flit, with 6 starts in beat 0, keeps the rule but loses

@@ -11,12 +11,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rxc_flit as fmt
 from rxc_flit import CLASS_P, CLASS_NP, CLASS_CPL, make_tlp
-from rxc_model import ADVERTISED, GenError, RELEASE_SURELY_APPLIED
+from rxc_model import ADVERTISED, GenError, RELEASE_SURELY_APPLIED, GATE_RELEASE, RANK_FLIT
 from rxc_scenario import (Scenario, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
                           READY_RANDOM, READY_PERIODIC, READY_PATTERN, PORT_DATA, PORT_HEADER, PORT_MESSAGE,
                           FIGURE_RATE_START, FIGURE_RATE_STOP, FIGURE_DRAIN_START, FIGURE_DRAIN_STOP, FIGURE_LATENCY,
                           RING_BLOCKING, RING_ERROR_ALLOWED, RING_NO_RESPONSE, RING_RESPONSE_OPTIONAL, RING_TWICE,
-                          RING_REMEMBER, RING_MULTIPLE, RING_AFTER_WRITE, RING_READ, RING_WRITE, OP_RING_TRAFFIC,
+                          RING_AFTER_WRITE, RING_READ, RING_WRITE, OP_RING_TRAFFIC,
                           OP_CREDIT_DEADLINE, OP_OWNED, OP_AHEAD)
 
 GENERATOR_COMMAND = "python3 model/gen_cases.py"
@@ -1064,35 +1064,62 @@ def run_errors(scenario):
     scenario.return_consumed()
     scenario.quiet()
 
-    # Sixteen malformed TLPs in one flit: more than the staging queue takes
+    log_order(scenario)
+
+    # Sixteen malformed TLPs in one flit, four events a cycle for four cycles: the staging queue takes the
+    # first four, nothing in the next cycle and then one a cycle
     scenario.phase()
     scenario.write(0x114, 0)
-    scenario.model.allow_staging_overflow = True
     burst = [make_tlp(rng, 0x02) for _ in range(16)]
     send_tlps(scenario, burst)
     scenario.quiet()
-    # How many of the sixteen reach the log depends on the staging timing: the overflow bit, the
-    # head and the valid flag are exact, the count is only compared with the same burst below.
-    scenario.model.cor_error(15, "log")
     scenario.drain_messages()
-    for offset in (0x104, 0x110, 0x118):
-        scenario.read(offset)
-    for offset in range(0x11C, 0x138, 4):
-        scenario.read(offset)
-    scenario.read(0x138, mask=0x80000000)
-    scenario.read(0x138, mask=0x3F, flags=RING_BLOCKING | RING_REMEMBER)
+    scenario.check_status()
 
     # The same burst into a log that already holds entries records as many again
     scenario.phase()
+    scenario.write(0x110, 1 << 15)
     send_tlps(scenario, burst)
     scenario.quiet()
-    scenario.model.cor_error(15, "log")
     scenario.drain_messages()
-    scenario.read(0x110)
-    scenario.read(0x138, expected=2, mask=0x3F, flags=RING_BLOCKING | RING_MULTIPLE)
-    for offset in range(0x11C, 0x138, 4):
-        scenario.read(offset)
+    scenario.check_status()
     scenario.end()
+
+
+def log_order(scenario):
+    """A flit check DLPE in the same cycle as one to four parser events, behind a staging queue that holds
+    0, 2, 3 or 4 entries at the start of that cycle. Malformed TLPs in beat 1 of a payload flit fill the
+    staging queue, and those in beat 2 meet the DLPE of the flit with a reserved Flit Usage behind it.
+    Messages are taken at once, so every cycle with a fatal event shows as a FATAL message in its own cycle,
+    and a DLPE outside the parser events' cycle would add one."""
+    rng = scenario.rng
+    # Beat 3 of the second flit is at the pins when beat 2 of the first leaves the verdict gate.
+    gap = (2 + GATE_RELEASE) - (4 + 3)
+    for staged in (0, 2, 3, 4):
+        for events in (1, 2, 3, 4):
+            scenario.phase()
+            scenario.message_ready(1)
+            scenario.model.staging_trace = []
+            body = ([0] * 16 + fill([make_tlp(rng, 0x02) for _ in range(staged)], 16)
+                    + fill([make_tlp(rng, 0x02) for _ in range(events)], 16) + [0] * 11)
+            scenario.send(scenario.payload_flit(body))
+            reserved = fmt.flit_bytes(fmt.random_body(rng), fmt.USAGE_RESERVED, scenario.sequence, rng=rng)
+            scenario.send(reserved, gap_mask=1, gap_length=gap)
+            scenario.quiet()
+            scenario.message_ready(0)
+
+            met = [entry for entry in scenario.model.staging_trace if RANK_FLIT in entry[2]]
+            assert len(met) == 1 and met[0][1:3] == (staged, list(range(events)) + [RANK_FLIT]), \
+                "log order case %d/%d: staging %s" % (staged, events, scenario.model.staging_trace)
+
+            for offset in (0x104, 0x110, 0x138):
+                scenario.read(offset)
+            while scenario.model.log:
+                scenario.read(0x118)
+                scenario.read(0x120)
+                scenario.write(0x104, 1 << scenario.model.log[0][1])
+            scenario.clear_errors()
+            scenario.quiet()
 
 
 def long_headers(scenario):

@@ -1,5 +1,7 @@
 """Transaction-level reference model of the receive checker: flits in, expected outputs collected in lists."""
 
+import itertools
+
 from rxc_crc import crc64, ecrc_register
 import rxc_flit as fmt
 
@@ -49,6 +51,21 @@ CAPABILITY_VALUE = 0x00020001
 RELEASE_SURELY_APPLIED = 8
 RELEASE_SURELY_LATE = 48
 
+# Error event timing in core cycles, counted from the cycle in which a beat is at the west pins
+GATE_RELEASE = 9
+GATE_AFTER_BEAT3 = 5
+VERDICT_EVENT = 4
+SLOT_EVENT = 4
+PARK_EVENT = 3
+PACKING_EVENT = 3
+HEADER_SLOTS = 4
+STAGING_ENTRIES = 4
+
+# Staging order inside one cycle: parser slots 0 to 3, then these
+RANK_QUEUE = 4
+RANK_FULL_DROP = 5
+RANK_FLIT = 6
+
 
 class GenError(Exception):
     """The stimulus asks for an outcome that the specification leaves open."""
@@ -87,6 +104,9 @@ class OpenTlp:
         self.first_payload = None
         self.dropped = False
         self.malformed = False
+        self.error = None
+        self.start_release = None
+        self.plan = None
         self.vc = 0
         self.tlp_class = None
         self.routed = False
@@ -103,8 +123,6 @@ class Model:
         self.tx_next = 1
         self.tx_acked = 1
         self.error_counts = {}
-        self.parser_records = 0
-        self.allow_staging_overflow = False
         self.reset_core()
 
     # Reset and link
@@ -119,12 +137,27 @@ class Model:
         self.ecrc_enable = 0
         self.multi_header_enable = 0
         self.log = []
+        self.log_events = []
+        self.staging_trace = []
+        self.clock_epoch = 0
         self.pending_messages = set()
         self.link_up = False
         self.kept_count = 0
         self.consumed_before = {(vc, tlp_class): [0, 0] for vc in (0, 1) for tlp_class in ADVERTISED}
         self._clear_link()
+        self._restart_timing()
         self.begin_phase()
+
+    def _restart_timing(self):
+        self.current_beat = None
+        self.parser_lanes = set()
+        self.beat3_sends = []
+
+    def restart_clock(self):
+        """The scenario counts cycles from a new origin: settle the log and forget cycle numbers."""
+        self.settle_log()
+        self._restart_timing()
+        self.clock_epoch += 1
 
     def _clear_link(self, keep_allocated=False):
         self.expected_sequence = 1
@@ -151,6 +184,7 @@ class Model:
             if self.open_tlp is not None:
                 self._cut(self.open_tlp)
             self._clear_link(keep_allocated=True)
+            self.current_beat = None
             for vc in (0, 1):
                 for tlp_class in (fmt.CLASS_P, fmt.CLASS_NP, fmt.CLASS_CPL):
                     counts = self.credits[(vc, tlp_class)]
@@ -175,10 +209,13 @@ class Model:
     def in_window(self, value):
         return distance(value, self.tx_acked) <= distance(predecessor(self.tx_next), self.tx_acked)
 
-    def flit(self, raw, fec, frame_error, flit_id, send_index, time, slot_ok=True):
-        """One flit at the west pins. Returns (acknak, ackd), each None or (nak, sequence)."""
+    def flit(self, raw, fec, frame_error, flit_id, send_index, times, slot_ok=True):
+        """One flit at the west pins, with the cycle of each beat. Returns (acknak, ackd), each None or
+        (nak, sequence)."""
         if not self.link_up:
             return None, None
+        self.beat3_sends.append((times[3], send_index))
+        when = (times[3] + VERDICT_EVENT, RANK_FLIT)
         usage = raw[236] >> 6
         marker = (raw[236] >> 5) & 1
         status = (raw[236] >> 2) & 7
@@ -189,26 +226,26 @@ class Model:
         forward = (ack_type == fmt.ACK_NAK, ack_sequence) if ack_type in (fmt.ACK_ACK, fmt.ACK_NAK) else None
 
         if frame_error or not crc_good or fec:
-            self.cor_error(COR_RECEIVER, "flit")
+            self.cor_error(COR_RECEIVER, "flit", when)
             return self._bad(), None
         if usage == fmt.USAGE_RESERVED or (marker and status >= 3) or ack_type == fmt.ACK_RESERVED:
-            self.unc_error(UNC_DLPE, None, False, "flit")
+            self.unc_error(UNC_DLPE, None, False, "flit", when)
             return self._bad(), None
         if ack_type in (fmt.ACK_ACK, fmt.ACK_NAK) and not self.in_window(ack_sequence):
-            self.unc_error(UNC_DLPE, None, False, "flit")
+            self.unc_error(UNC_DLPE, None, False, "flit", when)
             return self._bad(), None
         if usage in (fmt.USAGE_IDLE, fmt.USAGE_NOP):
             return None, forward
         if sequence == 0:
-            self.unc_error(UNC_DLPE, None, False, "flit")
+            self.unc_error(UNC_DLPE, None, False, "flit", when)
             return self._bad(), None
         if sequence == self.expected_sequence:
             if not slot_ok:
-                self.cor_error(COR_INTERNAL, "flit")
+                self.cor_error(COR_INTERNAL, "flit", when)
                 return self._bad(), None
             self.expected_sequence = successor(sequence)
             self.nak_pending = False
-            self._parse_flit(raw, flit_id, send_index, time)
+            self._parse_flit(raw, flit_id, send_index, times)
             return (False, sequence), forward
         if distance(sequence, self.expected_sequence) >= 512:
             return (False, predecessor(self.expected_sequence)), forward
@@ -222,8 +259,14 @@ class Model:
 
     # TLP parser
 
-    def _parse_flit(self, raw, flit_id, send_index, time):
-        records_before = self.parser_records
+    def _parse_flit(self, raw, flit_id, send_index, times):
+        time = times[0]
+        releases = []
+        for beat in range(4):
+            release = max(times[beat] + GATE_RELEASE, times[3] + GATE_AFTER_BEAT3)
+            if releases:
+                release = max(release, releases[-1] + 1)
+            releases.append(release)
         flit = FlitRecord(flit_id, send_index)
         body = [int.from_bytes(raw[4 * index:4 * index + 4], "big") for index in range(fmt.TLP_DWORDS)]
         starts = [0, 0]
@@ -232,6 +275,8 @@ class Model:
         flit_tlps = []
         for position, dword in enumerate(body):
             half = 0 if position < fmt.HALF_DWORDS else 1
+            if position % 16 == 0:
+                self._enter_beat(position // 16, releases[position // 16])
             if position in (0, fmt.HALF_DWORDS) and self.open_tlp is not None:
                 carried[half] = 1
             if self.open_tlp is None:
@@ -239,6 +284,7 @@ class Model:
                     continue
                 starts[half] += 1
                 self.open_tlp = self._start_tlp(dword, flit, position, time)
+                self._serve_start(self.open_tlp)
                 flit_tlps.append(self.open_tlp)
             tlp = self.open_tlp
             index = len(tlp.dwords)
@@ -250,13 +296,14 @@ class Model:
                     flit.unclear_payload = True
                 else:
                     flit.sure_payload = True
-            if tlp.malformed and index + 1 == tlp.header_count:
-                self.unc_error(UNC_MALFORMED, self._header(tlp), False, "parser")
             if index + 1 == tlp.size:
+                if tlp.error is not None:
+                    self._parser_event(tlp)
                 finished.append(tlp)
                 self.open_tlp = None
 
-        packing_error = any(starts[half] + carried[half] > fmt.MAX_STARTS_PER_HALF for half in (0, 1))
+        broken_halves = [half for half in (0, 1) if starts[half] + carried[half] > fmt.MAX_STARTS_PER_HALF]
+        packing_error = bool(broken_halves)
         if packing_error:
             for tlp in flit_tlps:
                 tlp.optional = True
@@ -277,11 +324,57 @@ class Model:
         for tlp in finished:
             if not tlp.dropped:
                 self._descriptor(tlp, flit)
-        if packing_error:
-            self.unc_error(UNC_DLPE, None, False, "parser")
-        # Up to four parser events can land in one cycle; more than two per flit may overflow the staging queue.
-        if self.parser_records - records_before > 2 and not self.allow_staging_overflow:
-            raise GenError("flit %d gives %d header log events" % (flit_id, self.parser_records - records_before))
+        for half in broken_halves:
+            self._packing_event(releases[2 * half + 1])
+
+    # Parser slots and event timing
+
+    def _enter_beat(self, index, release):
+        """An accepted beat leaves the verdict gate. Starts of the beat released just before wait for the
+        first slots of this cycle."""
+        previous = self.current_beat
+        carried = previous["waiting"] if previous is not None and previous["release"] == release - 1 else 0
+        self.current_beat = {"index": index, "release": release, "carried": carried, "starts": 0, "waiting": 0}
+
+    def _serve_start(self, tlp):
+        beat = self.current_beat
+        rank = beat["starts"]
+        beat["starts"] += 1
+        room = HEADER_SLOTS - beat["carried"]
+        limit = 2 if beat["index"] % 2 else 4
+        tlp.start_release = beat["release"]
+        if rank < room:
+            tlp.plan = (beat["release"], beat["carried"] + rank)
+        elif rank - room < limit:
+            tlp.plan = (beat["release"] + 1, rank - room)
+            beat["waiting"] = rank - room + 1
+        else:
+            tlp.plan = None
+
+    def _parser_event(self, tlp):
+        """A TLP's error leaves on its own slot's lane when its end beat has passed the gate by the cycle after
+        its slot plan; otherwise it waits in the park and leaves on lane 0 behind the end beat."""
+        if tlp.plan is None:
+            raise GenError("an error on a start that the parser drops")
+        release = self.current_beat["release"]
+        plan, lane = tlp.plan
+        if release == tlp.start_release or release in (plan, plan + 1):
+            when = (plan + SLOT_EVENT, lane)
+        else:
+            when = (release + PARK_EVENT, 0)
+        assert when not in self.parser_lanes, when
+        self.parser_lanes.add(when)
+        header = self._header(tlp) if tlp.error == UNC_MALFORMED else None
+        self.unc_error(tlp.error, header, False, "parser", when)
+
+    def _packing_event(self, release):
+        """The packing DLPE takes the lowest lane without another parser event in its cycle."""
+        cycle = release + PACKING_EVENT
+        free = [lane for lane in range(HEADER_SLOTS) if (cycle, lane) not in self.parser_lanes]
+        if not free:
+            raise GenError("a packing DLPE waits for a free parser lane")
+        self.parser_lanes.add((cycle, free[0]))
+        self.unc_error(UNC_DLPE, None, False, "parser", (cycle, free[0]))
 
     def _start_tlp(self, dw0, flit, position, time):
         fields = fmt.decode_dw0(dw0)
@@ -294,17 +387,18 @@ class Model:
         tlp.malformed = malformed
         if malformed:
             tlp.dropped = True
+            tlp.error = UNC_MALFORMED
             return tlp
         tlp.tlp_class, tlp.routed = fmt.TYPE_TABLE[tlp_type]
         tlp.vc = (self.tc_map() >> fields["tc"]) & 1
         if tlp.vc == 1 and not self.vc1_enabled():
             tlp.dropped = True
-            self.unc_error(UNC_FCPE, None, False, "parser")
+            tlp.error = UNC_FCPE
             return tlp
         need_data = (tlp.payload_count + 3) // 4
         if self._overflows(tlp.vc, tlp.tlp_class, need_data, time):
             tlp.dropped = True
-            self.unc_error(UNC_OVERFLOW, None, False, "parser")
+            tlp.error = UNC_OVERFLOW
             return tlp
         counts = self.credits[(tlp.vc, tlp.tlp_class)]
         for bound in (0, 1):
@@ -408,16 +502,18 @@ class Model:
 
     # Errors
 
-    def cor_error(self, bit, source):
+    def cor_error(self, bit, source, when=None):
         self._event(source)
         self.error_counts["cor%d" % bit] = self.error_counts.get("cor%d" % bit, 0) + 1
         if (self.cor_mask >> bit) & 1:
             return
         self.cor_status |= 1 << bit
         if self.control & 1:
-            self._message(MSG_COR, source)
+            self._message(MSG_COR, source, when)
 
-    def unc_error(self, bit, header, routed, source):
+    def unc_error(self, bit, header, routed, source, when=None):
+        """An uncorrectable error event. when is (cycle, staging rank) for events whose cycle the model
+        knows, and None for the header queue's read-out, whose cycle depends on the east side."""
         self._event(source)
         self.error_counts["unc%d" % bit] = self.error_counts.get("unc%d" % bit, 0) + 1
         severe = (self.unc_severity >> bit) & 1
@@ -429,49 +525,93 @@ class Model:
             if advisory_open:
                 self.cor_status |= 1 << COR_ADVISORY
             if not masked:
-                self._record(header, bit, source)
+                self._record(header, bit, source, when)
             if advisory_open and self.control & 1:
-                self._message(MSG_COR, source)
+                self._message(MSG_COR, source, when)
             return
         if masked:
             return
         self.unc_status |= 1 << bit
-        self._record(header, bit, source)
+        self._record(header, bit, source, when)
         if severe and (self.control >> 2) & 1:
-            self._message(MSG_FATAL, source)
+            self._message(MSG_FATAL, source, when)
         if not severe and (self.control >> 1) & 1:
-            self._message(MSG_NONFATAL, source)
+            self._message(MSG_NONFATAL, source, when)
 
     def _event(self, source):
         self.phase_events.append(source)
 
-    def _record(self, header, bit, source):
+    def _record(self, header, bit, source, when):
         if header is None:
             header = [0] * 7
-        if source == "parser":
-            self.parser_records += 1
         if self.phase_log_open:
-            if self.phase_log_sources - {source}:
-                raise GenError("header log order depends on the timing of %s"
-                               % sorted(self.phase_log_sources | {source}))
-            self.phase_log_sources.add(source)
-        if not self.multi_header_enable:
-            if not self.log:
-                self.log.append((list(header), bit))
-            return
-        if len(self.log) >= LOG_ENTRIES:
-            self.cor_error(COR_LOG_OVERFLOW, "log")
-            return
-        self.log.append((list(header), bit))
+            self.phase_log_sources.add((source, when is not None))
+            sources = {name for name, _ in self.phase_log_sources}
+            if len(sources) > 1 and not all(timed for _, timed in self.phase_log_sources):
+                raise GenError("header log order depends on the timing of %s" % sorted(sources))
+        self.log_events.append((when, len(self.log_events), list(header), bit))
 
-    def _message(self, message_type, source):
+    def settle_log(self):
+        """Enter the recorded events into the log. Events of known cycles pass the four-entry staging queue
+        cycle by cycle, in staging order inside a cycle. The room of a cycle counts the entries held at its
+        start, so the entry written into the log RAM in that cycle frees its place only in the next one."""
+        events = self.log_events
+        self.log_events = []
+        timed = sorted((event for event in events if event[0] is not None), key=lambda event: event[:2])
+        stage = 0
+        last_cycle = None
+        for cycle, group in itertools.groupby(timed, key=lambda event: event[0][0]):
+            group = list(group)
+            if last_cycle is not None:
+                stage = max(0, stage - (cycle - last_cycle - 1))
+            if self.multi_header_enable:
+                room = min(STAGING_ENTRIES - stage, LOG_ENTRIES - len(self.log))
+            else:
+                room = 0 if self.log else 1
+            taken = group[:max(room, 0)]
+            for _, _, header, bit in taken:
+                self.log.append((header, bit))
+            self.staging_trace.append((cycle, stage, [event[0][1] for event in group], len(taken)))
+            if len(taken) < len(group) and self.multi_header_enable:
+                self.cor_error(COR_LOG_OVERFLOW, "log", (cycle + 1, 0))
+            stage = stage + len(taken) - (1 if stage else 0)
+            last_cycle = cycle
+        for when, _, header, bit in events:
+            if when is not None:
+                continue
+            if not self.multi_header_enable:
+                if not self.log:
+                    self.log.append((header, bit))
+            elif len(self.log) >= LOG_ENTRIES:
+                self.cor_error(COR_LOG_OVERFLOW, "log")
+            else:
+                self.log.append((header, bit))
+
+    def _message(self, message_type, source, when):
         if self.message_ready:
-            for earlier_type, _ in self.phase_ready_messages:
-                if earlier_type == message_type:
-                    raise GenError("two messages of one type in one phase may merge")
-            self.phase_ready_messages.append((message_type, source))
+            self.phase_ready_messages.append((message_type, source, when, self.clock_epoch))
             return
         self.pending_messages.add(message_type)
+
+    def _message_stream(self):
+        """Messages taken at once, with sw_msg_ready high: each cycle presents the highest type pending or
+        requested in it, one cycle later on the port. Returns (type, send, cycles after that send's beat 3)."""
+        requests = {}
+        for message_type, _, when, _ in self.phase_ready_messages:
+            requests.setdefault(when[0], set()).add(message_type)
+        stream = []
+        pending = set()
+        cycle = min(requests)
+        while pending or any(later >= cycle for later in requests):
+            available = pending | requests.get(cycle, set())
+            if available:
+                chosen = next(message_type for message_type in MSG_PRIORITY if message_type in available)
+                shown = cycle + 1
+                beat3, send = max(item for item in self.beat3_sends if item[0] <= shown)
+                stream.append((chosen, send, shown - beat3))
+                pending = available - {chosen}
+            cycle += 1
+        return stream
 
     # Phases
 
@@ -486,11 +626,17 @@ class Model:
 
     def end_phase(self):
         """Everything sent so far has settled; resolve what depended on the order inside the phase."""
+        self.settle_log()
         if self.phase_ready_messages:
-            types = [message_type for message_type, _ in self.phase_ready_messages]
-            if len(types) > 1:
-                raise GenError("several message types in one phase while sw_msg_ready is high")
-            self.message_expected.append(types[0])
+            timed = all(item[2] is not None for item in self.phase_ready_messages)
+            epochs = {item[3] for item in self.phase_ready_messages}
+            if timed and len(epochs) == 1:
+                self.message_expected.extend(self._message_stream())
+            else:
+                types = [item[0] for item in self.phase_ready_messages]
+                if len(types) > 1:
+                    raise GenError("several messages in one phase while sw_msg_ready is high, some of unknown cycle")
+                self.message_expected.append(types[0])
         self.settle_releases()
         self.begin_phase()
 
@@ -505,6 +651,7 @@ class Model:
     # Registers
 
     def read(self, offset):
+        self.settle_log()
         offset &= 0xFFC
         head = self.log[0] if self.log else None
         if offset == REG_ID:
@@ -533,6 +680,7 @@ class Model:
         return 0
 
     def write(self, offset, value):
+        self.settle_log()
         offset &= 0xFFC
         if offset == REG_CONTROL:
             self.control = value & CONTROL_WRITABLE

@@ -130,6 +130,7 @@ class Scenario:
         self.now = 0
         self.west_free = 0
         self.model.end_phase()
+        self.model.restart_clock()
 
     # West side
 
@@ -143,7 +144,7 @@ class Scenario:
             times.append(time)
             time += 1
         self.west_free = time
-        acknak, ackd = self.model.flit(raw, fec, sof_mask != 0, identifier, self.sends, times[0], slot_ok)
+        acknak, ackd = self.model.flit(raw, fec, sof_mask != 0, identifier, self.sends, times, slot_ok)
         if self.trace:
             print("phase %d send %d seq %d usage %d acknak %s ackd %s errors %s" % (
                 self.phase_number, self.sends, ((raw[236] & 3) << 8) | raw[237], raw[236] >> 6, acknak, ackd,
@@ -274,6 +275,7 @@ class Scenario:
             self.sequence = 1
         self.now = 0
         self.west_free = 0
+        self.model.restart_clock()
 
     def ring_reset(self, value, probe=0, access_edge=0):
         """Assert or release ring_rst_n. On release, probe N sends a pass-through packet whose header meets
@@ -298,6 +300,7 @@ class Scenario:
             self.model.settle_releases()
             self.now = 0
             self.west_free = 0
+            self.model.restart_clock()
 
     def read(self, offset, expected=None, mask=None, flags=RING_BLOCKING, alternative=None):
         if expected is None:
@@ -322,6 +325,7 @@ class Scenario:
         self.model.settle_releases()
         self.now = 0
         self.west_free = 0
+        self.model.restart_clock()
 
     def check_status(self, full_log=True):
         """Read back the error state: both status registers, the pointer and the header log head."""
@@ -333,6 +337,7 @@ class Scenario:
 
     def clear_errors(self):
         """Empty the header log and clear both status registers."""
+        self.model.settle_log()
         while self.model.log:
             self.write(0x104, 1 << self.model.log[0][1])
         self.write(0x104, 0xFFFFFFFF)
@@ -377,7 +382,14 @@ class Scenario:
                  for vc, tlp_class, header, data, strict in model.credit_expected]
         write_hex(os.path.join(directory, "credits.hex"), banner, lines)
 
-        lines = ["%02x" % message_type for message_type in model.message_expected]
+        lines = []
+        for message in model.message_expected:
+            if isinstance(message, tuple):
+                message_type, send, offset = message
+                assert send < MAX_SENDS and offset < 256
+                lines.append("%08x" % ((1 << 31) | (send << 16) | (offset << 8) | message_type))
+            else:
+                lines.append("%02x" % message)
         write_hex(os.path.join(directory, "messages.hex"), banner, lines)
 
 

@@ -195,7 +195,7 @@ module rxc_tb;
   logic [31:0] data_expected [MAX_DATA];
   logic [275:0] header_expected [MAX_HEADERS];
   logic [31:0] credit_expected [MAX_CREDITS];
-  logic [7:0] message_expected [MAX_MESSAGES];
+  logic [31:0] message_expected [MAX_MESSAGES];
   string test_name = "";
 
   function automatic bit file_present(string path);
@@ -1111,6 +1111,20 @@ module rxc_tb;
     end
     if (sw_msg_type !== message_expected[message_index][1:0]) begin
       fail($sformatf("error message type %0d, expected %0d", sw_msg_type, message_expected[message_index][1:0]));
+    end
+    // A message with a cycle is due a fixed number of cycles after beat 3 of a given send.
+    if (message_expected[message_index][31]) begin
+      int send;
+      longint due;
+      send = int'(message_expected[message_index][27:16]);
+      due = beat3_cycle[send % MAX_SENDS] + longint'(message_expected[message_index][15:8]);
+      if (beat3_cycle[send % MAX_SENDS] < 0 || core_cycle != due) begin
+        fail($sformatf("error message type %0d in cycle %0d, due in cycle %0d (%0d after beat 3 of send %0d)",
+                       sw_msg_type, core_cycle, due, message_expected[message_index][15:8], send));
+      end else begin
+        $display("MESSAGE TIMING phase %0d: type %0d %0d cycles after beat 3 of send %0d", phase_number, sw_msg_type,
+                 message_expected[message_index][15:8], send);
+      end
     end
     message_index++;
   endtask
