@@ -67,7 +67,7 @@ CHECKS_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(CHECKS_PLATFORM)/lib/NLDM/asa
 CHECKS_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
 	asap7sc7p5t_28_SRAM_1x_220121a fakeregfile_128x64 fakeram7_64x256,--lef $(CHECKS_PLATFORM)/lef/$(lef).lef)
 
-.PHONY: checks-layout-netlist checks-synth-models area-vt-check area-vt-check-cases
+.PHONY: checks-layout-netlist checks-synth-models area-vt-check area-vt-check-cases header-log-inputs-check header-log-inputs-cases
 
 # netlist of the DEF, its cell models and the chain lengths for the scan shift bench
 checks-layout-netlist:
@@ -102,3 +102,23 @@ signoff:
 # the netlist of the placed layout, for the equivalence check
 $(BUILD)/layout/placed.v: $(BUILD)/layout/placed.def
 	LAYOUT_DEF=$< NETLIST=$@ openroad -exit -no_init scripts/def_to_verilog.tcl > $(BUILD)/layout/placed_netlist.log 2>&1
+
+# No input port reaches the header log's inputs without a register (design review, mutant 16)
+header-log-inputs-check: header-log-inputs-cases
+	mkdir -p $(CHECKS_DIR)
+	scripts/header_log_inputs.sh rtl $(CHECKS_DIR)/header_log_inputs.log
+
+# Each bad case patches a copy of the RTL and must fail with its message.
+header-log-inputs-cases:
+	@count=0; missed=0; \
+	for patch in tests/cases/header_log_inputs/*.patch; do \
+	  name=$$(basename $$patch .patch); dir=$(CHECKS_DIR)/cases/$$name; count=$$((count + 1)); \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; expect=$$(head -1 tests/cases/header_log_inputs/$$name.expect); \
+	  { patch -p1 -d $$dir < $$patch && scripts/header_log_inputs.sh $$dir/rtl $$dir/yosys.log; } > $$dir/run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF -- "$$expect" $$dir/run.log; then \
+	    echo "bad case $$name: fails as expected"; \
+	  else \
+	    echo "bad case $$name: exit $$status, expected a failure with: $$expect"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "header log input cases: $$count run, $$missed not failing as expected"; [ $$count -gt 0 ] && [ $$missed -eq 0 ]

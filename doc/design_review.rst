@@ -386,8 +386,8 @@ the row says otherwise. Layout figures rest on the typical-only SRAM views and a
      -
    * - Mutants
      - 29 of 30 caught, and 20 of 20 in the control logic
-     - Mutant 16 inverts the clock of a header log staging slot, which only moves the load to
-       the falling edge and is a timing change.
+     - Mutant 16 inverts the clock of a header log staging slot. No stimulus at the ports
+       tells it apart (section The surviving mutant).
    * - Replay models
      - pass (specification, Replay protocol model), with every variant passing or failing as
        expected, in the latest run of ``make model`` (46 s)
@@ -416,3 +416,32 @@ the row says otherwise. Layout figures rest on the typical-only SRAM views and a
      - every east and south input reaches a flop's D pin through buffers alone, or an inverter
        pair on ``sw_msg_ready`` (run layout-08)
      -
+
+The surviving mutant
+====================
+
+Mutant 16 of the sign-off command's draw feeds one of the header log's four staging slots from an
+inverted clock, so the slot loads at the falling edge in the middle of the cycle instead of at the
+next rising edge. In the bench's zero-delay simulation no stimulus at the ports tells the two
+apart, so the mutant stays listed as a survivor and no test is claimed for it. The design is not
+changed for it. The reasons follow.
+
+The two designs can differ only if the slot's inputs change between the falling edge and the next
+rising edge, or if something reads the slot at that rising edge.
+
+* The slot loads the record inputs chosen by the staging write pointer and the room, and its
+  gate is enabled from the same signals. The pointer and the room are registers, and no input
+  port reaches the record inputs, Multiple Header Recording Enable or the status write without
+  a register in between (``make header-log-inputs-check``, which traces the flattened RTL from
+  every input port and stops at registers and memories; its bad case, an input port ORed into
+  the flit check's DLPE, fails it). Every input of the slot is therefore stable from just after
+  one rising edge to the next, and the slot takes the same value at either edge.
+* The staging queue reads only the slot at its read pointer, for the log RAM's write or for the
+  head entry, and only in a cycle that starts with at least one entry held. Events are accepted
+  only within the room, and the RTL asserts that the room never exceeds the free slots at the
+  start of the cycle, so a slot that is loaded in a cycle is never the one that is read at the
+  end of it. A slot loaded while the queue is empty is not read in that cycle either.
+* The gate's other input, ``scan_en``, is 0 in functional mode (interface, Ports).
+
+Loading half a cycle early is a timing change. It is not judged here, because the mutant is a
+change of the RTL and never reaches a netlist.
