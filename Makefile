@@ -30,10 +30,12 @@ model:
 signoff-ci:
 	signoff run signoff/rxc.toml --only lock,design,bench
 
-# the README's picture of the routed block
-routed-picture:
-	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(CURDIR)/$(BUILD)/layout/final.def PICTURE=$(CURDIR)/runs/pictures/routed.png \
-		openroad -exit -no_init scripts/routed_picture.tcl
+# the README's block picture: macros named, cells shaded by unit
+.PHONY: readme-picture
+readme-picture:
+	python3 scripts/readme_picture.py --def $(BUILD)/layout/final.def --out runs/pictures/block.png \
+		$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+		fakeregfile_128x64 fakeram7_64x256,--lef $(CHECKS_PLATFORM)/lef/$(lef).lef)
 
 clean:
 	rm -rf $(BUILD)/*
