@@ -86,6 +86,8 @@ export HOLD_SLACK_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(RXC_FLOW_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RXC_FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(RXC_FLOW_DIR)/pre_route.tcl
+# Hold at the input ports is repaired once more on extracted wires after detailed routing.
+export POST_DETAIL_ROUTE_TCL = $(RXC_FLOW_DIR)/post_detail_route.tcl
 # The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
