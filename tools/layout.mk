@@ -8,7 +8,7 @@ LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/rxc/base
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs/asap7/rxc/base
 # Hooks of the clock tree and later stages, and the hand-off script, leave the placed block as it is.
 LAYOUT_LATE_HOOKS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/trunk_nets.tcl flow/pre_route.tcl \
-	flow/stage_timing.tcl flow/post_global_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl \
+	flow/stage_timing.tcl flow/post_global_route.tcl flow/post_detail_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl \
 	flow/handoff.tcl
 LAYOUT_FILES := flow/config.mk $(filter-out $(LAYOUT_LATE_HOOKS),$(wildcard flow/*.tcl)) constraints/rxc_func.sdc
 
@@ -19,6 +19,8 @@ LAYOUT_FILES := flow/config.mk $(filter-out $(LAYOUT_LATE_HOOKS),$(wildcard flow
 LAYOUT_CTS_ARGS := -max_skew 40 -no_inverters
 # the router's own per-net layer range for the clock trunks, sourced by the routing hooks
 export RXC_TRUNK_LAYERS_TCL := $(CURDIR)/tools/trunk_layers.tcl
+# the router's own repair on extracted wires, sourced by the hold ECO after detailed routing
+export RXC_ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
