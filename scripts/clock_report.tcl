@@ -44,6 +44,10 @@ set_propagated_clock [all_clocks]
 if { [info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The timer sees the extracted wires only once they are read back as SPEF.
+  set spef_file [file rootname $report_file].spef
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
