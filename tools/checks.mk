@@ -86,3 +86,52 @@ reset-sync-check-cases:
 	  fi; \
 	done; \
 	echo "reset sync cases: $$count run, $$missed not failing as expected"; [ $$count -gt 0 ] && [ $$missed -eq 0 ]
+
+# Port arcs of the routed block against the hand-off Liberty models, one laypnr run per side and
+# corner, from scripts/compare_views.tcl. Both corners read the hand-off SPEF, because the platform
+# has one set of extraction rules.
+VIEW_HANDOFF ?= $(BUILD)/handoff
+VIEW_DEF ?= $(BUILD)/layout/final.def
+VIEW_DIR := $(BUILD)/view_check
+VIEW_LIB_slow := SS
+VIEW_LIB_fast := FF
+view_timer = VIEW_SIDE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(3) VIEW_MODEL=$(4) \
+	VIEW_LIBS="$(call handoff_libs,$(VIEW_LIB_$(2)))" VIEW_LEFS="$(HANDOFF_LEFS)" \
+	VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_HANDOFF)/rxc.spef \
+	$(LAYOUT_TOOL) -exit -threads $(THREADS) scripts/compare_views.tcl
+
+.PHONY: view-check view-check-cases
+
+view-check: view-check-cases
+	@for input in $(VIEW_DEF) $(VIEW_HANDOFF)/rxc.spef $(VIEW_HANDOFF)/rxc_slow.lib $(VIEW_HANDOFF)/rxc_fast.lib; do \
+	  [ -f $$input ] || { echo "view check: no $$input"; exit 1; }; done
+	@mkdir -p $(VIEW_DIR)
+	@failed=0; \
+	$(foreach corner,slow fast, \
+	  rm -f $(VIEW_DIR)/block_$(corner).txt $(VIEW_DIR)/table_$(corner).rst; \
+	  if $(call view_timer,block,$(corner),$(VIEW_DIR),) > $(VIEW_DIR)/block_$(corner).log 2>&1; then \
+	    $(call view_timer,model,$(corner),$(VIEW_DIR),$(VIEW_HANDOFF)/rxc_$(corner).lib) \
+	      > $(VIEW_DIR)/model_$(corner).log 2>&1 || failed=1; \
+	    grep -E "^(==|corner|$(corner) |compare views)" $(VIEW_DIR)/model_$(corner).log; \
+	  else \
+	    tail -5 $(VIEW_DIR)/block_$(corner).log; failed=1; \
+	  fi;) \
+	[ $$failed -eq 0 ] && echo "VIEW CHECK PASS" || { echo "VIEW CHECK FAIL"; exit 1; }
+
+# A fast model written by flow/handoff.tcl from the functional constraints must fail the comparison.
+# Those leave the clocks ideal until the tree is built, so the model loses the clock insertion.
+view-check-cases:
+	@[ -f $(VIEW_DEF) ] && [ -f $(VIEW_HANDOFF)/rxc.spef ] || { echo "view check: no $(VIEW_DEF) or $(VIEW_HANDOFF)/rxc.spef"; exit 1; }
+	@dir=$(VIEW_DIR)/cases/func_sdc; rm -rf $$dir; mkdir -p $$dir; \
+	$(call view_timer,block,fast,$$dir,) > $$dir/block_fast.log 2>&1 || { tail -5 $$dir/block_fast.log; exit 1; }; \
+	HANDOFF_CORNER=fast HANDOFF_LIBS="$(call handoff_libs,FF)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+		HANDOFF_DEF=$(VIEW_DEF) HANDOFF_SDC=constraints/rxc_func.sdc HANDOFF_DIR=$$dir \
+		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
+		> $$dir/handoff_fast.log 2>&1 || { tail -5 $$dir/handoff_fast.log; exit 1; }; \
+	VIEW_LABEL=func_sdc $(call view_timer,model,fast,$$dir,$$dir/rxc_fast.lib) > $$dir/model_fast.log 2>&1; status=$$?; \
+	grep -E "^(==|corner|fast |compare views)" $$dir/model_fast.log; \
+	if [ $$status -ne 0 ] && grep -q "^compare views: func_sdc: [0-9]* arcs, [1-9][0-9]* beyond" $$dir/model_fast.log; then \
+	  echo "bad case func_sdc: fails as expected"; \
+	else \
+	  echo "bad case func_sdc: exit $$status, expected arcs beyond the tolerance"; exit 1; \
+	fi

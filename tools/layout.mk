@@ -154,14 +154,30 @@ handoff_libs = $(foreach vt,LVT SLVT,$(addprefix $(HANDOFF_PLATFORM)/lib/NLDM/as
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
 	$(HANDOFF_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 
+# The tool's own abstract, with M6 and M7 solid, goes to a folder of its own as the case that the
+# reserved track check must fail on.
+ABSTRACT_CHECK_DIR := $(BUILD)/abstract_check
+ABSTRACT_CHECK_ARGS := --tech-lef $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef --def $(LAYOUT_DIR)/final.def
+
 .PHONY: handoff
 
 handoff:
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	scripts/check_abstract_tracks_cases.sh
+	rm -rf $(HANDOFF_DIR) $(ABSTRACT_CHECK_DIR) && mkdir -p $(HANDOFF_DIR) $(ABSTRACT_CHECK_DIR)
 	HANDOFF_CORNER=slow HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
 		HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+		HANDOFF_BLOATED_LEF=$(ABSTRACT_CHECK_DIR)/rxc_bloated.lef \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
 		> $(HANDOFF_DIR)/handoff_slow.log 2>&1
+	grep '^abstract:' $(HANDOFF_DIR)/handoff_slow.log
+	python3 scripts/check_abstract_tracks.py --lef $(HANDOFF_DIR)/rxc.lef $(ABSTRACT_CHECK_ARGS) \
+		> $(HANDOFF_DIR)/abstract_tracks.rpt; status=$$?; cat $(HANDOFF_DIR)/abstract_tracks.rpt; exit $$status
+	python3 scripts/check_abstract_tracks.py --lef $(ABSTRACT_CHECK_DIR)/rxc_bloated.lef $(ABSTRACT_CHECK_ARGS) \
+		> $(ABSTRACT_CHECK_DIR)/bloated_tracks.rpt; status=$$?; cat $(ABSTRACT_CHECK_DIR)/bloated_tracks.rpt; \
+		if [ $$status -eq 1 ] && grep -q '^M6: 0 of [1-9]' $(ABSTRACT_CHECK_DIR)/bloated_tracks.rpt \
+			&& grep -q '^M7: 0 of [1-9]' $(ABSTRACT_CHECK_DIR)/bloated_tracks.rpt; then \
+			echo "bloated abstract: fails as expected"; \
+		else echo "bloated abstract: exit $$status, expected 1 with no reserved track open"; exit 1; fi
 	HANDOFF_CORNER=fast HANDOFF_LIBS="$(call handoff_libs,FF)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
 		HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
