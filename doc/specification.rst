@@ -1123,12 +1123,12 @@ along a chain.
 =============  ======  ==================
 Chains         Count   Flops per chain
 =============  ======  ==================
-core           16      1,393 to 1,394
+core           16      1,392 to 1,393
 ring           1       163
 =============  ======  ==================
 
-That is 22,452 scan flops in all. The scan shift simulation of the placed netlist shifted 1,650
-cycles through all 17 chains with no mismatch. Clock gates are the
+That is 22,450 scan flops in all on the released layout. The scan shift simulation of its
+routed netlist shifted 1,649 cycles through all 17 chains with no mismatch. Clock gates are the
 ICG cell behind ``rxc_clock_gate`` with the test enable on ``scan_en``, so gated flops shift.
 ``scan_en`` is a constant in each mode. The test program changes it only while the clocks are
 stopped and holds both resets inactive during shift.
@@ -1265,6 +1265,17 @@ is built would make that leaf late. The macros' inputs need 50 ps of hold in the
 views. Hold is repaired with a margin of 20 ps at the fast corner, because a 10 ps margin left
 the extracted block short of hold on west input ports.
 
+Every input port must meet hold at the fast corner by at least 10 ps on the sign-off extraction,
+because the chip times the block from its Liberty model and a flat check at the top can read a
+few picoseconds worse. The repairs after the tree and at global route work on estimated wires, and
+on some west input nets the estimate read up to 24 ps more hold than extraction does (run
+layout-09). A port path also gets no reconvergence credit for the clock tree that it shares with
+the register that its budget counts from, so the 5 % early and late derate on about 180 ps of tree
+costs every input about 18 ps at FF. After detailed routing the flow therefore extracts the block
+and repairs hold once more with every data input's minimum delay tightened by 12 ps, then puts the
+budgets back. That step added 88 hold buffers and resized 547 cells, and every input port now
+meets hold at FF by 16.4 ps or more.
+
 The clock report on the first routed block of the frozen RTL (run layout-04, run 2, extracted
 parasitics) gave these offsets from the flops' mean arrival. They rest on the typical-only macro
 views and are estimates.
@@ -1299,8 +1310,13 @@ M6, M7     0.16         5.12         VDD and VSS straps, each filling the three 
 M8, M9     1.6          6.0          mesh that carries the block's supply pins
 =========  ===========  ===========  ==================================================
 
-The widths on M6 and M7 are the widest that keep legal spacing to both neighbouring reserved
-tracks. The first routed block had 0.032 um straps there and an M8 mesh 21.6 um apart, and the
+The widths on M6 and M7 keep the minimum spacing (0.032 um) to a minimum-width wire on each
+neighbouring reserved track. The kit asks 0.072 um beside a shape wider than 0.033 um, though, so a
+chip wire on a reserved track next to a strap would break that rule. That makes 242 of the 1,225
+reserved M6 tracks and 152 of the 772 reserved M7 tracks unusable for the chip, the two beside each
+of the 121 M6 and 76 M7 straps. Straps of 0.08 um would keep 0.072 um to both neighbours. The grid
+stays as built for this release, and the abstract gives the strap stripes their real width, so the
+chip's router keeps off those tracks. The first routed block had 0.032 um straps there and an M8 mesh 21.6 um apart, and the
 static IR review of that block (run layout-05) found 216 mV (30.9 %) of drop on VDD, because the
 current ran along the thin M6 and M7 straps to the sparse M8 straps. The grid above replaced it,
 first with M5 straps every 2.7 um (run layout-06, worst VDD 36 mV or 5.15 % in the project's own
@@ -1309,18 +1325,90 @@ clusters of the CRC trees, whose current ran along the thin M1 and M2 rails to t
 project's own review of layout-07 reads 27.2 mV (3.89 %) on VDD and 26.8 mV (3.83 %) on VSS.
 
 Static IR drop must stay within 3 % on each rail (21 mV at the nominal 0.7 V). The sign-off
-command judges it at the typical corner with 3 mW in each macro, 42 mW for the 14, and the cells'
-power from the workload run's activity, and it feeds each rail over all of the block's M9 straps.
-On the layout of commit 7135148 it reads 7.14 mV (1.02 %) on VDD and 7.22 mV (1.03 %) on VSS at
-180 mW (run signoff-02). That is the block's own share, and the drop in the chip's grid above M9
-comes on top of it. The macro figure is an estimate on abstract models, so the IR result is an
-estimate too.
+command judges it at the typical corner and feeds each rail over all of the block's M9 straps.
+Cell power comes from the activity of the bench's workload run, the sustained run that measures
+the stated throughput and gives the activity for power. Each macro adds 3 mW, 42 mW for the 14, to the 62 mW that the macros'
+abstract Liberty views give, so the macros draw 104 mW in every run. This is the block's own
+share, and the drop in the chip's grid above M9 comes on top of it. The macro figures rest on
+abstract, typical-only models, so every power and IR figure below is an estimate.
+
+The workload run also holds reset, the register set-up over the ring and the slower cases after
+its stream, so its average over all 5,868 ns understates the block at full rate. The stream
+sends 1,024 payload flits back to back. The west input then has a valid 512-bit beat in every
+core cycle from 111 ns to 4,207 ns of the run, and ``sw_data`` forwards one in every cycle from
+128 ns to 4,224 ns. A beat in every cycle is the PHY's full rate. The payload is random, and
+49.9 % of the bits of ``phy_rx_data`` change from one valid beat to the next, as do 49.9 % of the
+bits of ``sw_data``. The capture copies, the flit CRC trees and the data buffer take every beat,
+so their activity rises and falls with that of the data. Random data is heavy but not the worst
+pattern, because a payload that alternates between complements would change every bit. No run of
+the bench has such a payload. The stream carries bulk transfers:
+
+===============================  ===================================================
+Workload stream                  Figure
+===============================  ===================================================
+TLPs                             902: MWr 56 %, CplD 34 %, MRd 6 %, MsgD 4 %
+Payload per TLP with data        67 DW on average, 1 to 128 DW
+TLP bytes of the flits           94 % payload, 5.5 % header, 0.5 % digest
+Flits that carry payload         1,024 of 1,024, all forwarded on ``sw_data``
+Descriptors                      0.22 per cycle
+===============================  ===================================================
+
+The sign-off configuration for IR (``signoff/rxc_busy.toml``) therefore counts the workload's
+activity from 150 ns to 4,150 ns only, 4,000 cycles that lie inside the stream at both ports. The
+window must move with the stream if the bench's start-up or the case files change.
+
+No other run of the bench holds the 512-bit paths at full rate for as long. The table gives each
+run's longest stretch of back-to-back west beats and its toggle rates between valid beats, as
+``scripts/workload_activity.py`` reads them from the case files. The script counts the bench's
+waits for quiet outputs and for ring answers as no cycles, so the other runs' bursts can only be
+shorter than shown.
+
+=========  ===============  ===================  ===================  ==================
+Run        Longest west     ``phy_rx_data``      ``sw_data``          Descriptors per
+           burst (cycles)   toggle (%)           toggle (%)           payload flit
+=========  ===============  ===================  ===================  ==================
+workload   4,096            49.5                 49.6                 1.16
+stalls     1,200            43.9                 49.4                 2.08
+ringreset  880              50.0                 50.0                 4.76
+replay     640              26.4                 22.1                 1.22
+credits    600              48.9                 49.6                 3.84
+errors     264              32.9                 38.8                 4.26
+resets     120              46.0                 47.1                 4.18
+small      88               47.4                 48.3                 12.63
+ring       0                none                 none                 none
+=========  ===============  ===================  ===================  ==================
+
+The header path is busiest with small TLPs, not with the workload. The ringreset run fills its
+880-cycle burst at full west rate with TLPs of 1 to 32 DW, 1,048 of them, more than ``sw_hdr``
+can carry at one per cycle, where the workload's stream has 902 in 4,096 cycles. The sign-off
+command's power check over that burst (130 ns to 990 ns of the ringreset run) reads 197.6 mW,
+about 5 mW or 2.5 % more than the workload's window. That burst lasts 880 cycles and is not
+sustained, so the workload's window stays the case for IR. Its worst drop is no higher anyway,
+because the drop is set at the macros. The stalls run's burst (160 ns to 1,340 ns) reads 181.7 mW. The whole run and
+the window are from the released layout (runs signoff-03 and ir-01), the ringreset burst from the
+layout before the hold ECO (run ir-01), on which the other two rows read the same to 0.1 mW:
+
+=====================================  ==========  ==========  ===========  ===========
+Activity                               Power       Cells       VDD drop     VSS drop
+=====================================  ==========  ==========  ===========  ===========
+workload, whole run (0 to 5,868 ns)    179.6 mW    75.7 mW     7.14 mV      7.21 mV
+                                                               (1.02 %)     (1.03 %)
+workload, window (150 to 4,150 ns)     192.7 mW    88.5 mW     7.17 mV      7.26 mV
+                                                               (1.02 %)     (1.04 %)
+ringreset, burst (130 to 990 ns)       197.6 mW    93.4 mW     7.17 mV      7.25 mV
+                                                               (1.02 %)     (1.04 %)
+=====================================  ==========  ==========  ===========  ===========
+
+The worst drop on both rails lies at the pins of the data buffer's macros, whose power hardly
+depends on the activity, so 17 % more cell power in the window moves the worst drop by less than
+1 %. Glitch power is not counted, because the activity comes from a simulation without cell
+delays.
 
 The project's own review (``make ir-review``) runs the same kind of analysis with its default
 supply sources on the top metal, and takes every cell's activity from the timer's default
-propagation, which is far busier than the workload. It reads
-26.8 mV (3.83 %) on VDD and 27.5 mV (3.92 %) on VSS on the same layout. It gives no verdict and
-serves to find hot spots, such as the CRC clusters above.
+propagation, which is far busier than the workload. On the layout of commit 7135148 it reads
+26.8 mV (3.83 %) on VDD and 27.5 mV (3.92 %) on VSS. It gives no verdict and serves to find hot
+spots, such as the CRC clusters above.
 
 Manufacturability rules
 =======================
