@@ -1,7 +1,7 @@
 # Hold ECO on the routed block: input ports on extracted wires
 
 # Input ports must keep 12 ps of hold at the fast corner on the wires that sign-off extracts. The
-# global-route estimate read up to 17 ps more hold on some west input nets than extraction does, so
+# global-route estimate read up to 24 ps more hold on some west input nets than extraction does, so
 # the margin of the earlier repairs does not reach the ports. The port budgets are tightened by the
 # margin for this repair alone and put back afterwards.
 set port_hold_margin 12

@@ -13,3 +13,6 @@ signoff-full3,commit c00d06e (RTL 1437445); sign-off command on the routed layou
 layout-08-run1,commit f71c8a9 (reset synchronizers and east input flops; 88139 cells); flow as layout-07,routed,0.022,0.000,not read,not read,0,59698
 layout-08-run2,commit 7135148 (run 1 plus the header log room table; 88251 cells); flow as layout-07,routed,0.017,0.000,0.0005,720,0,59698
 signoff-02,commit 7135148; sign-off command on the routed layout of layout-08 run 2,signed off,0.0289,0.000,0.0029,720,0,59698
+layout-09,flow of commit a186d2f (hold ECO after detailed routing) on the RTL of 7135148,routed,0.0289,0.000,0.0155,not read,0,59698
+signoff-03,flow a186d2f with the bench of 5ac318b; sign-off command with --record on the layout of layout-09,signed off,0.0289,0.000,0.0155,not read,0,59698
+ir-01,power and ir over the workload's window 150-4150 ns on the layout of layout-09,power and ir,not read,not read,not read,not read,not read,59698
