@@ -23,6 +23,7 @@ step() {
 front() {
     step front "sign-off lock, design, bench, coverage and mutants" \
         signoff run signoff/rxc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
+    step front "header log inputs behind registers" make header-log-inputs-check
 }
 
 placed_checks() {
@@ -58,9 +59,9 @@ echo "##### summary"
 cat build/ci/*.result
 total=$(cat build/ci/*.result | wc -l)
 failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
-# Thirteen steps in all; a lane that stopped early leaves fewer lines.
-if [ "$total" -ne 13 ]; then
-    echo "ci: $total of 13 steps reported"
+# Fourteen steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 14 ]; then
+    echo "ci: $total of 14 steps reported"
     failed=$((failed + 1))
 fi
 echo "ci: $((total - failed)) passed, $failed failed"

@@ -23,13 +23,16 @@ step "synthesis" make synth
 step "layout to GDS" make layout
 step "hand-off views" make handoff
 step "sign-off command" signoff run signoff/rxc.toml -j 4
+step "IR drop over the workload's busiest window" signoff run signoff/rxc_busy.toml --only power,ir -j 4 --out build/signoff-busy
+step "hand-off timing models against the routed block" make view-check THREADS=4
 step "manufacturability rules" make rule-check
-step "clock groups" make clock-report
+step "clock groups on the routed block" make clock-report CLOCK_DEF=build/layout/final.def CLOCK_EXTRACT=1
 step "floorplan and scan targets" make floorplan-check CHECKS_DEF=build/layout/final.def
 step "utilization and SLVT share" make area-vt-check CHECKS_DEF=build/layout/final.def
 step "scan shift through every chain" make scan-shift CHECKS_DEF=build/layout/final.def
 step "control outputs known after reset" make reset-xcheck
 step "reset synchronizer unit bench" make reset-sync-check
+step "header log inputs behind registers" make header-log-inputs-check
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
