@@ -367,8 +367,9 @@ they are estimates.
 Status of the checks
 ====================
 
-The checks below ran on the RTL of commit 7135148 or on its layout (run layout-08, run 2), unless
-the row says otherwise. Layout figures rest on the typical-only SRAM views and are estimates.
+The checks below ran on the RTL of commit 7135148, which is unchanged since, or on the released
+layout (run layout-09, signed off in run signoff-03), unless the row says otherwise. Layout figures
+rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +380,9 @@ the row says otherwise. Layout figures rest on the typical-only SRAM views and a
      - Open
    * - Top-level bench
      - All nine runs pass under the sign-off command, with a line rate of 100 %, an Ack/Nak
-       latency of 5 cycles and a descriptor drain of 100 % (run signoff-02).
-     - the case of row 18
+       latency of 5 cycles and a descriptor drain of 100 % (run signoff-03).
+     - the header queue's read-out and full-drop events in the same cycle as parser and DLPE
+       events (row 18)
    * - Coverage
      - passes: 99.8 % of lines (1,641 of 1,644) and 99.1 % of branches (565 of 570)
      -
@@ -393,13 +395,13 @@ the row says otherwise. Layout figures rest on the typical-only SRAM views and a
        expected, in the latest run of ``make model`` (46 s)
      -
    * - Equivalence
-     - The routed netlist is proved equal to the RTL as a whole in under two minutes, and the
-       placed netlist both as a whole and unit by unit (all 13 units, the top with its units as
+     - The routed netlist of the released layout, hold ECO included, is proved equal to the RTL
+       as a whole in 40 s, and the placed netlist both as a whole and unit by unit (all 13 units, the top with its units as
        boxes, and the flat netlist against the unit-keeping synthesis). The sign-off command's
        equiv and rtl checks pass.
      -
    * - Scan shift
-     - passes on the placed netlist, 17 chains, 1,649 shift cycles
+     - passes on the routed netlist, 17 chains, 1,649 shift cycles
      -
    * - Reset X-check
      - all 12 control outputs stay known for 300 cycles of each domain after reset, on the RTL
@@ -410,11 +412,17 @@ the row says otherwise. Layout figures rest on the typical-only SRAM views and a
      -
    * - Routed block
      - no router marker, no trunk wire off M6 and M7, no padding violation, no shape on a
-       reserved track; sign-off slack, electrical, clocks, lvs and drc are in the README
+       reserved track; every input port meets hold at FF by 16.4 ps or more after the hold ECO
+       (run layout-09); sign-off slack, electrical, clocks, lvs and drc are in the README
+     - the reserved tracks beside the M6 and M7 supply straps are too close to them for a chip
+       wire under the kit's spacing rule for wide metal (specification, Power grid)
+   * - Header log inputs
+     - no input port reaches the header log's record, configuration or write inputs without a
+       register (``make header-log-inputs-check``); its bad case fails
      -
    * - East inputs
      - every east and south input reaches a flop's D pin through buffers alone, or an inverter
-       pair on ``sw_msg_ready`` (run layout-08)
+       pair on ``sw_msg_ready`` (run layout-08, before the hold ECO; not traced again)
      -
 
 The surviving mutant
