@@ -6,100 +6,99 @@ the 64-bit flit CRC, the flit sequence numbers and the partner's Ack/Nak, parses
 per cycle, checks format, length, type, poison and ECRC, keeps the receive credits of two VCs, holds
 each flit in a 32-slot buffer until its verdict, and forwards good flits and one descriptor per TLP to
 the switch core. Errors are recorded in AER registers that the 400 MHz management ring reads and
-writes. It is one flat ASAP7 block with 14 SRAM macros, timed at SS 0.63 V 100 C and FF.
+writes. It is one flat ASAP7 block with 14 SRAM macros, timed at SS 0.63 V 100 C and FF, and the
+switch places 18 copies of it.
 
-![routed block](runs/pictures/routed.png)
+![rxc routed block](runs/pictures/block.png)
 
-The routed block of commit 7135148 (run layout-08), power and ground left out.
-
-West (PHY) is on the left, east (switch core) on the right. The two register-file columns of the data
-buffer stand in the middle, the header queue column near the east edge and the header log at the north
-edge; the west third holds capture, CRC, parser and ECRC.
-
-The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
-
-## Status
-
-**Signed off: SIGNOFF PASS.** The whole sign-off run with `--record` on the routed block of commit
-7135148 passed all 28 checks that apply (run signoff-02, runs/signoff-02-review-fixes.rst); antenna,
-frozen, rebuilt, levels and faults had nothing to judge. The project's own checks pass on that layout:
-rule check, clock report, floorplan and scan targets, Vt share, scan shift, reset X-check and the
-reset synchronizer's unit bench. One row stays in [signoff/pending](signoff/pending), the project's
-`limit_cells`, because the locked cell limit misstates the requirements (below). Figures that rest on
-the typical-only SRAM views (power, IR drop, timing through the macros) are estimates.
-
-RTL freeze was declared at commit 1437445, which fixed the outline (core 193.104 x 309.150 um, die
-197.424 x 313.470 um, 61,886 um2). Three RTL changes followed, each for a reason from a review or a
-proof, and the outline stayed as frozen: the reset synchronizers assert on a clock edge (design
-review, row 28), the east ready and release inputs go straight into flops (row 26), and the header
-log's room table is defined at every index, which let its equivalence proof finish.
-
-Figures below come from commit 7135148 (RTL and flow), through the stages that `make signoff` runs,
-and from that layout's sign-off run (runs/signoff-02-review-fixes.rst), unless the row names another
-source.
+The released layout (run signoff-03): macros outlined and named, standard cells shaded by unit,
+long signal wires dimmed, supplies left out (`make readme-picture`). The PHY is on the west (left)
+edge and the switch core on the east.
 
 ## Targets and results
 
+Figures come from the release layout, the routed block of the flow of commit a186d2f with the RTL of
+commit 7135148 (unchanged since), and from its whole sign-off run with `--record`, run signoff-03
+([runs/signoff-03-final.rst](runs/signoff-03-final.rst)), unless the row names another source. Figures
+that rest on the typical-only SRAM views (power, IR drop, timing through the macros) are estimates.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 ns, no negative slack | WNS +28.9 ps at SS (func); +170 ps at TT, +206 ps at FF; shift mode +9.78 ns | sign-off slack, both modes, SS, TT and FF |
-| Hold | no negative slack | +2.9 ps at FF, +6.6 ps at TT, +12.9 ps at SS, on the west input `phy_rx_data[467]` | sign-off slack |
+| Core clock, setup | 1.0 ns, no negative slack | WNS +28.9 ps at SS (func); +157 ps at TT, +197 ps at FF; shift mode +4.75 ns at SS | sign-off slack, both modes, SS, TT and FF |
+| Hold | no negative slack | +15.5 ps at FF, +25.8 ps at TT, +37.8 ps at SS (an internal header log path) | sign-off slack |
+| Hold at every input port, FF | at least 10 ps, for timing at the top from the Liberty model | +16.4 ps or more (west inputs +27.0 ps or more; 2.9 ps before the hold ECO) | timer with extraction, run layout-09 |
 | Line rate, east data port | 100 % | 100 % | bench run workload (`FIGURE line_rate_pct`) |
 | Ack/Nak latency | at most 7 edges | 5 edges | bench run workload |
 | Descriptor drain, 22-byte TLPs | one per cycle while queued | 100 % | bench run small |
-| Static IR drop per rail | 3 % | 1.02 % VDD (7.14 mV), 1.03 % VSS (7.22 mV) at 180 mW | sign-off ir, workload activity, each rail fed over the block's M9 straps (estimate: typical-only SRAM views, 3 mW per macro) |
+| Static IR drop per rail | 3 % | 1.02 % VDD (7.14 mV), 1.03 % VSS (7.21 mV) at 179.6 mW, whole workload run; 1.02 % VDD (7.17 mV), 1.04 % VSS (7.26 mV) at 192.7 mW over the workload's full-rate window | sign-off ir, each rail fed over the block's M9 straps (estimate: typical-only SRAM views, 3 mW per macro); window: run ir-01 |
+| Die area | at most 61,887 um2 (outline frozen at RTL freeze) | 61,886.5 um2 (197.424 x 313.470 um) | sign-off goals |
+| Utilization at freeze | 45 % (standard-cell area of the scan netlist plus the macro area, over the core) | 44.92 % (15,233 um2 of cells and 11,584 um2 of macros over 59,698 um2); 50.24 % as routed | `make floorplan-check`, `make area-vt-check` |
+| Cells | an estimate of about 48,000 until trial synthesis; corrected plan 91,249 at the first synthesis; locked ceiling 96,000 | 88,237 (the command's count of the synthesized netlist; synthesis counts 88,251 with 22,470 registers) | sign-off size; runs/synth-01-first-count.rst |
 | Manufacturability rules | 0, 0, 0 | 0 um trunk wire off M6/M7, 0 padding faults, 0 shapes on reserved tracks | `make rule-check` |
-| Utilization at freeze | 45 % | 44.92 % (scan netlist cells over the core, macros aside) | `make floorplan-check` on the placed block |
-| SLVT share | at most 35 % of cells | 4.63 % of the routed block's cells | `make area-vt-check` on the routed block |
-| Port registers, macro clock pins | within 30 ps of the flops' mean | ports within 14.2 ps (SS) and 13.9 ps (FF), macros within 12.8 and 11.3 ps | `make clock-report`; sign-off clocks passes |
-| Planned size | about 48,000 cells | 88,251 cells synthesized, 22,470 registers | synthesis of commit 7135148; see runs/synth-01-first-count.rst |
+| Reserved tracks open in the abstract | every fourth M6 and M7 track | 1,225 of 1,225 on M6, 772 of 772 on M7 (of which 242 and 152 sit beside a supply strap, see Open) | `make handoff` |
+| SLVT share | at most 35 % of cells | 4.62 % of the routed block's cells | `make area-vt-check` |
+| Port registers, macro clock pins | within 30 ps of the flops' mean | ports within 16.7 ps (SS) and 14.8 ps (FF), macros within 9.3 and 7.3 ps, on extracted wires | `make clock-report CLOCK_EXTRACT=1`; sign-off clocks passes |
 | Router markers, opens and shorts | 0 | 0 | sign-off routing |
 | DRC and LVS | no class beyond a stock block's; every pin traced | drc passes (0 markers outside the stock rules, on the command's 128 of 640 windows); lvs passes | sign-off drc and lvs |
 | Coverage | 90 % lines and branches | 99.8 % lines, 99.1 % branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
-| Landing checks | about 20 minutes | 10.9 minutes in a clean clone, 13 steps passing | `.ci/run` with an empty HOME |
+| Timing models | within 5 ps of the routed block on the compared arcs | within 0.3 ps at both corners | `make view-check`, run views-01 |
+| Landing checks | about 20 minutes | 10.9 minutes in a clean clone of commit 01d013e, 13 steps passing; the header log input trace added since takes seconds | `.ci/run` with an empty HOME |
+
+Where the cells go: the parser holds each 512-bit beat for about 13 stages in flops, eight until its
+flit's verdict and five more until the credit decisions of its TLPs, about 7,000 registers. That is
+the block's largest area item, and it is not changed before release (specification, Cells and area).
+
+## Release 1.0
+
+Version 1.0 is cut from the commit that adds this section. Its figures are those above, from run
+signoff-03 on the layout that this tree builds. The release is checked from a clean clone of that
+commit by `make signoff` end to end and then `signoff run signoff/rxc.toml --release` with the lock
+compared; both are recorded in runs/release-1.0.rst with their verdicts. Open at the release: the
+items under Open below.
 
 ## What is closed and open
 
-Closed: the specification and interface, the two replay models (`make model`), the full RTL at 4 header
-slots with all 14 macros, the self-checking bench (nine runs, passing under the sign-off command and in
-the four-state simulator) with the directed cases of both plan reviews but one, the reset
-synchronizer's unit bench, coverage and mutants, constraints for the func and shift modes, the
-floorplan, power grid, scan (17 chains), clock tree, routing and GDS, the hand-off views
-(`make handoff`), the rule check, and the equivalence of the placed and routed netlists with the RTL,
-whole and unit by unit. Every east and south input now goes straight into a flop (run layout-08).
-`make signoff` ran as one command in a clean clone of commit ae1c79d, with an empty HOME, in 122
-minutes: synthesis, layout to GDS and the hand-off views gave a DEF and a synthesized netlist identical
-to those of run signoff-02, the sign-off command gave SIGNOFF PASS (its record check within 2 % of
-runs/signoff.csv; lock is not applicable there, since a clone has no lock to compare), and all 11
-steps passed.
+Closed: the specification and interface, the integration notes
+([doc/integration.rst](doc/integration.rst)), the two replay models (`make model`), the full RTL at 4
+header slots with all 14 macros, the self-checking bench (nine runs, passing under the sign-off
+command and in the four-state simulator) with the directed cases of both plan reviews, among them
+the DLPE meeting one to four parser events with the staging queue holding 0 to 4 entries (design
+review, row 18), the reset synchronizer's unit bench, coverage and mutants, constraints for the func
+and shift modes, the floorplan, power grid, scan (17 chains), clock tree, routing, the hold ECO on
+the routed block, GDS, the hand-off views (`make handoff`) with an abstract that keeps the reserved
+tracks open and timing models checked against the block, the rule check, and the equivalence of the
+placed and routed netlists with the RTL, whole and unit by unit. The locked cell limit is a ceiling
+at twice the requirements' estimate and no longer a pending row, so [signoff/](signoff/) lists
+nothing as pending.
 
 Open:
 
-- the locked limit `cells = 96000` misstates the requirements' plan of about 48,000 cells; the block
-  synthesizes to 88,251 (runs/synth-01-first-count.rst gives the reason, mostly the parser's held
-  beats), listed as `limit_cells` in [signoff/pending](signoff/pending);
-- the bench does not build the case of review row 18 (a flit check DLPE in the same cycle as parser
-  events while the header log's staging queue is partly full), because the reference model does not
-  order the events of one cycle between the two sources;
-- hold at the west input `phy_rx_data[467]` is met by only 2.9 ps at FF with the specification's
-  minimum input delay of 0;
-- the static IR figure is the block's own share with the supply at every M9 strap; the chip's grid
-  above adds to it, and the project's own review with the timer's default activity reads 3.83 % and
-  3.92 % (specification, Power grid).
+- under the kit's spacing rule for wide metal, the reserved tracks beside the 0.16 um M6 and M7
+  supply straps (242 of 1,225 on M6, 152 of 772 on M7) cannot carry a chip wire; straps of 0.08 um
+  would free them, and the grid stays as built for this release (specification, Power grid);
+- mutant 16, which clocks one header log staging slot on the falling edge, survives; no stimulus at
+  the ports tells it apart, which the design review shows (section The surviving mutant);
+- the bench does not order the header queue's read-out and full-drop events against parser and DLPE
+  events of the same cycle (design review, row 18);
+- the static IR figures are the block's own share with the supply at every M9 strap; the chip's grid
+  above adds to them; the project's default-activity probe reads 3.83 % and 3.92 % on the layout of
+  commit 7135148 (specification, Power grid);
+- no placement of several copies and no chip-level route over the block has been built.
 
 ## Building
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks that CI runs (this is the test command) |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, the sign-off command and the project's own checks |
-| `make synth`, `make place`, `make layout` | synthesis, layout through placement, layout to GDS |
-| `make handoff` | hand-off views of the routed block in build/handoff: GDS, netlist, LEF abstract, SPEF, Liberty at the slow and fast corners, pin order, constraints and the rule check report |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, the sign-off command, the IR run over the workload's busiest window and the project's own checks |
+| `make synth`, `make place`, `make layout` | synthesis, layout through placement, layout to GDS (with the hold ECO after detailed routing) |
+| `make handoff` | hand-off views of the routed block in build/handoff: GDS, netlist, LEF abstract with the reserved tracks open and its track count, SPEF, Liberty at the slow and fast corners, pin order, constraints and the rule check report |
+| `make view-check` | the hand-off timing models against the timer on the routed block, with a bad model that must fail |
 | `make equiv EQUIV_NETLIST=...`, `make equiv-units EQUIV_NETLIST=...` | equivalence of a flat netlist with the RTL, whole and unit by unit |
 | `make bench` | every run of the top-level bench in the simulator |
-| `make reset-sync-check` | the reset synchronizer's unit bench, with its bad case |
+| `make reset-sync-check`, `make header-log-inputs-check` | the reset synchronizer's unit bench, and the trace showing that no input port reaches the header log's inputs without a register, each with its bad case |
+| `make readme-picture` | the picture above, from the routed DEF (needs Python's matplotlib) |
 | `make model` | the flit replay models (outside CI; needs the Debian package rumur) |
 
 Build results go to `build/`, which may be a link to a larger disk. Runs and their records are in
@@ -110,6 +109,6 @@ Build results go to `build/`, which may be a link to a larger disk. Runs and the
 The project needs the machine's sign-off command, `signoff`, which judges every result; only its
 SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are
 named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
-OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout, Verilator, Python 3 and rumur (for
-`make model`) are used as installed. The functional SDC sources the sign-off command's SDC helper
-(`at_mean_arrival`), which the top must have as well.
+OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout, Yosys, Verilator, Python 3 with
+matplotlib (for the picture) and rumur (for `make model`) are used as installed. The functional SDC
+sources the sign-off command's SDC helper (`at_mean_arrival`), which the top must have as well.
