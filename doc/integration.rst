@@ -488,7 +488,7 @@ Every fourth M6 and M7 track is reserved for the chip's routes across the block.
 shape on these tracks. The tracks are counted from the block's first track on each layer, and their
 positions are measured from the lower-left corner of the die.
 
-.. list-table:: Reserved tracks (routed block of commit c5877c1)
+.. list-table:: Reserved tracks (release layout)
    :header-rows: 1
    :widths: 12 16 44 14 14
 
@@ -541,8 +541,15 @@ must exist already, either from ``make layout`` or from ``make signoff``, which 
 layout and the hand-off in turn. The target clears ``build/handoff`` and runs the router twice,
 one run per corner. A timing model written with two corners loaded would take its delays from
 both. Each run reads the corner's cell libraries, the macros' typical views, the routed DEF and
-``rxc_views.sdc``, and extracts parasitics. The target then copies the GDS and the constraints and
-runs the rule check. The tools that run each step are listed in tools/README.rst.
+``rxc_views.sdc``, and extracts parasitics. The slow run also writes the abstract and the reserved
+track count (section Reserved tracks). The target then copies the GDS and the constraints and runs
+the rule check. The tools that run each step are listed in tools/README.rst.
+
+``make view-check`` times twelve port arcs at each corner both on the routed block with its SPEF and
+on the Liberty model in a wrapper, under the same budgets. On the release layout the two agree
+within 0.3 ps on every arc (run views-01). Time the models with propagated clocks. A model carries
+the block's insertion delay in its arcs, and with an ideal clock at the model's pin the timer takes
+it back out, which moved the arcs by 35 to 206 ps in a trial (run views-01).
 
 .. list-table:: Files in ``build/handoff``
    :header-rows: 1
@@ -595,7 +602,8 @@ involves macro timing or macro power is an estimate:
 * setup and hold slack on paths into and out of the macros
 * the macro clock pin offsets and the insertion delay, since the tree was built against the macros'
   pin loads
-* the power of 180 mW, with 3 mW assumed for each macro, and the static IR drop that depends on it
+* the power of 179.6 mW (192.7 mW over the workload's full-rate window), with 3 mW assumed for
+  each macro, and the static IR drop that depends on it
 * the macro area, and so the utilization of the core
 
 Open items
