@@ -16,3 +16,4 @@ signoff-02,commit 7135148; sign-off command on the routed layout of layout-08 ru
 layout-09,flow of commit a186d2f (hold ECO after detailed routing) on the RTL of 7135148,routed,0.0289,0.000,0.0155,not read,0,59698
 signoff-03,flow a186d2f with the bench of 5ac318b; sign-off command with --record on the layout of layout-09,signed off,0.0289,0.000,0.0155,not read,0,59698
 ir-01,power and ir over the workload's window 150-4150 ns on the layout of layout-09,power and ir,not read,not read,not read,not read,not read,59698
+release-1.0,commit 0c40933 from a clean clone: make signoff (14 of 14 steps) then signoff --release,signed off (release),0.0289,0.000,0.0155,not read,0,59698

@@ -43,7 +43,7 @@ that rest on the typical-only SRAM views (power, IR drop, timing through the mac
 | Coverage | 90 % lines and branches | 99.8 % lines, 99.1 % branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | Timing models | within 5 ps of the routed block on the compared arcs | within 0.3 ps at both corners | `make view-check`, run views-01 |
-| Landing checks | about 20 minutes | 10.9 minutes in a clean clone of commit 01d013e, 13 steps passing; the header log input trace added since takes seconds | `.ci/run` with an empty HOME |
+| Landing checks | about 20 minutes | 7.7 minutes in a clean clone of commit 0c40933, 14 steps passing | `.ci/run` with an empty HOME |
 
 Where the cells go: the parser holds each 512-bit beat for about 13 stages in flops, eight until its
 flit's verdict and five more until the credit decisions of its TLPs, about 7,000 registers. That is
@@ -51,11 +51,14 @@ the block's largest area item, and it is not changed before release (specificati
 
 ## Release 1.0
 
-Version 1.0 is cut from the commit that adds this section. Its figures are those above, from run
-signoff-03 on the layout that this tree builds. The release is checked from a clean clone of that
-commit by `make signoff` end to end and then `signoff run signoff/rxc.toml --release` with the lock
-compared; both are recorded in runs/release-1.0.rst with their verdicts. Open at the release: the
-items under Open below.
+Version 1.0 is commit 0c40933, and the figures above are its figures: it rebuilds the synthesized
+netlist and DEF of run signoff-03 with the same checksums. From a clean clone of that commit with an empty HOME,
+`make signoff` ran end to end in 99 minutes with all 14 steps passing, and its sign-off step gave
+`SIGNOFF PASS rxc: 29 passed` with the lock compared and the record within 2 % of runs/signoff.csv.
+`signoff run signoff/rxc.toml --release` then passed in the same clone in 43 minutes: `SIGNOFF
+PASS rxc: 29 passed`, with the release bars and nothing open in the configuration. Both runs are
+recorded in [runs/release-1.0.rst](runs/release-1.0.rst). The commits after 0c40933 change only
+documents and run records. Open at the release: the items under Open below.
 
 ## What is closed and open
 
