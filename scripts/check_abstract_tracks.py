@@ -24,6 +24,27 @@ def statement(words, index):
     return words[index:end], end + 1
 
 
+def spacing_table(fields, layer, path):
+    """Run lengths and (width, spacings) rows of a SPACINGTABLE PARALLELRUNLENGTH statement, in um."""
+    if fields[1:2] != ["PARALLELRUNLENGTH"]:
+        raise CheckError(f"{' '.join(fields[:2])} for {layer} in {path} is not handled")
+    try:
+        start = fields.index("WIDTH")
+        lengths = [float(word) for word in fields[2:start]]
+        rows = []
+        for index in range(start, len(fields), len(lengths) + 2):
+            row = fields[index:index + len(lengths) + 2]
+            if row[0] != "WIDTH" or len(row) != len(lengths) + 2:
+                raise ValueError
+            rows.append((float(row[1]), [float(word) for word in row[2:]]))
+    except ValueError:
+        raise CheckError(f"unreadable spacing table for {layer} in {path}: {' '.join(fields)}")
+    widths = [width for width, _ in rows]
+    if not lengths or not rows or lengths != sorted(set(lengths)) or widths != sorted(set(widths)):
+        raise CheckError(f"unreadable spacing table for {layer} in {path}: {' '.join(fields)}")
+    return {"text": " ".join(fields), "lengths": lengths, "rows": rows}
+
+
 def read_tech(path):
     words = tokens(path)
     rules = {}
@@ -46,7 +67,11 @@ def read_tech(path):
             index += 2
         else:
             fields, index = statement(words, index)
-            if layer in LAYERS and len(fields) == 2:
+            if layer in LAYERS and fields[0] == "SPACINGTABLE":
+                if "table" in rules[layer]:
+                    raise CheckError(f"more than one spacing table for {layer} in {path}")
+                rules[layer]["table"] = spacing_table(fields, layer, path)
+            elif layer in LAYERS and len(fields) == 2:
                 if fields[0] in ("WIDTH", "DIRECTION"):
                     rules[layer][fields[0]] = fields[1]
                 elif fields[0] == "SPACING":
@@ -55,6 +80,8 @@ def read_tech(path):
         for key in ("WIDTH", "SPACING", "DIRECTION"):
             if key not in rules.get(layer, {}):
                 raise CheckError(f"no {key} for {layer} in {path}")
+        if "table" not in rules[layer]:
+            raise CheckError(f"no SPACINGTABLE PARALLELRUNLENGTH for {layer} in {path}")
     return rules
 
 
@@ -89,7 +116,8 @@ def read_def_header(path):
 
 def read_abstract(path, dbu):
     """Size of the one macro in the abstract and its pin and obstruction shapes on each layer, in DEF units
-    from its lower left. A pin shape blocks a track as an obstruction does."""
+    from its lower left, each with the DESIGNRULEWIDTH or SPACING of its LAYER statement. A pin shape
+    blocks a track as an obstruction does."""
 
     def units(word):
         return round(float(word) * dbu)
@@ -100,6 +128,7 @@ def read_abstract(path, dbu):
     shapes = {}
     where = []
     layer = None
+    rule = {}
     index = 0
     while index < len(words):
         word = words[index]
@@ -125,6 +154,16 @@ def read_abstract(path, dbu):
             fields, index = statement(words, index)
             if word == "LAYER":
                 layer = fields[1]
+                rule = {}
+                options = fields[2:]
+                while options:
+                    if options[0] == "EXCEPTPGNET":
+                        options = options[1:]
+                    elif options[0] in ("DESIGNRULEWIDTH", "SPACING") and len(options) > 1:
+                        rule[options[0]] = units(options[1])
+                        options = options[2:]
+                    else:
+                        raise CheckError(f"unparsed LAYER statement in {path}: {' '.join(fields)}")
             elif word == "RECT":
                 numbers = fields[3:] if fields[1] == "MASK" else fields[1:]
                 if layer is None or len(numbers) != 4:
@@ -132,7 +171,7 @@ def read_abstract(path, dbu):
                 x0, y0, x1, y1 = (units(number) for number in numbers)
                 box = (min(x0, x1) + origin[0], min(y0, y1) + origin[1],
                        max(x0, x1) + origin[0], max(y0, y1) + origin[1])
-                shapes.setdefault(layer, []).append((where[-1], box))
+                shapes.setdefault(layer, []).append((where[-1], box, rule))
             elif not (word == "CLASS" and where[-1] == "PORT"):
                 raise CheckError(f"{word} in {where[-1]} of {path} is not handled")
         elif word in ("UNITS", "PROPERTYDEFINITIONS") and not where:
@@ -164,21 +203,44 @@ def check_layer(layer, rules, header, size, shapes):
     origin -= header["die"][1] if horizontal else header["die"][0]
     length = size[0] if horizontal else size[1]
 
-    # A wire on a track needs no shape within half the minimum width plus the minimum spacing of the
-    # track centre. A shape edge exactly at that distance is legal.
-    half_width = round(float(rules["WIDTH"]) * dbu) // 2
-    keepout = half_width + round(float(rules["SPACING"]) * dbu)
+    # spacing table in DEF units
+    table = rules["table"]
+    lengths = [round(value * dbu) for value in table["lengths"]]
+    widths = [round(width * dbu) for width, _ in table["rows"]]
+    spacings = [[round(value * dbu) for value in row] for _, row in table["rows"]]
+    wire = round(float(rules["WIDTH"]) * dbu)
+    minimum = round(float(rules["SPACING"]) * dbu)
 
+    # The row is the last one whose width the wider shape exceeds and the column the last one whose
+    # length the parallel run exceeds, as the router reads the table, so a shape exactly as wide as a
+    # row's width still takes the row before it. The plain SPACING stays a floor under the table.
+    def required(width, run):
+        row = max([index for index, value in enumerate(widths) if value < width], default=0)
+        column = max([index for index, value in enumerate(lengths) if value < run], default=0)
+        return max(minimum, spacings[row][column])
+
+    # A minimum-width wire on a track runs the whole block, so its parallel run with a shape is the
+    # shape's own extent along the track. A shape edge exactly at the required spacing is legal.
+    half_width = wire // 2
     blocked = set()
+    blocked_narrow = set()
     covers = {}
-    for _, box in shapes.get(layer, []):
+    for _, box, rule in shapes.get(layer, []):
         across = (box[1], box[3]) if horizontal else (box[0], box[2])
         along = (max(box[0] if horizontal else box[1], 0), min(box[2] if horizontal else box[3], length))
         if along[1] <= along[0]:
             continue
-        for index in crossing(across[0] - keepout, across[1] + keepout, origin, step):
-            if 0 <= index < count and index % 4 == 0:
-                blocked.add(index)
+        run = along[1] - along[0]
+        if "SPACING" in rule:
+            spacing = narrow = rule["SPACING"]
+        else:
+            width = rule.get("DESIGNRULEWIDTH", min(box[2] - box[0], box[3] - box[1]))
+            spacing = required(max(wire, width), run)
+            narrow = required(wire, run)
+        for closed, keepout in ((blocked, half_width + spacing), (blocked_narrow, half_width + narrow)):
+            for index in crossing(across[0] - keepout, across[1] + keepout, origin, step):
+                if 0 <= index < count and index % 4 == 0:
+                    closed.add(index)
         for index in crossing(across[0] + half_width - 1, across[1] - half_width + 1, origin, step):
             if 0 <= index < count and index % 4:
                 covers.setdefault(index, []).append(along)
@@ -195,11 +257,14 @@ def check_layer(layer, rules, header, size, shapes):
             reach = max(reach, end)
         if reach < length:
             uncovered.append(index)
+    wide = sorted(blocked - blocked_narrow)
     return {
-        "keepout": keepout / dbu,
+        "rule": f"{wire / dbu:.3f} um wire on each reserved track, {table['text']}",
         "reserved": len(reserved),
         "open": len(open_tracks),
+        "wide": len(wide),
         "blocked": [(origin + index * step) / dbu for index in sorted(blocked)[:5]],
+        "wide_blocked": [(origin + index * step) / dbu for index in wide[:5]],
         "others": len(others),
         "covered": len(others) - len(uncovered),
         "uncovered": [(origin + index * step) / dbu for index in uncovered[:5]],
@@ -209,7 +274,7 @@ def check_layer(layer, rules, header, size, shapes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of the block")
-    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the minimum width and spacing")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the minimum width and the spacing table")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, read up to COMPONENTS for its tracks")
     args = parser.parse_args()
 
@@ -231,11 +296,14 @@ def main():
     print(f"abstract {args.lef}, macro {macro}, {size[0] / dbu:.3f} x {size[1] / dbu:.3f} um")
     for layer, result in results.items():
         print(f"{layer}: {result['open']} of {result['reserved']} reserved tracks open, "
-              f"{result['covered']} of {result['others']} other tracks obstructed "
-              f"(keepout {result['keepout']:.3f} um each side of a reserved track centre)")
+              f"{result['covered']} of {result['others']} other tracks obstructed, "
+              f"{result['wide']} closed by the wide-metal rule alone")
+        print(f"  {result['rule']}")
         if result["open"] != result["reserved"]:
             failed = True
             print("  first blocked reserved tracks at " + ", ".join(f"{y:.3f}" for y in result["blocked"]))
+        if result["wide"]:
+            print("  first closed by the wide-metal rule at " + ", ".join(f"{y:.3f}" for y in result["wide_blocked"]))
         if result["covered"] != result["others"]:
             failed = True
             print("  first open other tracks at " + ", ".join(f"{y:.3f}" for y in result["uncovered"]))

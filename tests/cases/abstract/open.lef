@@ -1,4 +1,4 @@
-# Good case: stripes between the reserved tracks of a 1.024 um block, edges exactly at minimum spacing
+# Good case: minimum-width stripes between the reserved tracks of a 1.024 um block, edges exactly at minimum spacing
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -51,7 +51,7 @@ MACRO small
       RECT 0 0.32 1.024 0.48 ;
       RECT 0 0.576 1.024 0.736 ;
       RECT 0 0.832 1.024 1.024 ;
-    LAYER M7 ;
+    LAYER M7 DESIGNRULEWIDTH 0.032 ;
       RECT 0.064 0 0.224 1.024 ;
       RECT 0.32 0 0.48 1.024 ;
       RECT 0.576 0 0.736 1.024 ;

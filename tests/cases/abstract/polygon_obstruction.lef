@@ -46,12 +46,12 @@ MACRO small
       RECT 0 0 1.024 1.024 ;
     LAYER M5 ;
       RECT 0 0 1.024 1.024 ;
-    LAYER M6 ;
+    LAYER M6 DESIGNRULEWIDTH 0.032 ;
       RECT 0 0.064 1.024 0.224 ;
       RECT 0 0.32 1.024 0.48 ;
       POLYGON 0 0.576 1.024 0.576 1.024 0.736 0 0.736 ;
       RECT 0 0.832 1.024 1.024 ;
-    LAYER M7 ;
+    LAYER M7 DESIGNRULEWIDTH 0.032 ;
       RECT 0.064 0 0.224 1.024 ;
       RECT 0.32 0 0.48 1.024 ;
       RECT 0.576 0 0.736 1.024 ;
