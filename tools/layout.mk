@@ -131,21 +131,27 @@ clock-report:
 		openroad -exit -no_init -threads 8 scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1; \
 		status=$$?; cat $(LAYOUT_DIR)/clock_report.rpt; exit $$status
 
+RULE_DEF ?= $(LAYOUT_DIR)/final.def
+
 rule-check: rule-check-cases
-	python3 scripts/rule_check.py --def $(LAYOUT_DIR)/final.def $(RULE_LEFS) --report $(LAYOUT_DIR)/rule_check.rpt
+	python3 scripts/rule_check.py --def $(RULE_DEF) $(RULE_LEFS) --report $(LAYOUT_DIR)/rule_check.rpt
 
 rule-check-cases:
 	scripts/rule_check_cases.sh
 
-ir-review:
-	IR_DEF=$(LAYOUT_DIR)/final.def IR_REPORT=$(LAYOUT_DIR)/ir_review.rpt \
-		openroad -exit -no_init -threads 8 scripts/ir_review.tcl > $(LAYOUT_DIR)/ir_review.log 2>&1; \
-		status=$$?; cat $(LAYOUT_DIR)/ir_review.rpt; exit $$status
+IR_DEF ?= $(LAYOUT_DIR)/final.def
+IR_REPORT = $(dir $(IR_DEF))ir_review
 
-# hand-off views of the routed block: GDS, netlist, LEF abstract, SPEF and Liberty at the slow and
-# fast corners, pin order, the constraints and the rule check report; laypnr writes the views, one
-# session a corner
+ir-review:
+	IR_DEF=$(IR_DEF) IR_REPORT=$(IR_REPORT).rpt \
+		openroad -exit -no_init -threads 8 scripts/ir_review.tcl > $(IR_REPORT).log 2>&1; \
+		status=$$?; cat $(IR_REPORT).rpt; exit $$status
+
+# hand-off views of the routed block after the strap ECO: GDS, netlist, LEF abstract, SPEF and Liberty
+# at the slow and fast corners, pin order, the constraints and the rule check report; laypnr writes the
+# views, one session a corner
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LAYOUT = $(BUILD)/eco
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LEFS := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64 fakeram7_64x256,$(HANDOFF_PLATFORM)/lef/$(lef).lef)
@@ -157,7 +163,7 @@ handoff_libs = $(foreach vt,LVT SLVT,$(addprefix $(HANDOFF_PLATFORM)/lib/NLDM/as
 # The tool's own abstract, with M6 and M7 solid, goes to a folder of its own as the case that the
 # reserved track check must fail on.
 ABSTRACT_CHECK_DIR := $(BUILD)/abstract_check
-ABSTRACT_CHECK_ARGS := --tech-lef $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef --def $(LAYOUT_DIR)/final.def
+ABSTRACT_CHECK_ARGS = --tech-lef $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef --def $(HANDOFF_LAYOUT)/final.def
 
 .PHONY: handoff
 
@@ -165,7 +171,7 @@ handoff:
 	scripts/check_abstract_tracks_cases.sh
 	rm -rf $(HANDOFF_DIR) $(ABSTRACT_CHECK_DIR) && mkdir -p $(HANDOFF_DIR) $(ABSTRACT_CHECK_DIR)
 	HANDOFF_CORNER=slow HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
-		HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+		HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
 		HANDOFF_BLOATED_LEF=$(ABSTRACT_CHECK_DIR)/rxc_bloated.lef \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
 		> $(HANDOFF_DIR)/handoff_slow.log 2>&1
@@ -179,11 +185,34 @@ handoff:
 			echo "bloated abstract: fails as expected"; \
 		else echo "bloated abstract: exit $$status, expected 1 with no reserved track open"; exit 1; fi
 	HANDOFF_CORNER=fast HANDOFF_LIBS="$(call handoff_libs,FF)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
-		HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+		HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
 		> $(HANDOFF_DIR)/handoff_fast.log 2>&1
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/rxc.gds
+	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/rxc.gds
 	cp constraints/rxc_func.sdc constraints/rxc_shift.sdc constraints/rxc_common.tcl constraints/rxc_ports.tcl \
 		constraints/rxc_views.sdc $(HANDOFF_DIR)/
-	python3 scripts/rule_check.py --def $(LAYOUT_DIR)/final.def $(RULE_LEFS) --report $(HANDOFF_DIR)/rule_check.rpt
+	python3 scripts/rule_check.py --def $(HANDOFF_LAYOUT)/final.def $(RULE_LEFS) --report $(HANDOFF_DIR)/rule_check.rpt
 	ls -l $(HANDOFF_DIR)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) abstract-check-release-1.0
+
+# Release 1.0's abstract, whose 0.16 um straps close the reserved tracks beside them under the
+# kit's wide-metal spacing, is the case that the track check must fail with the counts of that
+# release.
+ABSTRACT_RELEASE_DIR := $(ABSTRACT_CHECK_DIR)/release_1.0
+
+.PHONY: abstract-check-release-1.0
+
+abstract-check-release-1.0:
+	rm -rf $(ABSTRACT_RELEASE_DIR) && mkdir -p $(ABSTRACT_RELEASE_DIR)
+	HANDOFF_CORNER=slow HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+		HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(ABSTRACT_RELEASE_DIR) \
+		HANDOFF_BLOATED_LEF=$(ABSTRACT_RELEASE_DIR)/rxc_bloated.lef \
+		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
+		> $(ABSTRACT_RELEASE_DIR)/handoff_slow.log 2>&1
+	python3 scripts/check_abstract_tracks.py --lef $(ABSTRACT_RELEASE_DIR)/rxc.lef \
+		--tech-lef $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef --def $(LAYOUT_DIR)/final.def \
+		> $(ABSTRACT_RELEASE_DIR)/tracks.rpt; status=$$?; cat $(ABSTRACT_RELEASE_DIR)/tracks.rpt; \
+		if [ $$status -eq 1 ] && grep -q '^M6: 983 of 1225 ' $(ABSTRACT_RELEASE_DIR)/tracks.rpt \
+			&& grep -q '^M7: 620 of 772 ' $(ABSTRACT_RELEASE_DIR)/tracks.rpt; then \
+			echo "release 1.0 abstract: fails as expected"; \
+		else echo "release 1.0 abstract: exit $$status, expected 1 with 983 and 620 tracks open"; exit 1; fi
