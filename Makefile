@@ -21,6 +21,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 -include tools/layout.mk
+-include tools/eco.mk
 
 # replay protocol models (outside CI)
 model:
