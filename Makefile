@@ -38,6 +38,12 @@ readme-picture:
 		$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
 		fakeregfile_128x64 fakeram7_64x256,--lef $(CHECKS_PLATFORM)/lef/$(lef).lef)
 
+# one supply crossing on M5 to M8 before and after the strap ECO
+.PHONY: strap-picture
+strap-picture:
+	python3 scripts/strap_picture.py --gds "release 1.0" $(BUILD)/layout/final.gds \
+		--gds "release 1.1 (ECO)" $(BUILD)/eco/final.gds --window 2.6 4.3 5.4 6.4 --out runs/pictures/eco_straps.png
+
 clean:
 	rm -rf $(BUILD)/*
 
