@@ -27,19 +27,24 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 
-# thinnest hold from an input port at the fast corner
-set worst ""
+# thinnest hold from the input ports of each edge at the fast corner
+set worst [dict create]
 foreach port [all_inputs] {
   set paths [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1]
   if { [llength $paths] == 0 } {
     continue
   }
+  set name [get_full_name $port]
   set slack [get_property [lindex $paths 0] slack]
-  if { $worst eq "" || $slack < [lindex $worst 1] } {
-    set worst [list [get_full_name $port] $slack]
+  foreach group [list all [lindex [split $name _] 0]] {
+    if { ![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0] } {
+      dict set worst $group [list $slack $name]
+    }
   }
 }
-puts $report [format "%s fast input_port_hold %.1f %s" $mode [lindex $worst 1] [lindex $worst 0]]
+foreach group [lsort [dict keys $worst]] {
+  puts $report [format "%s fast input_hold_%s %.1f %s" $mode $group {*}[dict get $worst $group]]
+}
 close $report
 puts [exec cat $report_file]
 
