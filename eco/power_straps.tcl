@@ -11,6 +11,7 @@ read_db $::env(ECO_INPUT_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set scale [expr { [$tech getDbUnitsPerMicron] / 1000.0 }]
+set micron [$tech getDbUnitsPerMicron]
 
 proc nm { value } {
   return [expr { round($value * $::scale) }]
@@ -47,6 +48,62 @@ for { set step -6 } { $step <= 5 } { incr step } {
 }
 set v7_cuts [list $outer $middle $outer]
 
+# Strap rectangles of one net and layer, filed by the micron in which their centre lies across the
+# strap, so that a point finds its strap among a few.
+proc file_rect { index_name layer_name rect } {
+  upvar $index_name index
+  lassign $rect x_min y_min x_max y_max
+  if { $layer_name in {M6 M8} } {
+    set key [expr { ($y_min + $y_max) / 2 / $::micron }]
+  } else {
+    set key [expr { ($x_min + $x_max) / 2 / $::micron }]
+  }
+  dict lappend index $layer_name,$key $rect
+}
+
+# The strap of the layer that holds a rectangle, or nothing
+proc inside { index_name layer_name x_min y_min x_max y_max } {
+  upvar $index_name index
+  if { $layer_name in {M6 M8} } {
+    set key [expr { ($y_min + $y_max) / 2 / $::micron }]
+  } else {
+    set key [expr { ($x_min + $x_max) / 2 / $::micron }]
+  }
+  foreach near [list [expr { $key - 1 }] $key [expr { $key + 1 }]] {
+    if { ![dict exists $index $layer_name,$near] } {
+      continue
+    }
+    foreach rect [dict get $index $layer_name,$near] {
+      lassign $rect left bottom right top
+      if { $x_min >= $left && $y_min >= $bottom && $x_max <= $right && $y_max <= $top } {
+        return [list $layer_name {*}$rect]
+      }
+    }
+  }
+  return ""
+}
+
+# A cut goes in only where both of its via's landings lie inside straps of the net, because a
+# landing that stands out of a strap's end makes a bend or a short piece of metal. The straps that
+# hold the landings are returned, or nothing.
+proc fits { index_name via x y } {
+  upvar $index_name index
+  set straps {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if { [$layer getType] ne "ROUTING" } {
+      continue
+    }
+    set strap [inside index [$layer getName] [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+      [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+    if { $strap eq "" } {
+      return ""
+    }
+    lappend straps $strap
+  }
+  return $straps
+}
+
 proc via_layers { box } {
   set via [$box getTechVia]
   if { $via eq "NULL" } {
@@ -57,7 +114,7 @@ proc via_layers { box } {
 
 # old straps and vias
 set count [dict create]
-foreach key {m6 m7 v5 v6 v7 new_m6 new_m7 new_v5 new_v6 new_v7} {
+foreach key {m6 m7 v5 v6 v7 new_m6 new_m7 new_v5 new_v6 new_v7 skipped_v5 skipped_v6 skipped_v7 unconnected} {
   dict set count $key 0
 }
 foreach net_name {VDD VSS} {
@@ -66,8 +123,12 @@ foreach net_name {VDD VSS} {
   set straps {}
   set vias {}
   set target ""
+  set index [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] in {M5 M8} } {
+        file_rect index [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
       if { [$box isVia] } {
         set layers [via_layers $box]
         switch $layers {
@@ -104,19 +165,23 @@ foreach net_name {VDD VSS} {
   }
 
   # three minimum-width straps in each old strap's span
+  set new_straps [dict create]
+  set connected [dict create]
+  set v6_boxes {}
   foreach strap $straps {
     lassign $strap layer_name x_min y_min x_max y_max
     set layer [$tech findLayer $layer_name]
     foreach offset $track_offsets {
       if { $layer_name eq "M6" } {
         set centre [expr { ($y_min + $y_max) / 2 + $offset }]
-        odb::dbSBox_create $target $layer $x_min [expr { $centre - $new_width / 2 }] \
-          $x_max [expr { $centre + $new_width / 2 }] STRIPE
+        set rect [list $x_min [expr { $centre - $new_width / 2 }] $x_max [expr { $centre + $new_width / 2 }]]
       } else {
         set centre [expr { ($x_min + $x_max) / 2 + $offset }]
-        odb::dbSBox_create $target $layer [expr { $centre - $new_width / 2 }] $y_min \
-          [expr { $centre + $new_width / 2 }] $y_max STRIPE
+        set rect [list [expr { $centre - $new_width / 2 }] $y_min [expr { $centre + $new_width / 2 }] $y_max]
       }
+      set box [odb::dbSBox_create $target $layer {*}$rect STRIPE]
+      file_rect index $layer_name $rect
+      dict set new_straps [list $layer_name {*}$rect] $box
       dict incr count new_[string tolower $layer_name]
     }
   }
@@ -127,20 +192,64 @@ foreach net_name {VDD VSS} {
     foreach offset $track_offsets positions [set ${cut}_cuts] {
       foreach position $positions {
         switch $cut {
-          v5 { odb::dbSBox_create $target $via56 [expr { $x + $position }] [expr { $y + $offset }] STRIPE }
-          v6 { odb::dbSBox_create $target $via67 [expr { $x + $position }] [expr { $y + $offset }] STRIPE }
-          v7 { odb::dbSBox_create $target $via78 [expr { $x + $offset }] [expr { $y + $position }] STRIPE }
+          v5 { lassign [list $via56 [expr { $x + $position }] [expr { $y + $offset }]] via cut_x cut_y }
+          v6 { lassign [list $via67 [expr { $x + $position }] [expr { $y + $offset }]] via cut_x cut_y }
+          v7 { lassign [list $via78 [expr { $x + $offset }] [expr { $y + $position }]] via cut_x cut_y }
         }
-        dict incr count new_$cut
+        set landings [fits index $via $cut_x $cut_y]
+        if { $landings ne "" } {
+          set box [odb::dbSBox_create $target $via $cut_x $cut_y STRIPE]
+          dict incr count new_$cut
+          switch $cut {
+            v5 { dict set connected [lindex $landings 1] 1 }
+            v6 { lappend v6_boxes [list $box {*}$landings] }
+            v7 { dict set connected [lindex $landings 0] 1 }
+          }
+        } else {
+          dict incr count skipped_$cut
+        }
       }
     }
   }
-}
 
+  # A strap at the grid's edge whose cuts all stand out of the straps they would land on would
+  # float, so it is not kept. Straps joined by V6 to a strap with a V5 or V7 cut are kept.
+  set grown 1
+  while { $grown } {
+    set grown 0
+    foreach entry $v6_boxes {
+      lassign $entry box lower upper
+      if { [dict exists $connected $lower] != [dict exists $connected $upper] } {
+        dict set connected $lower 1
+        dict set connected $upper 1
+        set grown 1
+      }
+    }
+  }
+  foreach entry $v6_boxes {
+    lassign $entry box lower upper
+    if { ![dict exists $connected $lower] } {
+      odb::dbSBox_destroy $box
+      dict incr count new_v6 -1
+      dict incr count skipped_v6
+    }
+  }
+  dict for { strap box } $new_straps {
+    if { ![dict exists $connected $strap] } {
+      puts [format "eco: %s strap on %s at %.3f %.3f %.3f %.3f um has no cut and is left out" $net_name \
+        [lindex $strap 0] {*}[lmap value [lrange $strap 1 end] { expr { double($value) / $micron } }]]
+      odb::dbSBox_destroy $box
+      dict incr count new_[string tolower [lindex $strap 0]] -1
+      dict incr count unconnected
+    }
+  }
+}
 puts [format "eco: removed %d M6 and %d M7 straps, %d V5, %d V6 and %d V7 arrays" \
   [dict get $count m6] [dict get $count m7] [dict get $count v5] [dict get $count v6] [dict get $count v7]]
 puts [format "eco: drew %d M6 and %d M7 straps of 0.032 um, %d V5, %d V6 and %d V7 cuts" \
   [dict get $count new_m6] [dict get $count new_m7] [dict get $count new_v5] [dict get $count new_v6] \
   [dict get $count new_v7]]
+puts [format "eco: left out %d V5, %d V6 and %d V7 cuts whose landings would stand out of a strap" \
+  [dict get $count skipped_v5] [dict get $count skipped_v6] [dict get $count skipped_v7]]
 
 write_db $::env(ECO_OUTPUT_DB)
