@@ -12,8 +12,12 @@ described in the specification (rxc flit-mode receive checker).
 Every figure here names the run that produced it. Some figures were measured for these notes
 because no run record gives them. They come from the released layout, the routed block after the
 hold ECO (run layout-09), which is the layout of the sign-off run signoff-03, and they are marked
-"release layout". Figures that depend on the SRAM macros' timing or power are estimates, because
-the macros have typical views only (section Hand-off views).
+"release layout". Release 1.1 is that layout with its M6 and M7 supply straps redrawn at minimum
+width by a metal-only ECO (run eco-01). Its cells, places, clock tree, pins and signal wires are
+those of release 1.0, so every figure of the release layout holds for release 1.1, apart from the
+power grid's (sections Power and Reserved tracks), which are given for both. Figures that depend on
+the SRAM macros' timing or power are estimates, because the macros have typical views only
+(section Hand-off views).
 
 Outline and placement
 =====================
@@ -450,9 +454,12 @@ mesh. On M9 these are 1.6 um wide and run the height of the core (y = 2.151 to 3
 VDD strap and one VSS strap in every 6.0 um, with 32 VDD and 33 VSS straps (release layout). The
 chip's grid connects to these M9 straps from above. The routed DEF marks the M8 straps below them
 as pins too, but the abstract gives only the M9 straps as pins and covers M8 with an obstruction,
-because the chip cannot reach M8 under the M9 straps.
+because the chip cannot reach M8 under the M9 straps. Below the mesh, M6 and M7 carry VDD and VSS
+in groups of three 0.032 um straps between two reserved tracks (release 1.1; one 0.16 um strap per
+group in release 1.0), and M5 straps 0.216 um wide, 1.35 um apart, feed the cell rails and the
+macros (specification, Power grid).
 
-.. list-table:: Static IR drop, the block's own share, on the release layout (estimates)
+.. list-table:: Static IR drop, the block's own share (estimates)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -460,25 +467,37 @@ because the chip cannot reach M8 under the M9 straps.
      - VDD
      - VSS
      - Limit
-   * - sign-off (run signoff-03), workload activity over the whole run, 179.6 mW
+   * - release 1.1, sign-off, workload activity over the whole run, 179.6 mW (run signoff-05)
+     - 7.29 mV (1.04 %)
+     - 6.98 mV (1.00 %)
+     - 3 % (21 mV)
+   * - release 1.1, sign-off over the workload's full-rate window, 150 to 4,150 ns (run ir-02)
+     - 7.33 mV (1.05 %)
+     - 7.01 mV (1.00 %)
+     - 3 % (21 mV)
+   * - release 1.1, project's own review, the timer's default activity (run eco-01)
+     - 25.9 mV (3.70 %)
+     - 25.8 mV (3.69 %)
+     - none, used to find hot spots
+   * - release 1.0, sign-off, whole run (run signoff-03)
      - 7.14 mV (1.02 %)
      - 7.21 mV (1.03 %)
      - 3 % (21 mV)
-   * - sign-off checks over the workload's full-rate window, 150 to 4,150 ns (run ir-01)
+   * - release 1.0, sign-off, window (run ir-01)
      - 7.17 mV (1.02 %)
      - 7.26 mV (1.04 %)
      - 3 % (21 mV)
-   * - project's own review, the timer's default activity (layout of commit 7135148)
-     - 26.8 mV (3.83 %)
+   * - release 1.0, project's own review (run eco-01)
+     - 26.2 mV (3.75 %)
      - 27.5 mV (3.92 %)
-     - none, used to find hot spots
+     - none
 
 The sign-off analysis runs at the typical corner with 3 mW in each macro (42 mW for the 14) and the
 cells' power from the workload run, and it feeds each rail at every one of the block's M9 straps.
 The figure is only the block's own drop, and the drop in the chip's grid down to the M9 straps
 comes on top of it. The worst drop lies at the data buffer's macros. The window row counts only
 the workload's full-rate stream, a valid 512-bit beat in every cycle with random payload, and is
-the block's busiest sustained case (specification, Power grid). The last row is a probe with the
+the block's busiest sustained case (specification, Power grid). The review rows are a probe with the
 timer's default activity, which is much busier than the workload.
 
 Reserved tracks
@@ -513,21 +532,24 @@ In the block's layout, each reserved track carries an obstruction as wide as a m
 release layout. The chip's wires on these tracks must have minimum width. The block has no metal
 fill (run layout-04).
 
-The M6 and M7 power straps (0.16 um) each fill the three tracks between two reserved ones and keep
-the minimum spacing of 0.032 um to a wire on the reserved track beside them. The kit asks 0.072 um
-beside a shape wider than 0.033 um, so a chip wire on a reserved track next to a strap breaks that
-rule. The two reserved tracks beside each of the 121 M6 and 76 M7 straps are therefore unusable,
-242 of 1,225 on M6 and 152 of 772 on M7, which leaves 983 and 620 for the chip. This is open
-(section Open items).
+Every reserved track of release 1.1 can carry a minimum-width chip wire, 1,225 of 1,225 on M6 and
+772 of 772 on M7. Every shape of the block on M6 and M7, the supply straps included, has the
+minimum width of 0.032 um and keeps the minimum spacing of 0.032 um to a wire on the reserved track
+beside it. The kit asks 0.072 um beside a shape wider than 0.033 um. In release 1.0 the supply
+straps were 0.16 um wide, and the two reserved tracks beside each of its 121 M6 and 76 M7 straps
+were closed to the chip, leaving 983 of 1,225 on M6 and 620 of 772 on M7. A copy of release 1.0
+must not be given chip wires on those tracks.
 
 The abstract ``rxc.lef`` covers M6 and M7 with stripes between the reserved tracks, each stopping
 0.048 um from a reserved track's centre (half the wire width plus the minimum spacing), so every
-reserved track is open from edge to edge. Stripes that hold only minimum-width wires carry
-``DESIGNRULEWIDTH 0.032``, so the chip's router applies the minimum spacing to them. Stripes that
-hold a strap keep their real width, so the router keeps off the reserved tracks beside them.
-``make handoff`` counts the open reserved tracks in the abstract (1,225 of 1,225 on M6 and 772 of
-772 on M7, ``abstract_tracks.rpt``) and checks that the tool's own abstract, which covers each layer
-whole, fails that count. The other layers are single obstructions, apart from M9, which holds only
+reserved track is open from edge to edge. The stripes hold only minimum-width wires and straps, and
+carry ``DESIGNRULEWIDTH 0.032``, so the chip's router applies the minimum spacing to them. (In
+release 1.0's abstract the stripes that held a strap kept their real width, so the router kept off
+the tracks beside them.) ``make handoff`` counts the reserved tracks in the abstract on which a
+minimum-width wire keeps the technology LEF's spacing table, wide-metal rule included, to every
+obstruction and pin (1,225 of 1,225 on M6 and 772 of 772 on M7, ``abstract_tracks.rpt``). It
+checks that the tool's own abstract, which covers each layer whole, fails that count, and that
+release 1.0's abstract fails it with 983 and 620. The other layers are single obstructions, apart from M9, which holds only
 the supply pins. A trial route across the abstract in a small top level kept to a reserved M6 track
 with no spacing fault when its routing guide was given by hand. The chip's global router, which
 plans over gcells, saw little M6 capacity over the block and needs guides or layer adjustments
@@ -536,9 +558,9 @@ there. No chip-level route has been checked beyond that trial.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed layout in ``build/layout/final.def``. The layout
-must exist already, either from ``make layout`` or from ``make signoff``, which runs synthesis, the
-layout and the hand-off in turn. The target clears ``build/handoff`` and runs the router twice,
+``make handoff`` builds the views from the layout of release 1.1 in ``build/eco/final.def``. The
+layout must exist already, either from ``make layout`` and ``make eco`` or from ``make signoff``,
+which runs synthesis, the layout, the ECO and the hand-off in turn. The target clears ``build/handoff`` and runs the router twice,
 one run per corner. A timing model written with two corners loaded would take its delays from
 both. Each run reads the corner's cell libraries, the macros' typical views, the routed DEF and
 ``rxc_views.sdc``, and extracts parasitics. The slow run also writes the abstract and the reserved
@@ -609,9 +631,6 @@ involves macro timing or macro power is an estimate:
 Open items
 ==========
 
-* Under the kit's spacing rule for wide metal, 242 of the 1,225 reserved M6 tracks and 152 of the
-  772 reserved M7 tracks, those beside a 0.16 um supply strap, cannot carry a chip wire (section
-  Reserved tracks). Straps of 0.08 um would free them. The grid stays as built for this release.
 * The mutant that clocks one header log staging slot on the falling edge survives, because no
   stimulus at the ports tells it apart (design review, section The surviving mutant).
 * The bench does not order the header queue's read-out and full-drop events against parser and

@@ -1297,7 +1297,8 @@ Power grid
 ==========
 
 The grid is built from these layers. Every strap, and every via stack that passes M6 and M7, is
-placed between reserved tracks.
+placed between reserved tracks. The M6 and M7 straps are those of release 1.1, which redrew them
+by a metal-only ECO on the routed block of release 1.0.
 
 =========  ===========  ===========  ==================================================
 Layer      Width (um)   Pitch (um)   Use
@@ -1305,24 +1306,85 @@ Layer      Width (um)   Pitch (um)   Use
 M1, M2     0.018        0.54         rails along the cell rows
 M5         0.216        1.35         VDD and VSS straps, which also take the macros'
                                      M4 supply pins
-M6, M7     0.16         5.12         VDD and VSS straps, each filling the three free
-                                     tracks between two reserved ones
+M6, M7     0.032        5.12         VDD and VSS straps in groups of three, on the
+                                     three free tracks between two reserved ones
 M8, M9     1.6          6.0          mesh that carries the block's supply pins
 =========  ===========  ===========  ==================================================
 
-The widths on M6 and M7 keep the minimum spacing (0.032 um) to a minimum-width wire on each
-neighbouring reserved track. The kit asks 0.072 um beside a shape wider than 0.033 um, though, so a
-chip wire on a reserved track next to a strap would break that rule. That makes 242 of the 1,225
-reserved M6 tracks and 152 of the 772 reserved M7 tracks unusable for the chip, the two beside each
-of the 121 M6 and 76 M7 straps. Straps of 0.08 um would keep 0.072 um to both neighbours. The grid
-stays as built for this release, and the abstract gives the strap stripes their real width, so the
-chip's router keeps off those tracks. The first routed block had 0.032 um straps there and an M8 mesh 21.6 um apart, and the
+The pitch is that of the groups, with a VDD group and a VSS group 2.56 um apart. There are 121
+groups on M6 and 76 on M7, 362 and 227 straps (the lowest VSS group on M6 and the leftmost on M7
+have two, see below).
+
+Why the M6 and M7 straps are 0.032 um
+-------------------------------------
+
+The kit's technology LEF allows only the widths 0.032, 0.16, 0.288, 0.416 and 0.544 um on M6 and
+M7 (its width table), and its spacing table asks 0.072 um beside any shape wider than 0.033 um,
+where a minimum-width wire needs 0.032 um. Two reserved tracks are 0.256 um apart, so a strap
+between them that kept 0.072 um to a minimum-width wire on each could be at most 0.256 - 0.032 -
+2 × 0.072 = 0.080 um wide, and no legal width lies between 0.032 and that. Only minimum-width
+straps leave the reserved tracks on both sides usable by a chip wire. The kit's DRC deck has no
+such width-dependent spacing rule on M6 and M7, but the chip's router works from the technology
+LEF, so the LEF's rule is the one that decides whether a chip wire fits.
+
+Release 1.0 filled each group's three tracks with one 0.16 um strap. The reserved tracks on both
+sides of such a strap were closed to the chip, 242 of the 1,225 reserved M6 tracks and 152 of the
+772 on M7. The ECO of release 1.1 (``eco/power_straps.tcl``, run by ``make eco``) takes release
+1.0's routed database, removes the 0.16 um straps and their V5, V6 and V7 arrays, and draws three
+0.032 um straps on the same three tracks, with new cut arrays where the old ones stood. The new
+straps cover exactly the old strap's span, so no signal wire or via comes closer to supply metal
+than before, and no signal wire had to move. Cells, their places, the clock tree, the pins, the
+signal wires and the other supply layers are unchanged, which the ECO's sign-off configuration
+(``signoff/rxc_eco.toml``) holds against release 1.0 with its frozen check.
+
+The cut arrays keep the kit's cut spacing, which the DRC deck counts corner to corner. V6 already
+needed a wider cut pitch than the grid builder's default in release 1.0.
+
+=====  ==============  ==================  =========  =========  ======================================
+Cut    Cut (um)        Spacing (um),       Cuts per   Cuts per   Pattern in release 1.1
+                       LEF and deck        crossing,  crossing,
+                                           1.0        1.1
+=====  ==============  ==================  =========  =========  ======================================
+V5     0.024 × 0.032   0.034 and 0.033     6          8          three cuts 0.076 um apart on each outer
+                                                                 strap, two on the middle one, shifted
+                                                                 by 0.038 um (0.035 um apart diagonally)
+V6     0.032 × 0.032   0.034 and 0.045     4          5          the corners and the centre of the
+                                                                 3 × 3 crossing (0.045 um diagonally)
+V7     0.032 × 0.032   0.046 and 0.045     42         34         0.132 um pitch along each strap inside
+                                                                 the 1.6 um M8 strap, the middle strap
+                                                                 shifted by 0.066 um (0.047 um
+                                                                 diagonally)
+=====  ==============  ==================  =========  =========  ======================================
+
+A cut goes in only where both landings of its via lie inside straps of its net. Groups at the
+grid's edges lie partly beyond the ends of the straps that they cross, and there a via's landing
+would stand out of a strap's end as a bend or a short piece of metal, which the deck forbids. That
+leaves out 507 V5, 273 V6 and 572 V7 cuts along the edges, and the lowest VSS
+strap on M6 and the leftmost on M7, which would get no cut at all, are not drawn. The ECO draws
+137,917 V5, 22,717 V6 and 132,504 V7 cuts at the 17,303 V5, 4,598 V6 and 3,914 V7 crossings of
+release 1.0.
+
+The straps now carry 60 % of the metal of the old ones, but the current runs along them only
+between crossings about 1.35 um (M5) and 6.0 um (M8) apart, so the static drop barely moves
+(section Static drop): 7.29 mV on VDD against 7.14 mV, and 6.98 mV on VSS against 7.21 mV, in the
+sign-off analysis of the workload run.
+
+History of the grid
+-------------------
+
+The first routed block had 0.032 um straps on M6 and M7 with an M8 mesh 21.6 um apart, and the
 static IR review of that block (run layout-05) found 216 mV (30.9 %) of drop on VDD, because the
-current ran along the thin M6 and M7 straps to the sparse M8 straps. The grid above replaced it,
-first with M5 straps every 2.7 um (run layout-06, worst VDD 36 mV or 5.15 % in the project's own
-review) and then every 1.35 um (run layout-07), because the worst drops were left at dense XOR
-clusters of the CRC trees, whose current ran along the thin M1 and M2 rails to the M5 straps. The
-project's own review of layout-07 reads 27.2 mV (3.89 %) on VDD and 26.8 mV (3.83 %) on VSS.
+current ran along the thin M6 and M7 straps to the sparse M8 straps. The grid was then rebuilt with
+the dense M8 and M9 mesh and 0.16 um M6 and M7 straps, first with M5 straps every 2.7 um (run
+layout-06, worst VDD 36 mV or 5.15 % in the project's own review) and then every 1.35 um (run
+layout-07), because the worst drops were left at dense XOR clusters of the CRC trees, whose current
+ran along the thin M1 and M2 rails to the M5 straps. The project's own review of layout-07 reads
+27.2 mV (3.89 %) on VDD and 26.8 mV (3.83 %) on VSS. With the M8 straps 6.0 um apart, the M6 and M7
+straps carry current only over short distances, so the release 1.1 ECO could go back to minimum
+width there.
+
+Static drop
+-----------
 
 Static IR drop must stay within 3 % on each rail (21 mV at the nominal 0.7 V). The sign-off
 command judges it at the typical corner and feeds each rail over all of the block's M9 straps.
@@ -1386,7 +1448,9 @@ about 5 mW or 2.5 % more than the workload's window. That burst lasts 880 cycles
 sustained, so the workload's window stays the case for IR. Its worst drop is no higher anyway,
 because the drop is set at the macros. The stalls run's burst (160 ns to 1,340 ns) reads 181.7 mW. The whole run and
 the window are from the released layout (runs signoff-03 and ir-01), the ringreset burst from the
-layout before the hold ECO (run ir-01), on which the other two rows read the same to 0.1 mW:
+layout before the hold ECO (run ir-01), on which the other two rows read the same to 0.1 mW. The
+last two rows are from the layout of release 1.1, after the strap ECO (runs signoff-05 and
+ir-02):
 
 =====================================  ==========  ==========  ===========  ===========
 Activity                               Power       Cells       VDD drop     VSS drop
@@ -1395,6 +1459,10 @@ workload, whole run (0 to 5,868 ns)    179.6 mW    75.7 mW     7.14 mV      7.21
                                                                (1.02 %)     (1.03 %)
 workload, window (150 to 4,150 ns)     192.7 mW    88.5 mW     7.17 mV      7.26 mV
                                                                (1.02 %)     (1.04 %)
+release 1.1, whole run                 179.6 mW    75.7 mW     7.29 mV      6.98 mV
+                                                               (1.04 %)     (1.00 %)
+release 1.1, window                    192.7 mW    88.5 mW     7.33 mV      7.01 mV
+                                                               (1.05 %)     (1.00 %)
 ringreset, burst (130 to 990 ns)       197.6 mW    93.4 mW     7.17 mV      7.25 mV
                                                                (1.02 %)     (1.04 %)
 =====================================  ==========  ==========  ===========  ===========
@@ -1406,9 +1474,10 @@ delays.
 
 The project's own review (``make ir-review``) runs the same kind of analysis with its default
 supply sources on the top metal, and takes every cell's activity from the timer's default
-propagation, which is far busier than the workload. On the layout of commit 7135148 it reads
-26.8 mV (3.83 %) on VDD and 27.5 mV (3.92 %) on VSS. It gives no verdict and serves to find hot
-spots, such as the CRC clusters above.
+propagation, which is far busier than the workload. On the layout of release 1.1 it reads 25.9 mV
+(3.70 %) on VDD and 25.8 mV (3.69 %) on VSS, and on release 1.0's 26.2 mV (3.75 %) and 27.5 mV
+(3.92 %) (run eco-01). It gives no verdict and serves to find hot spots, such as the CRC clusters
+above.
 
 Manufacturability rules
 =======================

@@ -11,16 +11,19 @@ switch places 18 copies of it.
 
 ![rxc routed block](runs/pictures/block.png)
 
-The released layout (run signoff-03): macros outlined and named, standard cells shaded by unit,
-long signal wires dimmed, supplies left out (`make readme-picture`). The PHY is on the west (left)
-edge and the switch core on the east.
+The released layout (run signoff-03; release 1.1 changes only supply metal, which is not drawn):
+macros outlined and named, standard cells shaded by unit, long signal wires dimmed, supplies left
+out (`make readme-picture`). The PHY is on the west (left) edge and the switch core on the east.
 
 ## Targets and results
 
-Figures come from the release layout, the routed block of the flow of commit a186d2f with the RTL of
-commit 7135148 (unchanged since), and from its whole sign-off run with `--record`, run signoff-03
-([runs/signoff-03-final.rst](runs/signoff-03-final.rst)), unless the row names another source. Figures
-that rest on the typical-only SRAM views (power, IR drop, timing through the macros) are estimates.
+Figures are those of release 1.1 (section Release 1.1): the routed block of release 1.0 (the flow of
+commit a186d2f with the RTL of commit 7135148, unchanged since) with its M6 and M7 supply straps
+redrawn at minimum width by a metal-only ECO ([runs/eco-01-straps.rst](runs/eco-01-straps.rst)).
+Cells, wires and pins are release 1.0's, so the figures of its whole sign-off run with `--record`,
+run signoff-03 ([runs/signoff-03-final.rst](runs/signoff-03-final.rst)), hold unless a row names
+another source; the ECO's own sign-off runs are named where they differ. Figures that rest on the
+typical-only SRAM views (power, IR drop, timing through the macros) are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,12 +33,13 @@ that rest on the typical-only SRAM views (power, IR drop, timing through the mac
 | Line rate, east data port | 100 % | 100 % | bench run workload (`FIGURE line_rate_pct`) |
 | Ack/Nak latency | at most 7 edges | 5 edges | bench run workload |
 | Descriptor drain, 22-byte TLPs | one per cycle while queued | 100 % | bench run small |
-| Static IR drop per rail | 3 % | 1.02 % VDD (7.14 mV), 1.03 % VSS (7.21 mV) at 179.6 mW, whole workload run; 1.02 % VDD (7.17 mV), 1.04 % VSS (7.26 mV) at 192.7 mW over the workload's full-rate window | sign-off ir, each rail fed over the block's M9 straps (estimate: typical-only SRAM views, 3 mW per macro); window: run ir-01 |
+| Static IR drop per rail | 3 % | 1.04 % VDD (7.29 mV), 1.00 % VSS (6.98 mV) at 179.6 mW, whole workload run (run signoff-05); 1.05 % VDD (7.33 mV), 1.00 % VSS (7.01 mV) at 192.7 mW over the workload's full-rate window (run ir-02); release 1.0: 1.02 % and 1.03 %, 1.02 % and 1.04 % | sign-off ir, each rail fed over the block's M9 straps (estimate: typical-only SRAM views, 3 mW per macro); window: run ir-01 |
 | Die area | at most 61,887 um2 (outline frozen at RTL freeze) | 61,886.5 um2 (197.424 x 313.470 um) | sign-off goals |
 | Utilization at freeze | 45 % (standard-cell area of the scan netlist plus the macro area, over the core) | 44.92 % (15,233 um2 of cells and 11,584 um2 of macros over 59,698 um2); 50.24 % as routed | `make floorplan-check`, `make area-vt-check` |
 | Cells | an estimate of about 48,000 until trial synthesis; corrected plan 91,249 at the first synthesis; locked ceiling 96,000 | 88,237 (the command's count of the synthesized netlist; synthesis counts 88,251 with 22,470 registers) | sign-off size; runs/synth-01-first-count.rst |
 | Manufacturability rules | 0, 0, 0 | 0 um trunk wire off M6/M7, 0 padding faults, 0 shapes on reserved tracks | `make rule-check` |
-| Reserved tracks open in the abstract | every fourth M6 and M7 track | 1,225 of 1,225 on M6, 772 of 772 on M7 (of which 242 and 152 sit beside a supply strap, see Open) | `make handoff` |
+| Reserved tracks usable by a chip wire | every fourth M6 and M7 track | 1,225 of 1,225 on M6, 772 of 772 on M7, with a minimum-width wire keeping the kit's spacing table (wide-metal rule included) to every obstruction of the abstract; release 1.0: 983 and 620 | `make handoff` (reserved track check), run eco-01 |
+| ECO held to release 1.0 | only M6, M7 and their vias change; no cell added, removed, resized or moved | frozen check 18 of 18 (ports, netlist, clock tree, base layers, pins, pin order, outline, 11 layers); cells 0, 0, 0, 0; nets rerouted 2 (VDD, VSS) | sign-off frozen and goals, `signoff/rxc_eco.toml` |
 | SLVT share | at most 35 % of cells | 4.62 % of the routed block's cells | `make area-vt-check` |
 | Port registers, macro clock pins | within 30 ps of the flops' mean | ports within 16.7 ps (SS) and 14.8 ps (FF), macros within 9.3 and 7.3 ps, on extracted wires | `make clock-report CLOCK_EXTRACT=1`; sign-off clocks passes |
 | Router markers, opens and shorts | 0 | 0 | sign-off routing |
@@ -49,16 +53,37 @@ Where the cells go: the parser holds each 512-bit beat for about 13 stages in fl
 flit's verdict and five more until the credit decisions of its TLPs, about 7,000 registers. That is
 the block's largest area item, and it is not changed before release (specification, Cells and area).
 
+## Release 1.1
+
+Release 1.1 is release 1.0's routed block after a metal-only ECO (`make eco`, scripts in
+[eco/](eco/)). Each 0.16 um M6 or M7 supply strap became three 0.032 um straps on the same three
+free tracks, with new V5, V6 and V7 cuts at the kit's cut spacing, so that every reserved track can
+carry a minimum-width chip wire (specification, Power grid). No cell, signal wire, pin or clock
+changed. The ECO has its own sign-off configuration, `signoff/rxc_eco.toml`, which includes the
+block's settings, holds the layout to release 1.0's with `[frozen]` and allows no cell to be added,
+removed, resized or moved. It is judged by the block's name, so its figures are held to release
+1.0's record. `make signoff` builds release 1.0's layout from its unchanged scripts, signs it off,
+runs the ECO, signs the ECO's layout off and runs the project's checks on it; `make handoff` writes
+the views from the ECO's layout. Version 1.1 is cut from the commit that adds this
+paragraph. It is checked from a clean clone of that commit by `make signoff` end to end and then
+`signoff run signoff/rxc_eco.toml --release` with the lock compared; both are recorded in
+runs/release-1.1.rst with their verdicts. Before the release, the ECO's layout passed every check of
+its configuration across two runs: all but frozen and drc in run signoff-04 on the first ECO layout
+(the record within 2 % of release 1.0's), and drc, frozen, lvs, ir, grid and routing in run
+signoff-05 on the layout that this tree builds ([runs/eco-01-straps.rst](runs/eco-01-straps.rst)).
+
 ## Release 1.0
 
-Version 1.0 is commit 0c40933, and the figures above are its figures: it rebuilds the synthesized
+Version 1.0 is commit 0c40933, and the figures of its layout are those above, apart from the power
+grid's: it rebuilds the synthesized
 netlist and DEF of run signoff-03 with the same checksums. From a clean clone of that commit with an empty HOME,
 `make signoff` ran end to end in 99 minutes with all 14 steps passing, and its sign-off step gave
 `SIGNOFF PASS rxc: 29 passed` with the lock compared and the record within 2 % of runs/signoff.csv.
 `signoff run signoff/rxc.toml --release` then passed in the same clone in 43 minutes: `SIGNOFF
 PASS rxc: 29 passed`, with the release bars and nothing open in the configuration. Both runs are
 recorded in [runs/release-1.0.rst](runs/release-1.0.rst). The commits after 0c40933 change only
-documents and run records. Open at the release: the items under Open below.
+documents and run records. Open at the release: the items under Open below, and the reserved tracks beside the 0.16 um
+straps, which release 1.1 freed.
 
 ## What is closed and open
 
@@ -69,34 +94,36 @@ command and in the four-state simulator) with the directed cases of both plan re
 the DLPE meeting one to four parser events with the staging queue holding 0 to 4 entries (design
 review, row 18), the reset synchronizer's unit bench, coverage and mutants, constraints for the func
 and shift modes, the floorplan, power grid, scan (17 chains), clock tree, routing, the hold ECO on
-the routed block, GDS, the hand-off views (`make handoff`) with an abstract that keeps the reserved
-tracks open and timing models checked against the block, the rule check, and the equivalence of the
+the routed block, the metal-only ECO of release 1.1 that leaves every reserved track usable by a chip
+wire, GDS, the hand-off views (`make handoff`) with an abstract that keeps the reserved tracks open
+and timing models checked against the block, the rule check, and the equivalence of the
 placed and routed netlists with the RTL, whole and unit by unit. The locked cell limit is a ceiling
 at twice the requirements' estimate and no longer a pending row, so [signoff/](signoff/) lists
 nothing as pending.
 
 Open:
 
-- under the kit's spacing rule for wide metal, the reserved tracks beside the 0.16 um M6 and M7
-  supply straps (242 of 1,225 on M6, 152 of 772 on M7) cannot carry a chip wire; straps of 0.08 um
-  would free them, and the grid stays as built for this release (specification, Power grid);
 - mutant 16, which clocks one header log staging slot on the falling edge, survives; no stimulus at
   the ports tells it apart, which the design review shows (section The surviving mutant);
 - the bench does not order the header queue's read-out and full-drop events against parser and DLPE
   events of the same cycle (design review, row 18);
 - the static IR figures are the block's own share with the supply at every M9 strap; the chip's grid
-  above adds to them; the project's default-activity probe reads 3.83 % and 3.92 % on the layout of
-  commit 7135148 (specification, Power grid);
-- no placement of several copies and no chip-level route over the block has been built.
+  above adds to them; the project's default-activity probe reads 3.70 % (VDD) and 3.69 % (VSS) on
+  the ECO's layout and 3.75 % and 3.92 % on release 1.0's (specification, Power grid);
+- no placement of several copies and no chip-level route over the block has been built, and no chip
+  wire has been routed on the reserved tracks that the ECO freed; their count rests on the
+  technology LEF's rules.
 
 ## Building
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks that CI runs (this is the test command) |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, the sign-off command, the IR run over the workload's busiest window and the project's own checks |
-| `make synth`, `make place`, `make layout` | synthesis, layout through placement, layout to GDS (with the hold ECO after detailed routing) |
-| `make handoff` | hand-off views of the routed block in build/handoff: GDS, netlist, LEF abstract with the reserved tracks open and its track count, SPEF, Liberty at the slow and fast corners, pin order, constraints and the rule check report |
+| `make signoff` | everything from a clean checkout: release 1.0's layout to GDS and its sign-off, the strap ECO and its sign-off, the hand-off views, the IR run over the workload's busiest window and the project's own checks |
+| `make synth`, `make place`, `make layout` | synthesis, layout through placement, layout to GDS (with the hold ECO after detailed routing): release 1.0's layout |
+| `make eco` | the strap ECO of release 1.1 on release 1.0's routed database, its final report, GDS and timing of both modes at SS and FF, in build/eco |
+| `make strap-picture` | runs/pictures/eco_straps.png, one supply crossing before and after the ECO |
+| `make handoff` | hand-off views of the ECO's layout in build/handoff: GDS, netlist, LEF abstract with the reserved tracks open and its track count (release 1.0's abstract must fail it), SPEF, Liberty at the slow and fast corners, pin order, constraints and the rule check report |
 | `make view-check` | the hand-off timing models against the timer on the routed block, with a bad model that must fail |
 | `make equiv EQUIV_NETLIST=...`, `make equiv-units EQUIV_NETLIST=...` | equivalence of a flat netlist with the RTL, whole and unit by unit |
 | `make bench` | every run of the top-level bench in the simulator |
