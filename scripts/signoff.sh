@@ -22,9 +22,9 @@ step() {
 
 step "synthesis" make synth
 step "layout to GDS, release 1.0" make layout
-step "sign-off command, release 1.0" signoff run signoff/rxc.toml -j 8
 step "metal-only ECO of the supply straps" make eco
 step "hand-off views" make handoff
+step "sign-off command, release 1.0" signoff run signoff/rxc.toml -j 8
 step "sign-off command, ECO" signoff run signoff/rxc_eco.toml -j 8 --out build/signoff-eco
 step "IR drop over the workload's busiest window, ECO" signoff run signoff/rxc_eco_busy.toml --only power,ir -j 8 --out build/signoff-eco-busy
 step "hand-off timing models against the routed block" make view-check THREADS=4

@@ -62,9 +62,9 @@ carry a minimum-width chip wire (specification, Power grid). No cell, signal wir
 changed. The ECO has its own sign-off configuration, `signoff/rxc_eco.toml`, which includes the
 block's settings, holds the layout to release 1.0's with `[frozen]` and allows no cell to be added,
 removed, resized or moved. It is judged by the block's name, so its figures are held to release
-1.0's record. `make signoff` builds release 1.0's layout from its unchanged scripts, signs it off,
-runs the ECO, signs the ECO's layout off and runs the project's checks on it; `make handoff` writes
-the views from the ECO's layout. Version 1.1 is cut from the commit that adds this
+1.0's record. `make signoff` builds release 1.0's layout from its unchanged scripts and the ECO on
+it, signs off both, and runs the project's checks on the ECO's layout; `make handoff` writes the
+views from the ECO's layout. Version 1.1 is cut from the commit that adds this
 paragraph. It is checked from a clean clone of that commit by `make signoff` end to end and then
 `signoff run signoff/rxc_eco.toml --release` with the lock compared; both are recorded in
 runs/release-1.1.rst with their verdicts. Before the release, the ECO's layout passed every check of
@@ -119,7 +119,7 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks that CI runs (this is the test command) |
-| `make signoff` | everything from a clean checkout: release 1.0's layout to GDS and its sign-off, the strap ECO and its sign-off, the hand-off views, the IR run over the workload's busiest window and the project's own checks |
+| `make signoff` | everything from a clean checkout: release 1.0's layout to GDS, the strap ECO, the hand-off views, the sign-off of both layouts, the IR run over the workload's busiest window and the project's own checks |
 | `make synth`, `make place`, `make layout` | synthesis, layout through placement, layout to GDS (with the hold ECO after detailed routing): release 1.0's layout |
 | `make eco` | the strap ECO of release 1.1 on release 1.0's routed database, its final report, GDS and timing of both modes at SS and FF, in build/eco |
 | `make strap-picture` | runs/pictures/eco_straps.png, one supply crossing before and after the ECO |
