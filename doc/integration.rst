@@ -569,7 +569,8 @@ the rule check. The tools that run each step are listed in tools/README.rst.
 
 ``make view-check`` times twelve port arcs at each corner both on the routed block with its SPEF and
 on the Liberty model in a wrapper, under the same budgets. On the release layout the two agree
-within 0.3 ps on every arc (run views-01). Time the models with propagated clocks. A model carries
+within 0.3 ps on every arc (run views-01), and within 0.28 ps on the layout of release 1.1 (run
+eco-01). Time the models with propagated clocks. A model carries
 the block's insertion delay in its arcs, and with an ideal clock at the model's pin the timer takes
 it back out, which moved the arcs by 35 to 206 ps in a trial (run views-01).
 

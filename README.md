@@ -47,7 +47,7 @@ typical-only SRAM views (power, IR drop, timing through the macros) are estimate
 | Coverage | 90 % lines and branches | 99.8 % lines, 99.1 % branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | Timing models | within 5 ps of the routed block on the compared arcs | within 0.3 ps at both corners | `make view-check`, run views-01 |
-| Landing checks | about 20 minutes | 7.7 minutes in a clean clone of commit 0c40933, 14 steps passing | `.ci/run` with an empty HOME |
+| Landing checks | about 20 minutes | 7.4 minutes in a clean clone of commit 767ec60, 14 steps passing | `.ci/run` with an empty HOME |
 
 Where the cells go: the parser holds each 512-bit beat for about 13 stages in flops, eight until its
 flit's verdict and five more until the credit decisions of its TLPs, about 7,000 registers. That is
