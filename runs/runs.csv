@@ -20,3 +20,4 @@ release-1.0,commit 0c40933 from a clean clone: make signoff (14 of 14 steps) the
 signoff-04,first strap ECO (commit c15713b) on the layout of release 1.0; whole sign-off of signoff/rxc_eco.toml,sign-off failed (frozen: M5 and M8 held; drc: 94 M5.AUX.3 and 191 M8.L.1 at edge cuts),0.0289,0.000,0.0155,not read,285,59698
 signoff-05,strap ECO with the landing rule (commit cc62bd8); signoff/rxc_eco.toml --only drc frozen lvs ir grid routing goals,drc frozen lvs ir grid routing passed; goals erred on figures of checks left out,not read,not read,not read,not read,0,59698
 ir-02,power and ir over the workload's window 150-4150 ns on the layout of signoff-05 (signoff/rxc_eco_busy.toml),power and ir,not read,not read,not read,not read,not read,59698
+release-1.1,commit 767ec60 from a clean clone: make signoff (17 of 17 steps; release 1.0 and ECO signed off) then signoff run signoff/rxc_eco.toml --release,signed off (release),0.0289,0.000,0.0155,not read,0,59698

@@ -27,9 +27,9 @@ typical-only SRAM views (power, IR drop, timing through the macros) are estimate
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 ns, no negative slack | WNS +28.9 ps at SS (func); +157 ps at TT, +197 ps at FF; shift mode +4.75 ns at SS | sign-off slack, both modes, SS, TT and FF |
-| Hold | no negative slack | +15.5 ps at FF, +25.8 ps at TT, +37.8 ps at SS (an internal header log path) | sign-off slack |
-| Hold at every input port, FF | at least 10 ps, for timing at the top from the Liberty model | +16.4 ps or more (west inputs +27.0 ps or more; 2.9 ps before the hold ECO) | timer with extraction, run layout-09 |
+| Core clock, setup | 1.0 ns, no negative slack | WNS +28.9 ps at SS (func); +157 ps at TT, +197 ps at FF; shift mode +4.75 ns at SS; the same on the ECO's layout (+28.9, +157.2, +196.7 ps) | sign-off slack, both modes, SS, TT and FF; ECO: run release-1.1 |
+| Hold | no negative slack | +15.5 ps at FF, +25.8 ps at TT, +37.8 ps at SS (an internal header log path); ECO: +15.5, +25.7, +38.2 ps | sign-off slack; ECO: run release-1.1 |
+| Hold at every input port, FF | at least 10 ps, for timing at the top from the Liberty model | +16.4 ps or more (west inputs +27.0 ps or more; 2.9 ps before the hold ECO); on the ECO's layout and release 1.0's alike +17.7 ps or more (`scan_in[10]`; west +27.1 ps) | timer with extraction, run layout-09; `make eco` (eco/timing.tcl), run eco-01 |
 | Line rate, east data port | 100 % | 100 % | bench run workload (`FIGURE line_rate_pct`) |
 | Ack/Nak latency | at most 7 edges | 5 edges | bench run workload |
 | Descriptor drain, 22-byte TLPs | one per cycle while queued | 100 % | bench run small |
@@ -41,9 +41,9 @@ typical-only SRAM views (power, IR drop, timing through the macros) are estimate
 | Reserved tracks usable by a chip wire | every fourth M6 and M7 track | 1,225 of 1,225 on M6, 772 of 772 on M7, with a minimum-width wire keeping the kit's spacing table (wide-metal rule included) to every obstruction of the abstract; release 1.0: 983 and 620 | `make handoff` (reserved track check), run eco-01 |
 | ECO held to release 1.0 | only M6, M7 and their vias change; no cell added, removed, resized or moved | frozen check 18 of 18 (ports, netlist, clock tree, base layers, pins, pin order, outline, 11 layers); cells 0, 0, 0, 0; nets rerouted 2 (VDD, VSS) | sign-off frozen and goals, `signoff/rxc_eco.toml` |
 | SLVT share | at most 35 % of cells | 4.62 % of the routed block's cells | `make area-vt-check` |
-| Port registers, macro clock pins | within 30 ps of the flops' mean | ports within 16.7 ps (SS) and 14.8 ps (FF), macros within 9.3 and 7.3 ps, on extracted wires | `make clock-report CLOCK_EXTRACT=1`; sign-off clocks passes |
+| Port registers, macro clock pins | within 30 ps of the flops' mean | ports within 16.7 ps (SS) and 14.7 ps (FF), macros within 9.2 and 7.2 ps, on the ECO's extracted wires | `make clock-report CLOCK_EXTRACT=1`, run release-1.1; sign-off clocks passes |
 | Router markers, opens and shorts | 0 | 0 | sign-off routing |
-| DRC and LVS | no class beyond a stock block's; every pin traced | drc passes (0 markers outside the stock rules, on the command's 128 of 640 windows); lvs passes | sign-off drc and lvs |
+| DRC and LVS | no class beyond a stock block's; every pin traced | drc passes (0 markers outside the stock rules, on the command's 128 of 640 windows) on release 1.0 and on the ECO; lvs passes on both | sign-off drc and lvs; ECO: runs signoff-05 and release-1.1 |
 | Coverage | 90 % lines and branches | 99.8 % lines, 99.1 % branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | Timing models | within 5 ps of the routed block on the compared arcs | within 0.3 ps at both corners | `make view-check`, run views-01 |
@@ -64,26 +64,30 @@ block's settings, holds the layout to release 1.0's with `[frozen]` and allows n
 removed, resized or moved. It is judged by the block's name, so its figures are held to release
 1.0's record. `make signoff` builds release 1.0's layout from its unchanged scripts and the ECO on
 it, signs off both, and runs the project's checks on the ECO's layout; `make handoff` writes the
-views from the ECO's layout. Version 1.1 is cut from the commit that adds this
-paragraph. It is checked from a clean clone of that commit by `make signoff` end to end and then
-`signoff run signoff/rxc_eco.toml --release` with the lock compared; both are recorded in
-runs/release-1.1.rst with their verdicts. Before the release, the ECO's layout passed every check of
-its configuration across two runs: all but frozen and drc in run signoff-04 on the first ECO layout
-(the record within 2 % of release 1.0's), and drc, frozen, lvs, ir, grid and routing in run
-signoff-05 on the layout that this tree builds ([runs/eco-01-straps.rst](runs/eco-01-straps.rst)).
+views from the ECO's layout. The ECO's record, with its failed first layout and the fix, is
+[runs/eco-01-straps.rst](runs/eco-01-straps.rst).
+
+Version 1.1 is commit 767ec60. From a clean clone of it with an empty HOME, `make signoff` ran end
+to end in 124 minutes with all 17 steps passing: it rebuilt release 1.0's netlist and DEF with their
+checksums, and gave `SIGNOFF PASS rxc: 29 passed` on release 1.0 and `SIGNOFF PASS rxc: 30 passed`
+on the ECO, both with the record within 2 % of runs/signoff.csv. `signoff run
+signoff/rxc_eco.toml --release` then passed in the same clone in 43 minutes: `SIGNOFF PASS rxc: 30
+passed`, frozen included, with the release bars and nothing open. Both are recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst). The commits after 767ec60 change only documents and run
+records. Open at the release: the items under Open below.
 
 ## Release 1.0
 
 Version 1.0 is commit 0c40933, and the figures of its layout are those above, apart from the power
-grid's: it rebuilds the synthesized
-netlist and DEF of run signoff-03 with the same checksums. From a clean clone of that commit with an empty HOME,
-`make signoff` ran end to end in 99 minutes with all 14 steps passing, and its sign-off step gave
-`SIGNOFF PASS rxc: 29 passed` with the lock compared and the record within 2 % of runs/signoff.csv.
-`signoff run signoff/rxc.toml --release` then passed in the same clone in 43 minutes: `SIGNOFF
-PASS rxc: 29 passed`, with the release bars and nothing open in the configuration. Both runs are
-recorded in [runs/release-1.0.rst](runs/release-1.0.rst). The commits after 0c40933 change only
-documents and run records. Open at the release: the items under Open below, and the reserved tracks beside the 0.16 um
-straps, which release 1.1 freed.
+grid's: it rebuilds the synthesized netlist and DEF of run signoff-03 with the same checksums. From a
+clean clone of that commit with an empty HOME, `make signoff` ran end to end in 99 minutes with all
+14 steps passing, and its sign-off step gave `SIGNOFF PASS rxc: 29 passed` with the lock compared
+and the record within 2 % of runs/signoff.csv. `signoff run signoff/rxc.toml --release` then passed
+in the same clone in 43 minutes: `SIGNOFF PASS rxc: 29 passed`, with the release bars and nothing
+open in the configuration. Both runs are recorded in [runs/release-1.0.rst](runs/release-1.0.rst).
+Open at that release, besides the items under Open below: the reserved tracks beside its 0.16 um
+straps, which release 1.1 freed. Release 1.0 still builds from this tree (`make layout`) and is
+signed off by `make signoff`.
 
 ## What is closed and open
 
