@@ -171,6 +171,12 @@ equal release 1.0's; the SPEF and the Liberty models differ in the last digits.
 Not checked
 -----------
 
-No chip wire was routed on the freed tracks; the count rests on the LEF rules alone. The drc check
+No chip wire was routed on the freed tracks; the count rests on the LEF rules alone. The track
+check has known limits: it judges each obstruction rectangle alone, so abutting rectangles are not
+merged into one wider shape; it reads none of the LEF58 rules (end of line, corner spacing,
+end-of-line keep-out); it exits with 1 both for closed tracks and for an unreadable technology
+file, which only its message tells apart; and a copy that measures the parallel run over a shape's
+whole length instead of its length inside the block survives its cases, because every shape of
+the block's abstracts lies inside the outline. The drc check
 reads 128 of the 640 windows of 10 um, so the ECO's other edge cuts were judged by those windows and
 by the landing rule above, not one by one.
