@@ -116,7 +116,8 @@ Open:
   the ECO's layout and 3.75 % and 3.92 % on release 1.0's (specification, Power grid);
 - no placement of several copies and no chip-level route over the block has been built, and no chip
   wire has been routed on the reserved tracks that the ECO freed; their count rests on the
-  technology LEF's rules.
+  technology LEF's rules, and the track check judges obstruction rectangles one at a time and reads
+  none of the LEF58 rules ([runs/eco-01-straps.rst](runs/eco-01-straps.rst), Not checked).
 
 ## Building
 
