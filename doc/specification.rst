@@ -24,8 +24,8 @@ fan-outs in one cycle.
 
 The flit check forms one verdict per flit three cycles after the flit's last beat. The Ack/Nak
 unit turns the verdict into an Ack or Nak on the south edge. In the meantime the data buffer has
-written the flit into a free slot, and the parser's start finder has located its TLP starts. The
-rest of the parser takes only the beats of accepted flits. It splits them into TLPs, and each TLP
+written the flit into a free slot, and the parser's start finder has located its TLP starts and
+formed the beat's ECRC terms. The rest of the parser takes only the beats of accepted flits. It splits them into TLPs, and each TLP
 that passes its checks gets a descriptor in the header queue. Flits that hold payload leave the
 data buffer east on ``sw_data`` in order, and descriptors leave on ``sw_hdr`` in TLP order.
 
@@ -62,11 +62,12 @@ Units and pipeline
        ``dl_ackd_*``
    * - TLP parser
      - ``rxc_tlp_parser`` (``u_tlp_parser``)
-     - finds TLP starts, extracts up to four headers per cycle with 16:1 DW muxes, checks format,
-       length and type, builds descriptors
+     - finds TLP starts and forms each beat's ECRC terms, extracts up to four headers per cycle
+       with 16:1 DW muxes, checks format, length and type, builds descriptors
    * - ECRC
      - ``rxc_ecrc`` (``u_ecrc``)
-     - 32-bit ECRC of every TLP with a digest, across beats and flits
+     - finishes each accepted beat's ECRC terms, carries the open TLP's register across beats
+       and flits, and sends one result per checked TLP to the header queue
    * - Credit check
      - ``rxc_credit`` (``u_credit``)
      - header and data credits of three classes on two VCs, Receiver Overflow, credit updates
@@ -293,8 +294,10 @@ none of them has anything to undo.
      - State ahead of the verdict
      - At a discard
    * - Parser start finder
-     - offset of the next TLP start, carried from beat to beat
-     - restored from the checkpoint, the offset taken at the flit's beat 0
+     - offset of the next TLP start, carried from beat to beat, and the ECRC terms of each beat,
+       which depend on that beat alone
+     - restored from the checkpoint, the offset taken at the flit's beat 0. The terms of a
+       discarded beat are never used
    * - Data buffer
      - one slot per flit, no state across flits
      - slot freed at the verdict
@@ -436,12 +439,10 @@ register of all ones, over every header, OHC and data DW in order, each DW bit 3
 digest DW, the last of the TLP, holds the bitwise NOT of the final register. ECRC is checked only
 with ECRC Check Enable set and only on TLPs that are not malformed.
 
-The ECRC takes beats from the gate long before the credit decision of a TLP that runs past its
-beat, so the parser marks such a TLP's start when decode has not refused it (not malformed, no
-FCPE). If the TLP is then refused for Receiver Overflow at its end, which needs a partner that
-breaks its credits, the ECRC is left with a carried share and no digest to check it against. The
-ECRC drops that share when a marked start comes ahead of the first digest of a beat, so the next
-TLP's result is not spoiled.
+The ECRC register is formed for every TLP, checked or not, and restarts at every TLP start
+(section ECRC terms). Only the TLPs that the parser marks as checked get a result, so a TLP that
+is refused for Receiver Overflow at its end, which needs a partner that breaks its credits,
+simply gets none, and the TLP after it starts from its own register.
 
 A TLP reports at most one error, in this precedence:
 
@@ -479,6 +480,99 @@ in a one-entry park, and the missing DWs of its header are merged on the way out
 beat arrives. The parser keeps the open TLP (its remaining DW count and any partial header)
 across beats and across flits, and ``link_start`` clears it, so a cut TLP gets no descriptor, no
 credits, no error and no digest mark.
+
+The three stages at the gate hold a waiting beat by stopping their clock, with a clock gate each,
+instead of a multiplexer in front of every flop. Their valid flops stay on the free clock, so that
+reset and ``link_start`` clear them. The older beat of the window loads only with a newly accepted
+beat, through a clock gate of its own.
+
+ECRC terms
+----------
+
+The ECRC needs every DW of a checked TLP, and until release 2.0 the parser kept each accepted beat
+for four more cycles, and the ECRC copied it along an eight-stage chain, only to feed it. Now the
+start finder forms a beat's ECRC terms on its own stage registers, three DWs a stage behind the
+walk, and the beat is never stored for the ECRC.
+
+* The CRC-32 register runs from zero at DW 0 and restarts at all ones ahead of every non-NOP
+  start, whether the TLP will be checked or not. A TLP that starts in the beat therefore has its
+  own register at its digest.
+* For every DW the compare against the register ahead of it is reduced to one bit, which says
+  that the DW is not the digest of what came before it.
+* For the TLP open at the beat start, whose last DW is DW *skip* − 1, the whole 32-bit compare is
+  kept, because that TLP's register began in an earlier beat.
+* Beat 3 ends after DW 10, so the register stops there.
+
+Stages 5 to 8 of the start finder cover DWs 0 to 11, three each, as the walk's starts for those
+DWs become known. DWs 12 and 13 are taken in the ECRC unit from the window register that holds
+the beat in the cycle after its release, and DWs 14 and 15 from the older window register one
+cycle later. All of this depends on the beat alone, so it can run ahead of the verdict. The terms
+of a discarded beat are never released and need no checkpoint.
+
+Behind the gate the ECRC unit keeps one register across accepted beats, that of the TLP open at
+the end of the last one. A beat with a start leaves the register of its last start. A beat without
+one belongs to the TLP open before it, so the carried register moves over the beat's 16 (or 11)
+DWs and the beat's own register is added. At the open TLP's last DW, the carried register, moved
+over the DWs ahead of it by four conditional steps (1, 2, 4 and 8 DWs), is added to the kept
+compare, since the CRC is linear.
+
+The parser marks, for each accepted beat, which digests belong to checked TLPs and with which
+header queue index, in TLP order with the open TLP first. A TLP is checked when ECRC Check Enable
+is set, it has a digest, and it gets a descriptor. The marks come six cycles after the beat's
+release, and the results go to the header queue one cycle later. The other compares are dropped,
+so a TLP refused for Receiver Overflow at its end leaves nothing behind.
+
+Latency
+-------
+
+Cycles count from *R*, the cycle in which a beat passes the verdict gate, which is 9 cycles after
+the beat is at the west pins, or 5 after its flit's beat 3 if that is later.
+
+================================================  ==============  ==============
+Event for a TLP that ends in the beat             Release 1.1     Release 2.0
+================================================  ==============  ==============
+Credit request to the credit check                *R* + 2         *R* + 2
+Descriptor written, parser error reported         *R* + 4         *R* + 4
+ECRC result at the header queue                   *R* + 17        *R* + 7
+================================================  ==============  ==============
+
+For the last beat of a flit at line rate that is 13 cycles from the west pins to the descriptors
+and error events, as before, so the timing of every event that the bench and the header log see
+is unchanged. Only the ECRC results arrive 10 cycles sooner, and a checked descriptor can leave
+for the east port that much earlier. A result still comes at least three cycles after its
+descriptor is written, which the header queue needs, because it ignores a result for an index
+that it does not hold yet.
+
+Beat storage
+------------
+
+=================================  ====================  ==============  ==============
+Registers                          Read by               Release 1.1     Release 2.0
+=================================  ====================  ==============  ==============
+Capture copies                     CRC, parser, buffer   3 × 512         3 × 512
+Start finder stages 1 to 8         walk, gate, window    8 × 512         8 × 512
+Window (newest and older beat)     header slots, ECRC    2 × 512         2 × 512
+Stream delay to the ECRC marks     ECRC                  4 × 512         none
+ECRC chain, DWs not yet taken      ECRC                  1,792           none
+=================================  ====================  ==============  ==============
+
+The cases that the parser must handle are unchanged by the ECRC terms.
+
+* A bad flit and its replay. The start finder forms terms for every beat, but only accepted beats
+  pass the gate, so the carried register sees the stream as if the bad flit had never come, and
+  the replayed flit continues the open TLP's register.
+* A header that runs into the next flit. The header waits in the park as before, and the TLP's
+  register is carried across the flit boundary like any other beat end. Its digest is marked
+  with the index that its descriptor gets when its end beat arrives.
+* ``link_start``. The start finder's carry is cleared, so the first beat of the new link has no
+  open TLP and uses no carried register, which therefore needs no reset. Nothing of the old link
+  is in flight by then (section Link state).
+* The header queue full. The queue drops the descriptor (Receiver Overflow), and the result for
+  its index is ignored as before.
+* East stalls. The parser never stalls, so nothing changes, except that a checked descriptor
+  waits less for its result.
+* The core reset clears the valid flags of the ECRC unit's stages and outputs. The ring reset
+  does not reach the parser or the ECRC.
 
 Example: a flit with three TLPs
 -------------------------------
@@ -824,6 +918,63 @@ room table got all eight entries that its three-bit index can select, which let 
 equivalence proof finish. Synthesis of commit 7135148 counts 88,251 cells, 22,470 of them
 registers, in 24,902.5 um², and the outline stays as frozen.
 
+Release 2.0 takes the beat store of the ECRC out of the parser (section ECRC terms) and holds
+waiting beats by clock gates. The registers and area by unit, from synthesis with the units kept
+apart, compare with release 1.1 as follows.
+
+.. list-table:: Registers and standard-cell area (synthesis, before scan) by unit
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Registers 1.1
+     - Registers 2.0
+     - um² 1.1
+     - um² 2.0
+   * - Start finder (stages 1 to 8)
+     - 5,630
+     - 5,973
+     - 2,650.7
+     - 3,224.9
+   * - Header slots and window
+     - 2,190
+     - 2,190
+     - 1,595.4
+     - 1,533.7
+   * - Decode, credit requests and descriptors
+     - 2,688
+     - 2,656
+     - 1,489.8
+     - 1,479.3
+   * - Stream to the ECRC
+     - 2,253
+     - 170
+     - 882.5
+     - 156.4
+   * - ECRC
+     - 3,222
+     - 477
+     - 2,059.3
+     - 600.9
+   * - Parser and ECRC together
+     - 15,983
+     - 11,466
+     - 8,677.7
+     - 6,995.2
+
+The 4,517 registers fewer are the stream's four copies of the beat (2,048), the ECRC's chain of
+DWs and registers (1,792 DW bits, 256 register bits and their marks), less the terms that the start
+finder now carries (32-bit register, compare bits and the open TLP's compare, 76 bits in each of
+stages 5 to 8) and the ECRC unit's three tail stages. At the scan flop's 0.3645 um² that alone is
+1,646 um². The start finder grows by the ECRC's XOR steps, which the ECRC loses. The clock gates
+at the verdict gate and at the window's older beat took 311 um² of hold multiplexers away, as two
+syntheses of the same RTL with and without them showed.
+
+The flat synthesis of the release 2.0 RTL counts 77,656 cells, 17,968 of them registers, in
+23,140.6 um² including the 11,583.8 um² of macros. After the scan swap the standard cells take
+13,143 um², 13.7 % less than release 1.1's 15,233 um², and that fixes the outline of release
+2.0 (section Floorplan).
+
 Errors and AER
 ==============
 
@@ -1073,7 +1224,8 @@ per-link state:
 
 * the beat counter and the flit CRC state
 * *E* := 1 and *NP* := 0
-* the parser's carry and checkpoint, its open TLP and partial header, and the ECRC open state
+* the parser's carry and checkpoint, and its open TLP and partial header, so the first beat of the
+  new link has no open TLP for the ECRC
 * data buffer slots of flits without a verdict (freed)
 * credits received := 0 and allocated := allocated − received (section Credits)
 * the credit update flags, all six set for the initial updates
@@ -1094,7 +1246,7 @@ stays in step with the core's count on ``sw_data`` while flits of the old link d
 review, finding 16).
 
 ``dl_link_up`` must stay low for at least 32 core cycles. The last flit judged before the link
-dropped still gets its parser record and ECRC result up to about 30 cycles later, and
+dropped still gets its parser record and ECRC results up to about 20 cycles later, and
 these must land before ``link_start`` resets the state they update. The parser clears its
 pipeline at ``link_start`` and relies on this rule for the per-flit record of every accepted flit
 to have been sent by then. A retraining link is down for far longer, so the rule costs nothing

@@ -430,4 +430,10 @@ package rxc_crc_pkg;
     end
   endfunction
 
+  // one dword into the ECRC register, which restarts at all ones ahead of a TLP start
+  function automatic logic [31:0] ecrc_step(input logic [31:0] state, input logic start,
+                                            input logic [31:0] dw);
+    return ecrc_apply(ECRC_DW1, (start ? 32'hffffffff : state) ^ dw);
+  endfunction
+
 endpackage

@@ -6,6 +6,7 @@ module rxc_tlp_parser #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  link_start,
+  input  logic                  scan_en,
   input  logic                  cap_p_valid,
   input  logic [1:0]            cap_p_idx,
   input  logic [511:0]          cap_p_data,
@@ -25,11 +26,18 @@ module rxc_tlp_parser #(
   output logic [3:0][4:0]       perr_bit,
   output logic [3:0]            perr_has_hdr,
   output logic [3:0][223:0]     perr_hdr,
+  output logic                  eb_valid,
+  output logic [1:0]            eb_idx,
+  output logic [10:0]           eb_skip,
+  output logic [15:0]           eb_starts,
+  output logic [31:0]           eb_crc,
+  output logic [11:0]           eb_bad,
+  output logic [31:0]           eb_open,
+  output logic [1:0][31:0]      eb_near,
+  output logic [1:0][31:0]      eb_far,
   output logic                  ec_valid,
-  output logic [511:0]          ec_data,
-  output logic [3:0]            ec_last_dw,
-  output logic [15:0]           ec_start,
   output logic [15:0]           ec_digest,
+  output logic                  ec_open,
   output logic [3:0][7:0]       ec_tag,
   output logic [2:0]            ec_tag_count,
   output logic [3:0]            credit_valid,
@@ -47,6 +55,9 @@ module rxc_tlp_parser #(
   logic [5:0][3:0]   release_rank_pos;
   logic [2:0]        release_count;
   logic [3:0]        release_last;
+  logic [31:0]       release_crc;
+  logic [11:0]       release_crc_bad;
+  logic [31:0]       release_crc_open;
 
   rxc_tlp_parser_chain #(
     .VERDICT_DELAY (VERDICT_DELAY)
@@ -54,6 +65,7 @@ module rxc_tlp_parser #(
     .clk              (clk),
     .rst              (rst),
     .link_start       (link_start),
+    .scan_en          (scan_en),
     .cap_p_valid      (cap_p_valid),
     .cap_p_idx        (cap_p_idx),
     .cap_p_data       (cap_p_data),
@@ -66,8 +78,20 @@ module rxc_tlp_parser #(
     .release_starts   (release_starts),
     .release_rank_pos (release_rank_pos),
     .release_count    (release_count),
-    .release_last     (release_last)
+    .release_last     (release_last),
+    .release_crc      (release_crc),
+    .release_crc_bad  (release_crc_bad),
+    .release_crc_open (release_crc_open)
   );
+
+  // ECRC terms of each accepted beat
+  assign eb_valid     = release_valid;
+  assign eb_idx       = release_idx;
+  assign eb_skip      = release_skip;
+  assign eb_starts    = release_starts;
+  assign eb_crc       = release_crc;
+  assign eb_bad       = release_crc_bad;
+  assign eb_open      = release_crc_open;
 
   logic [3:0]            slot_valid;
   logic [3:0][6:0][31:0] slot_header;
@@ -86,7 +110,6 @@ module rxc_tlp_parser #(
   logic [5:0][31:0]      p1_head;
   logic                  packing_error;
   logic                  e1_valid;
-  logic [511:0]          e1_data;
   logic [1:0]            e1_idx;
   logic [10:0]           e1_skip;
   logic                  e1_has_start;
@@ -95,6 +118,7 @@ module rxc_tlp_parser #(
     .clk              (clk),
     .rst              (rst),
     .link_start       (link_start),
+    .scan_en          (scan_en),
     .release_valid    (release_valid),
     .release_data     (release_data),
     .release_idx      (release_idx),
@@ -121,8 +145,9 @@ module rxc_tlp_parser #(
     .pf_valid         (pf_valid),
     .pf_has_payload   (pf_has_payload),
     .packing_error    (packing_error),
+    .late_near        (eb_near),
+    .late_far         (eb_far),
     .e1_valid         (e1_valid),
-    .e1_data          (e1_data),
     .e1_idx           (e1_idx),
     .e1_skip          (e1_skip),
     .e1_has_start     (e1_has_start)
@@ -130,7 +155,6 @@ module rxc_tlp_parser #(
 
   logic [3:0]      record_valid;
   logic [3:0]      record_own;
-  logic [3:0][3:0] record_pos;
   logic [3:0]      record_checked;
   logic [3:0]      record_ends;
   logic [3:0][3:0] record_end_pos;
@@ -180,7 +204,6 @@ module rxc_tlp_parser #(
     .perr_hdr          (perr_hdr),
     .record_valid      (record_valid),
     .record_own        (record_own),
-    .record_pos        (record_pos),
     .record_checked    (record_checked),
     .record_ends       (record_ends),
     .record_end_pos    (record_end_pos),
@@ -197,13 +220,11 @@ module rxc_tlp_parser #(
     .rst               (rst),
     .link_start        (link_start),
     .e1_valid          (e1_valid),
-    .e1_data           (e1_data),
     .e1_idx            (e1_idx),
     .e1_skip           (e1_skip),
     .e1_has_start      (e1_has_start),
     .record_valid      (record_valid),
     .record_own        (record_own),
-    .record_pos        (record_pos),
     .record_checked    (record_checked),
     .record_ends       (record_ends),
     .record_end_pos    (record_end_pos),
@@ -214,10 +235,8 @@ module rxc_tlp_parser #(
     .park_emit_checked (park_emit_checked),
     .park_emit_tag     (park_emit_tag),
     .ec_valid          (ec_valid),
-    .ec_data           (ec_data),
-    .ec_last_dw        (ec_last_dw),
-    .ec_start          (ec_start),
     .ec_digest         (ec_digest),
+    .ec_open           (ec_open),
     .ec_tag            (ec_tag),
     .ec_tag_count      (ec_tag_count)
   );

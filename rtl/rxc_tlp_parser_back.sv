@@ -43,7 +43,6 @@ module rxc_tlp_parser_back (
   output logic [3:0][223:0]     perr_hdr,
   output logic [3:0]            record_valid,
   output logic [3:0]            record_own,
-  output logic [3:0][3:0]       record_pos,
   output logic [3:0]            record_checked,
   output logic [3:0]            record_ends,
   output logic [3:0][3:0]       record_end_pos,
@@ -213,7 +212,6 @@ module rxc_tlp_parser_back (
   logic             b_resume;
   entry_t [3:0]     b_entry;
   logic [3:0]       b_own;
-  logic [3:0][3:0]  b_pos;
   logic [3:0]       b_last;
   logic [3:0]       b_ends;
   logic [3:0][3:0]  b_end_pos;
@@ -221,7 +219,6 @@ module rxc_tlp_parser_back (
   always_ff @(posedge clk) begin
     b_entry   <= decode_entry;
     b_own     <= slot_own;
-    b_pos     <= slot_pos;
     b_last    <= slot_last;
     b_ends    <= decode_ends;
     b_end_pos <= decode_end_pos;
@@ -381,7 +378,6 @@ module rxc_tlp_parser_back (
       q_has_header[j] <= !dlpe_lane[j] && out_has_header[j];
     end
     record_own        <= b_own;
-    record_pos        <= b_pos;
     record_checked    <= out_start;
     record_ends       <= b_ends;
     record_end_pos    <= b_end_pos;

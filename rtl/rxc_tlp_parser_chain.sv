@@ -4,12 +4,18 @@
 // recurrence can carry the next start's offset from beat to beat. When the
 // previous flit was not accepted we restart from the offset saved at its first
 // beat, and every beat waits at the gate for its own flit's verdict.
-module rxc_tlp_parser_chain #(
+// Behind the walk, three dwords a stage, the beat's ECRC terms are formed on the
+// same registers: the CRC register restarted at every start, and each dword's
+// compare against the register before it.
+module rxc_tlp_parser_chain
+  import rxc_crc_pkg::*;
+#(
   parameter int VERDICT_DELAY = 3
 ) (
   input  logic              clk,
   input  logic              rst,
   input  logic              link_start,
+  input  logic              scan_en,
   input  logic              cap_p_valid,
   input  logic [1:0]        cap_p_idx,
   input  logic [511:0]      cap_p_data,
@@ -22,7 +28,10 @@ module rxc_tlp_parser_chain #(
   output logic [15:0]       release_starts,
   output logic [5:0][3:0]   release_rank_pos,
   output logic [2:0]        release_count,
-  output logic [3:0]        release_last
+  output logic [3:0]        release_last,
+  output logic [31:0]       release_crc,
+  output logic [11:0]       release_crc_bad,
+  output logic [31:0]       release_crc_open
 );
 
   // The recurrence must see the previous flit's verdict when the next flit's
@@ -216,6 +225,9 @@ module rxc_tlp_parser_chain #(
     logic [5:0][3:0]   rank_pos;
     logic [2:0]        count;
     logic [3:0]        last;
+    logic [31:0]       crc;
+    logic [11:0]       crc_bad;
+    logic [31:0]       crc_open;
   } walk_t;
 
   function automatic walk_t walk_group(input walk_t in, input int group);
@@ -238,6 +250,35 @@ module rxc_tlp_parser_chain #(
     return out;
   endfunction
 
+  // ECRC terms, three dwords a stage behind the walk
+  // The register runs from zero at dword 0 and restarts at all ones ahead of
+  // every start, checked or not, so a TLP that started in this beat has its
+  // own register at its digest. The TLP open from an earlier beat gets its
+  // share of the carried register added after the gate, so only its last
+  // dword's compare is kept whole. Dwords 12 to 15 follow in the ECRC unit.
+  function automatic walk_t crc_group(input walk_t in, input int first);
+    walk_t       out;
+    logic [31:0] state;
+    logic [31:0] dw;
+    logic [31:0] compare;
+    logic [10:0] limit;
+    out   = in;
+    state = in.crc;
+    limit = (in.idx == 2'd3) ? 11'd11 : 11'd16;
+    for (int r = first; r < first + 3; r++) begin
+      if (11'(r) < limit) begin
+        dw      = beat_dword(in.data, r);
+        compare = state ^ ~dw;
+        out.crc_bad[r] = |compare;
+        if (in.skip == 11'(r + 1))
+          out.crc_open = compare;
+        state = ecrc_step(state, in.starts[r], dw);
+      end
+    end
+    out.crc = state;
+    return out;
+  endfunction
+
   walk_t s4;
   walk_t s5;
   walk_t s6;
@@ -256,6 +297,9 @@ module rxc_tlp_parser_chain #(
     s4.rank_pos <= '0;
     s4.count    <= 3'd0;
     s4.last     <= 4'd0;
+    s4.crc      <= 32'd0;
+    s4.crc_bad  <= 12'd0;
+    s4.crc_open <= 32'd0;
     if (rst || link_start)
       s4.valid <= 1'b0;
     else
@@ -267,10 +311,13 @@ module rxc_tlp_parser_chain #(
   walk_t s6_out;
   walk_t s7_out;
 
+  walk_t s8_out;
+
   assign s4_out = walk_group(s4, 0);
-  assign s5_out = walk_group(s5, 1);
-  assign s6_out = walk_group(s6, 2);
-  assign s7_out = walk_group(s7, 3);
+  assign s5_out = crc_group(walk_group(s5, 1), 0);
+  assign s6_out = crc_group(walk_group(s6, 2), 3);
+  assign s7_out = crc_group(walk_group(s7, 3), 6);
+  assign s8_out = crc_group(s8, 9);
 
   always_ff @(posedge clk) begin
     s5 <= s4_out;
@@ -290,12 +337,15 @@ module rxc_tlp_parser_chain #(
   logic       ready6;
   logic       ready7;
   logic       ready8;
+  logic       s6_valid;
+  logic       s7_valid;
+  logic       s8_valid;
 
   assign verdict_known = (verdict_count != 2'd0);
-  assign ready8 = !s8.valid || verdict_known;
-  assign ready7 = !s7.valid || ready8;
-  assign ready6 = !s6.valid || ready7;
-  assign verdict_pop = s8.valid && verdict_known && (s8.idx == 2'd3);
+  assign ready8 = !s8_valid || verdict_known;
+  assign ready7 = !s7_valid || ready8;
+  assign ready6 = !s6_valid || ready7;
+  assign verdict_pop = s8_valid && verdict_known && (s8.idx == 2'd3);
 
   always_ff @(posedge clk) begin
     if (verdict_pop)
@@ -308,21 +358,58 @@ module rxc_tlp_parser_chain #(
       verdict_count <= verdict_count + {1'b0, vd_valid} - {1'b0, verdict_pop};
   end
 
+  // A waiting beat is held by stopping its stage's clock. The valid flops stay
+  // on the free clock, so that reset and link_start clear them.
+  logic clk6;
+  logic clk7;
+  logic clk8;
+
+  rxc_clock_gate u_gate6 (
+    .clk         (clk),
+    .enable      (ready6),
+    .test_enable (scan_en),
+    .gated_clk   (clk6)
+  );
+
+  rxc_clock_gate u_gate7 (
+    .clk         (clk),
+    .enable      (ready7),
+    .test_enable (scan_en),
+    .gated_clk   (clk7)
+  );
+
+  rxc_clock_gate u_gate8 (
+    .clk         (clk),
+    .enable      (ready8),
+    .test_enable (scan_en),
+    .gated_clk   (clk8)
+  );
+
+  always_ff @(posedge clk6)
+    s6 <= s5_out;
+
+  always_ff @(posedge clk7)
+    s7 <= s6_out;
+
+  always_ff @(posedge clk8)
+    s8 <= s7_out;
+
   always_ff @(posedge clk) begin
-    if (ready6)
-      s6 <= s5_out;
-    if (ready7)
-      s7 <= s6_out;
-    if (ready8)
-      s8 <= s7_out;
     if (rst || link_start) begin
-      s6.valid <= 1'b0;
-      s7.valid <= 1'b0;
-      s8.valid <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
+      s8_valid <= 1'b0;
+    end else begin
+      if (ready6)
+        s6_valid <= s5_out.valid;
+      if (ready7)
+        s7_valid <= s6_valid;
+      if (ready8)
+        s8_valid <= s7_valid;
     end
   end
 
-  assign release_valid    = s8.valid && verdict_known && verdict_accept[0];
+  assign release_valid    = s8_valid && verdict_known && verdict_accept[0];
   assign release_data     = s8.data;
   assign release_idx      = s8.idx;
   assign release_skip     = s8.skip;
@@ -330,6 +417,9 @@ module rxc_tlp_parser_chain #(
   assign release_rank_pos = s8.rank_pos;
   assign release_count    = s8.count;
   assign release_last     = s8.last;
+  assign release_crc      = s8_out.crc;
+  assign release_crc_bad  = s8_out.crc_bad;
+  assign release_crc_open = s8_out.crc_open;
 
   // Checks on the verdict alignment
   logic [VERDICT_DELAY:0] beat3_seen;

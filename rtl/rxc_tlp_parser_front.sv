@@ -6,6 +6,7 @@ module rxc_tlp_parser_front (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 link_start,
+  input  logic                 scan_en,
   input  logic                 release_valid,
   input  logic [511:0]         release_data,
   input  logic [1:0]           release_idx,
@@ -32,8 +33,9 @@ module rxc_tlp_parser_front (
   output logic                 pf_valid,
   output logic                 pf_has_payload,
   output logic                 packing_error,
+  output logic [1:0][31:0]     late_near,
+  output logic [1:0][31:0]     late_far,
   output logic                 e1_valid,
-  output logic [511:0]         e1_data,
   output logic [1:0]           e1_idx,
   output logic [10:0]          e1_skip,
   output logic                 e1_has_start
@@ -277,13 +279,20 @@ module rxc_tlp_parser_front (
   logic [7:0]   older_kept_before;
   logic         older_flit_kept;
 
-  always_ff @(posedge clk) begin
-    if (p1_valid) begin
-      older_data        <= p1_data;
-      older_idx         <= p1_idx;
-      older_kept_before <= kept_count;
-      older_flit_kept   <= flit_payload;
-    end
+  logic older_clk;
+
+  rxc_clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (p1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
+    older_data        <= p1_data;
+    older_idx         <= p1_idx;
+    older_kept_before <= kept_count;
+    older_flit_kept   <= flit_payload;
   end
 
   // Header window
@@ -348,8 +357,11 @@ module rxc_tlp_parser_front (
       e1_valid <= p1_valid;
   end
 
-  assign e1_data = older_data;
-  assign e1_idx  = older_idx;
+  assign e1_idx = older_idx;
+
+  // last four dwords of the beat for the ECRC, from the window registers
+  assign late_near = {beat_dword(p1_data, 13), beat_dword(p1_data, 12)};
+  assign late_far  = {beat_dword(older_data, 15), beat_dword(older_data, 14)};
 
   // Starts dropped only in a half that broke the packing rule
   logic half_dropped;

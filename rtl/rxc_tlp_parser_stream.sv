@@ -1,19 +1,18 @@
-// Presents each accepted beat to the ECRC once every TLP starting in it has been
-// decoded, with the starts and digests of the checked TLPs. The TLP that runs
-// past the beat end gets its descriptor only when its end arrives, so its
-// header queue index is filled in then and tags its digest in a later beat.
+// Tells the ECRC, for each accepted beat, which digests in it belong to checked
+// TLPs and under which header queue index, once every TLP starting in the beat
+// has been decoded. The TLP that runs past the beat end gets its descriptor only
+// when its end arrives, so its index is filled in then and tags its digest in a
+// later beat.
 module rxc_tlp_parser_stream (
   input  logic             clk,
   input  logic             rst,
   input  logic             link_start,
   input  logic             e1_valid,
-  input  logic [511:0]     e1_data,
   input  logic [1:0]       e1_idx,
   input  logic [10:0]      e1_skip,
   input  logic             e1_has_start,
   input  logic [3:0]       record_valid,
   input  logic [3:0]       record_own,
-  input  logic [3:0][3:0]  record_pos,
   input  logic [3:0]       record_checked,
   input  logic [3:0]       record_ends,
   input  logic [3:0][3:0]  record_end_pos,
@@ -24,32 +23,26 @@ module rxc_tlp_parser_stream (
   input  logic             park_emit_checked,
   input  logic [7:0]       park_emit_tag,
   output logic             ec_valid,
-  output logic [511:0]     ec_data,
-  output logic [3:0]       ec_last_dw,
-  output logic [15:0]      ec_start,
   output logic [15:0]      ec_digest,
+  output logic             ec_open,
   output logic [3:0][7:0]  ec_tag,
   output logic [2:0]       ec_tag_count
 );
 
   // Delay to the cycle of the own slots' decisions
   logic         e2_valid;
-  logic [511:0] e2_data;
   logic [1:0]   e2_idx;
   logic [10:0]  e2_skip;
   logic         e2_has_start;
   logic         e3_valid;
-  logic [511:0] e3_data;
   logic [1:0]   e3_idx;
   logic [10:0]  e3_skip;
   logic         e3_has_start;
 
   always_ff @(posedge clk) begin
-    e2_data      <= e1_data;
     e2_idx       <= e1_idx;
     e2_skip      <= e1_skip;
     e2_has_start <= e1_has_start;
-    e3_data      <= e2_data;
     e3_idx       <= e2_idx;
     e3_skip      <= e2_skip;
     e3_has_start <= e2_has_start;
@@ -64,7 +57,6 @@ module rxc_tlp_parser_stream (
 
   // Marks of one set of slot records
   typedef struct packed {
-    logic [15:0]     starts;
     logic [15:0]     digests;
     logic [3:0][7:0] tags;
     logic [2:0]      count;
@@ -77,7 +69,6 @@ module rxc_tlp_parser_stream (
   function automatic marks_t collect(input marks_t          in,
                                      input logic [3:0]      take,
                                      input logic [3:0]      checked,
-                                     input logic [3:0][3:0] pos,
                                      input logic [3:0]      ends,
                                      input logic [3:0][3:0] end_pos,
                                      input logic [3:0]      last,
@@ -87,13 +78,10 @@ module rxc_tlp_parser_stream (
     out = in;
     for (int j = 0; j < 4; j++) begin
       if (take[j]) begin
-        if (checked[j]) begin
-          out.starts[pos[j]] = 1'b1;
-          if (ends[j]) begin
-            out.digests[end_pos[j]] = 1'b1;
-            out.tags[out.count[1:0]] = tag[j];
-            out.count = out.count + 3'd1;
-          end
+        if (checked[j] && ends[j]) begin
+          out.digests[end_pos[j]] = 1'b1;
+          out.tags[out.count[1:0]] = tag[j];
+          out.count = out.count + 3'd1;
         end
         if (last[j]) begin
           out.last_seen   = 1'b1;
@@ -109,17 +97,15 @@ module rxc_tlp_parser_stream (
   marks_t own_marks;
   marks_t e4_marks;
 
-  assign own_marks = collect('0, record_valid & record_own, record_checked, record_pos, record_ends,
+  assign own_marks = collect('0, record_valid & record_own, record_checked, record_ends,
                              record_end_pos, record_last, record_parked, record_tag);
 
   logic         e4_valid;
-  logic [511:0] e4_data;
   logic [1:0]   e4_idx;
   logic [10:0]  e4_skip;
   logic         e4_has_start;
 
   always_ff @(posedge clk) begin
-    e4_data      <= e3_data;
     e4_idx       <= e3_idx;
     e4_skip      <= e3_skip;
     e4_has_start <= e3_has_start;
@@ -137,21 +123,18 @@ module rxc_tlp_parser_stream (
   marks_t     all_marks;
   logic [4:0] limit;
   logic       open_ends;
-  logic [15:0]     digest_bits;
   logic [3:0][7:0] tag_list;
   logic [2:0]      tag_count;
 
-  assign all_marks = collect(e4_marks, record_valid & ~record_own, record_checked, record_pos, record_ends,
+  assign all_marks = collect(e4_marks, record_valid & ~record_own, record_checked, record_ends,
                              record_end_pos, record_last, record_parked, record_tag);
   assign limit     = (e4_idx == 2'd3) ? 5'd11 : 5'd16;
   assign open_ends = open_checked && (e4_skip != 11'd0) && (e4_skip <= {6'd0, limit});
 
   always_comb begin
-    digest_bits = all_marks.digests;
     tag_list    = '0;
     tag_count   = 3'd0;
     if (open_ends) begin
-      digest_bits[4'(e4_skip - 11'd1)] = 1'b1;
       tag_list[0] = open_tag;
       tag_count   = 3'd1;
     end
@@ -164,10 +147,8 @@ module rxc_tlp_parser_stream (
   end
 
   always_ff @(posedge clk) begin
-    ec_data      <= e4_data;
-    ec_last_dw   <= (e4_idx == 2'd3) ? 4'd10 : 4'd15;
-    ec_start     <= all_marks.starts;
-    ec_digest    <= digest_bits;
+    ec_digest    <= all_marks.digests;
+    ec_open      <= open_ends;
     ec_tag       <= tag_list;
     ec_tag_count <= tag_count;
     if (rst || link_start) begin

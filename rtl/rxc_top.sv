@@ -234,11 +234,18 @@ module rxc_top (
   logic [3:0][4:0]        perr_bit;
   logic [3:0]             perr_has_hdr;
   logic [3:0][223:0]      perr_hdr;
+  logic                   eb_valid;
+  logic [1:0]             eb_idx;
+  logic [10:0]            eb_skip;
+  logic [15:0]            eb_starts;
+  logic [31:0]            eb_crc;
+  logic [11:0]            eb_bad;
+  logic [31:0]            eb_open;
+  logic [1:0][31:0]       eb_near;
+  logic [1:0][31:0]       eb_far;
   logic                   ec_valid;
-  logic [511:0]           ec_data;
-  logic [3:0]             ec_last_dw;
-  logic [15:0]            ec_start;
   logic [15:0]            ec_digest;
+  logic                   ec_open;
   logic [3:0][7:0]        ec_tag;
   logic [2:0]             ec_tag_count;
   logic [3:0]             credit_valid;
@@ -251,6 +258,7 @@ module rxc_top (
     .clk             (core_clk),
     .rst             (core_reset),
     .link_start      (link_start),
+    .scan_en         (scan_en),
     .cap_p_valid     (cap_p_valid),
     .cap_p_idx       (cap_p_idx),
     .cap_p_data      (cap_p_data),
@@ -270,11 +278,18 @@ module rxc_top (
     .perr_bit        (perr_bit),
     .perr_has_hdr    (perr_has_hdr),
     .perr_hdr        (perr_hdr),
+    .eb_valid        (eb_valid),
+    .eb_idx          (eb_idx),
+    .eb_skip         (eb_skip),
+    .eb_starts       (eb_starts),
+    .eb_crc          (eb_crc),
+    .eb_bad          (eb_bad),
+    .eb_open         (eb_open),
+    .eb_near         (eb_near),
+    .eb_far          (eb_far),
     .ec_valid        (ec_valid),
-    .ec_data         (ec_data),
-    .ec_last_dw      (ec_last_dw),
-    .ec_start        (ec_start),
     .ec_digest       (ec_digest),
+    .ec_open         (ec_open),
     .ec_tag          (ec_tag),
     .ec_tag_count    (ec_tag_count),
     .credit_valid    (credit_valid),
@@ -310,12 +325,18 @@ module rxc_top (
   rxc_ecrc u_ecrc (
     .clk          (core_clk),
     .rst          (core_reset),
-    .link_start   (link_start),
+    .eb_valid     (eb_valid),
+    .eb_idx       (eb_idx),
+    .eb_skip      (eb_skip),
+    .eb_starts    (eb_starts),
+    .eb_crc       (eb_crc),
+    .eb_bad       (eb_bad),
+    .eb_open      (eb_open),
+    .eb_near      (eb_near),
+    .eb_far       (eb_far),
     .ec_valid     (ec_valid),
-    .ec_data      (ec_data),
-    .ec_last_dw   (ec_last_dw),
-    .ec_start     (ec_start),
     .ec_digest    (ec_digest),
+    .ec_open      (ec_open),
     .ec_tag       (ec_tag),
     .ec_tag_count (ec_tag_count),
     .ecrc_valid   (ecrc_valid),

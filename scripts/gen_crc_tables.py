@@ -133,6 +133,11 @@ def emit(out):
     w("      ecrc_apply[row] = ^(matrix[row] & value);\n")
     w("    end\n")
     w("  endfunction\n\n")
+    w("  // one dword into the ECRC register, which restarts at all ones ahead of a TLP start\n")
+    w("  function automatic logic [31:0] ecrc_step(input logic [31:0] state, input logic start,\n")
+    w("                                            input logic [31:0] dw);\n")
+    w("    return ecrc_apply(ECRC_DW1, (start ? 32'hffffffff : state) ^ dw);\n")
+    w("  endfunction\n\n")
     w("endpackage\n")
 
 
