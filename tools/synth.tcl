@@ -31,8 +31,13 @@ set_design_rules -same_polarity
 read_slang -top rxc_top {*}$rtl_files
 # The flow's netlist is flat. With UNIT_COUNTS set the units keep their ports as written, so their
 # cells can be counted and each unit proved against its RTL on its own.
+# UNIT_COUNTS=parts keeps the parser's four parts apart as well, for the area and power records.
 if {[info exists ::env(UNIT_COUNTS)]} {
-    set_keep_hierarchy -ports {rxc_capture rxc_flit_crc rxc_flit_check rxc_acknak rxc_tlp_parser rxc_ecrc rxc_credit rxc_data_buffer rxc_header_queue rxc_classifier rxc_header_log rxc_registers rxc_ring_node}
+    set units {rxc_capture rxc_flit_crc rxc_flit_check rxc_acknak rxc_tlp_parser rxc_ecrc rxc_credit rxc_data_buffer rxc_header_queue rxc_classifier rxc_header_log rxc_registers rxc_ring_node}
+    if {$::env(UNIT_COUNTS) eq "parts"} {
+        lappend units rxc_tlp_parser_chain rxc_tlp_parser_front rxc_tlp_parser_back rxc_tlp_parser_stream
+    }
+    set_keep_hierarchy -ports $units
 }
 link_design rxc_top
 
