@@ -119,6 +119,26 @@ layout-pictures: layout-congestion
 		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --out $(LAYOUT_PICTURES)/congestion.png
 
+# The floorplan's supply grid against a reference layout's: wires on M5 to M8 and the V5, V6 and V7 cuts
+# with their landings. The reference is release 1.1's layout after the strap ECO, as make eco builds it;
+# point GRID_REFERENCE at a kept copy of its DEF once the ECO has left the tree. laypnr writes the
+# floorplan's DEF. The comparison's cases run first.
+GRID_DB ?= $(LAYOUT_RESULTS)/2_floorplan.odb
+GRID_DEF ?= $(LAYOUT_DIR)/floorplan.def
+GRID_REFERENCE ?= $(BUILD)/eco/final.def
+GRID_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: grid-compare grid-compare-cases
+
+grid-compare: grid-compare-cases
+	GRID_DB=$(GRID_DB) GRID_DEF=$(GRID_DEF) $(LAYOUT_TOOL) -exit -threads $(THREADS) scripts/write_grid_def.tcl \
+		> $(LAYOUT_DIR)/grid_def.log 2>&1 || { tail -20 $(LAYOUT_DIR)/grid_def.log; exit 1; }
+	python3 scripts/compare_grid.py --reference $(GRID_REFERENCE) --candidate $(GRID_DEF) --lef $(GRID_TECH_LEF) \
+		> $(LAYOUT_DIR)/grid_compare.rpt; status=$$?; cat $(LAYOUT_DIR)/grid_compare.rpt; exit $$status
+
+grid-compare-cases:
+	scripts/compare_grid_cases.sh
+
 # clock, rule and drop reports on the layout
 CLOCK_DEF ?= $(LAYOUT_RESULTS)/4_cts.def
 CLOCK_EXTRACT ?= 0
