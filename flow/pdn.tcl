@@ -1,6 +1,10 @@
-# Power grid: rails on M1 and M2, M5 straps that also take the macros' M4 pins, M6 and M7 straps as wide
-# as the room between two reserved tracks allows, and a dense mesh on M8 and M9 that carries the block's
-# supply pins
+# Power grid: rails on M1 and M2, M5 straps that also take the macros' M4 supply pins, minimum-width M6
+# and M7 straps in groups of three between two reserved tracks, and a dense mesh on M8 and M9 that
+# carries the block's supply pins. The grid builder draws the rails, M5, M8, M9 and the macro grid here.
+# post_pdn.tcl draws the M6 and M7 straps and their V5, V6 and V7 cuts, because the grid builder has no
+# via from a 0.032 um strap and cannot draw the staggered cut patterns. Until those straps join M5 to M8,
+# the grid builder warns that each net is cut off in two parts (PSM-9098); post_pdn.tcl checks the joined
+# grid.
 
 # supply connections
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -8,56 +12,40 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-set core [$block getCoreArea]
+# Settings of the grid, in um. The flow sources post_pdn.tcl inside a procedure, so the settings that it
+# reads are global.
+# M5 straps: VDD and VSS alternate at half the pitch. The width and pitch will be resized later.
+set ::rxc_pdn(m5_width) 0.216
+set ::rxc_pdn(m5_pitch) 1.35
+set ::rxc_pdn(m5_offset) 0.3
+# M6 and M7 straps: a group fills the three free tracks between two reserved tracks with three straps of
+# the layer's minimum width. A VDD group and a VSS group alternate at half the group pitch, which must be
+# a whole number of reserved-track periods. The lowest M6 group and the leftmost M7 group are VSS, as in
+# the grid of release 1.0.
+set ::rxc_pdn(group_pitch) 5.12
+set ::rxc_pdn(group_nets) {VSS VDD}
+# M8 and M9 mesh
+set ::rxc_pdn(mesh_width) 1.6
+set ::rxc_pdn(mesh_pitch) 6.0
+set ::rxc_pdn(mesh_offset) 1.0
 
-# Offset of a thin strap's centre from the core edge, so that the centre sits on the track midway between two
-# reserved tracks (track index 2 modulo 4). The reserved tracks are every fourth from the grid origin.
-proc rxc_free_track_offset { layer_name core_edge } {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  if { [$layer getDirection] eq "HORIZONTAL" } {
-    lassign [$grid getGridPatternY 0] origin lines step
-  } else {
-    lassign [$grid getGridPatternX 0] origin lines step
-  }
-  set period [expr { 4 * $step }]
-  set centre [expr { $origin + 2 * $step }]
-  while { $centre - [$layer getWidth] < $core_edge } {
-    incr centre $period
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  return [expr { double($centre - $core_edge) / $dbu }]
-}
-
-# M6 and M7 straps fill the three free tracks between two reserved ones (0.16 um, the widest legal
-# width there) and repeat every 80 tracks, VDD and VSS 40 tracks apart.
-set thin_width 0.16
-set thin_pitch 5.12
-set thin_spacing [expr { $thin_pitch / 2 - $thin_width }]
-set m6_offset [rxc_free_track_offset M6 [$core yMin]]
-set m7_offset [rxc_free_track_offset M7 [$core xMin]]
+set m5_spacing [format %.4f [expr { $::rxc_pdn(m5_pitch) / 2 - $::rxc_pdn(m5_width) }]]
+set mesh_spacing [format %.4f [expr { $::rxc_pdn(mesh_pitch) / 2 - $::rxc_pdn(mesh_width) }]]
 
 # standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.459 -pitch 1.35 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $thin_width -spacing $thin_spacing -pitch $thin_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $thin_width -spacing $thin_spacing -pitch $thin_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M5 -width $::rxc_pdn(m5_width) -spacing $m5_spacing -pitch $::rxc_pdn(m5_pitch) \
+  -offset $::rxc_pdn(m5_offset)
 # The static drop of the first routed block (30 %) came from current running along thin M6 and M7 straps
-# to M8 straps 21.6 um apart, so the mesh is now dense: M8 and M9 carry no signal.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
+# to M8 straps 21.6 um apart, so the mesh is dense: M8 and M9 carry no signal.
+add_pdn_stripe -grid core -layer M8 -width $::rxc_pdn(mesh_width) -spacing $mesh_spacing -pitch $::rxc_pdn(mesh_pitch) \
+  -offset $::rxc_pdn(mesh_offset)
+add_pdn_stripe -grid core -layer M9 -width $::rxc_pdn(mesh_width) -spacing $mesh_spacing -pitch $::rxc_pdn(mesh_pitch) \
+  -offset $::rxc_pdn(mesh_offset)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# The kit's V6 spacing rule is wider than the via arrays that the grid builder draws by default.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
 # Default M8 to M9 arrays break the kit's via spacing, so the cut pitch is set.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

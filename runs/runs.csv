@@ -21,3 +21,4 @@ signoff-04,first strap ECO (commit c15713b) on the layout of release 1.0; whole 
 signoff-05,strap ECO with the landing rule (commit cc62bd8); signoff/rxc_eco.toml --only drc frozen lvs ir grid routing goals,drc frozen lvs ir grid routing passed; goals erred on figures of checks left out,not read,not read,not read,not read,0,59698
 ir-02,power and ir over the workload's window 150-4150 ns on the layout of signoff-05 (signoff/rxc_eco_busy.toml),power and ir,not read,not read,not read,not read,not read,59698
 release-1.1,commit 767ec60 from a clean clone: make signoff (17 of 17 steps; release 1.0 and ECO signed off) then signoff run signoff/rxc_eco.toml --release,signed off (release),0.0289,0.000,0.0155,not read,0,59698
+layout-10-grid-straps,flow of this change on release 1.1's netlist (md5 b7fe3a55) and frozen outline; M6/M7 straps and V5-V7 cuts drawn in flow/post_pdn.tcl; grid equal to release 1.1's ECO layout on M5-M8 and V5-V7 (0 differences); smaller outline 185.328 x 296.46 also built (347 M6 and 218 M7 straps),floorplan,not run,not run,not run,not run,not run,59698
