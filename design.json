@@ -70,7 +70,8 @@
       "+test=stalls",
       "+test=resets",
       "+test=ringreset",
-      "+test=ring"
+      "+test=ring",
+      "+test=ecrc"
     ]
   },
   "spec": "doc/specification.rst",

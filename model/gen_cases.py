@@ -2,6 +2,7 @@
 """Write the stimulus and expected results of every bench run into tests/cases/<run>/."""
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -10,6 +11,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rxc_flit as fmt
+from rxc_crc import ecrc_digest
 from rxc_flit import CLASS_P, CLASS_NP, CLASS_CPL, make_tlp
 from rxc_model import ADVERTISED, GenError, RELEASE_SURELY_APPLIED, GATE_RELEASE, RANK_FLIT
 from rxc_scenario import (Scenario, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
@@ -1838,6 +1840,655 @@ def run_ring(scenario):
     scenario.end()
 
 
+# ECRC run
+
+ECRC_CHECK_ENABLE = 1 << 8
+COR_MASK_ADVISORY_OPEN = 0x0000C000
+
+KIND_CHECKED = "checked"
+KIND_PLAIN = "plain"
+KIND_POISONED = "poisoned"
+KIND_POISONED_CHECKED = "poisoned checked"
+KIND_MALFORMED = "malformed"
+KIND_OVERSIZED = "oversized"
+KIND_FCPE = "fcpe"
+KIND_OVERFLOW = "overflow"
+
+GOOD = "good"
+BAD = "bad"
+
+# Types by header base, without and with data. The last of each row is terminated at this port.
+NO_DATA_TYPES = {3: (0x03, 0x0A, 0x05, 0x04), 4: (0x20, 0x30, 0x32, 0x34)}
+DATA_TYPES = {3: (0x40, 0x4A, 0x45, 0x44), 4: (0x60, 0x70, 0x73, 0x74)}
+UNKNOWN_TYPES = {3: (0x02, 0x42), 4: (0x21, 0x61)}
+OHC_CHOICES = (0, 1, 3, 7)
+
+# Shortest TLP of each kind in DW
+MIN_SIZE = {KIND_CHECKED: 4, KIND_PLAIN: 4, KIND_POISONED: 4, KIND_POISONED_CHECKED: 5, KIND_MALFORMED: 4,
+            KIND_FCPE: 4, KIND_OVERFLOW: 5}
+
+
+def beat_start(flit, beat):
+    return flit * fmt.TLP_DWORDS + 16 * beat
+
+
+def beat_length(beat):
+    return 16 if beat < 3 else fmt.TLP_DWORDS - 48
+
+
+def locate(position):
+    flit, offset = divmod(position, fmt.TLP_DWORDS)
+    beat = min(offset // 16, 3)
+    return flit, beat, offset - 16 * beat
+
+
+def beat_number(position):
+    flit, beat, _ = locate(position)
+    return 4 * flit + beat
+
+
+def tlp_shapes(size, kind, max_payload):
+    """(type, ohc, ts, length) of every TLP of kind that is size DW long."""
+    shapes = []
+    for base in (3, 4):
+        for ohc in OHC_CHOICES:
+            header = base + bin(ohc).count("1")
+            if kind == KIND_MALFORMED:
+                variants = [(UNKNOWN_TYPES[base], ohc, 1), (DATA_TYPES[base][:2], ohc, 2),
+                            (NO_DATA_TYPES[base][:2], ohc, 3), (NO_DATA_TYPES[base][:2], ohc | 8, 1)]
+            elif kind in (KIND_PLAIN, KIND_POISONED):
+                variants = [(NO_DATA_TYPES[base] + DATA_TYPES[base], ohc, 0)]
+            else:
+                variants = [(NO_DATA_TYPES[base] + DATA_TYPES[base], ohc, 1)]
+            for types, ohc_field, ts in variants:
+                rest = size - header - (1 if ts == 1 else 0)
+                for tlp_type in types:
+                    with_data = fmt.has_data(tlp_type)
+                    if kind in (KIND_POISONED, KIND_POISONED_CHECKED, KIND_OVERSIZED, KIND_OVERFLOW) and not with_data:
+                        continue
+                    if not with_data:
+                        if rest == 0:
+                            shapes.append((tlp_type, ohc_field, ts, 1 if tlp_type in fmt.CONFIG_TYPES else None))
+                        continue
+                    if tlp_type in fmt.CONFIG_TYPES:
+                        if rest == 1 and kind not in (KIND_OVERSIZED, KIND_OVERFLOW):
+                            shapes.append((tlp_type, ohc_field, ts, 1))
+                        continue
+                    if kind == KIND_OVERSIZED:
+                        if max_payload < rest <= 1023:
+                            shapes.append((tlp_type, ohc_field, ts, rest))
+                    elif 1 <= rest <= max_payload:
+                        shapes.append((tlp_type, ohc_field, ts, rest))
+    return shapes
+
+
+class DigestStream:
+    """TLP DWs laid out across flits, each TLP placed so that its last DW lands where asked, within the
+    credits that the partner holds."""
+
+    def __init__(self, scenario, max_payload):
+        self.rng = scenario.rng
+        self.model = scenario.model
+        self.max_payload = max_payload
+        self.dwords = []
+        self.placed = []
+        self.free = {(vc, tlp_class): list(self.model.credits_available(vc, tlp_class))
+                     for vc in (0, 1) for tlp_class in (CLASS_P, CLASS_NP, CLASS_CPL)}
+
+    def position(self):
+        return len(self.dwords)
+
+    def pad(self, position):
+        assert position >= len(self.dwords), (position, len(self.dwords))
+        self.dwords.extend([0] * (position - len(self.dwords)))
+
+    def traffic_classes(self, vc):
+        return [tc for tc in range(8) if (self.model.tc_map() >> tc) & 1 == vc]
+
+    def choices(self, size, kind, classes, min_header, with_data):
+        vcs = (0, 1) if self.model.vc1_enabled() else (0,)
+        found = []
+        for tlp_type, ohc, ts, length in tlp_shapes(size, kind, self.max_payload):
+            if fmt.base_dwords(tlp_type) + bin(ohc & 7).count("1") < min_header:
+                continue
+            if with_data and not fmt.has_data(tlp_type):
+                continue
+            if kind in (KIND_MALFORMED, KIND_OVERSIZED):
+                found.append((tlp_type, ohc, ts, length, self.rng.randrange(8), None, 0))
+                continue
+            if kind == KIND_FCPE:
+                assert not self.model.vc1_enabled()
+                found.append((tlp_type, ohc, ts, length, self.rng.choice(self.traffic_classes(1)), None, 0))
+                continue
+            tlp_class = fmt.TYPE_TABLE[tlp_type][0]
+            if classes is not None and tlp_class not in classes:
+                continue
+            data = (length + 3) // 4 if fmt.has_data(tlp_type) else 0
+            for vc in vcs:
+                header_free, data_free = self.free[(vc, tlp_class)]
+                if kind == KIND_OVERFLOW:
+                    if header_free < 1 or data_free < data:
+                        found.append((tlp_type, ohc, ts, length, self.rng.choice(self.traffic_classes(vc)), None, 0))
+                elif header_free >= 1 and data_free >= data:
+                    found.append((tlp_type, ohc, ts, length, self.rng.choice(self.traffic_classes(vc)),
+                                  (vc, tlp_class), data))
+        return found
+
+    def place(self, end, kind, digest, earliest=None, latest=None, order="early", classes=None, min_header=0,
+              with_data=False):
+        """One TLP of kind whose last DW is end, starting between earliest and latest (NOP TLPs before it)."""
+        earliest = self.position() if earliest is None else max(earliest, self.position())
+        latest = earliest if latest is None else latest
+        starts = list(range(earliest, latest + 1))
+        if order == "random":
+            self.rng.shuffle(starts)
+        for start in starts:
+            found = self.choices(end - start + 1, kind, classes, min_header, with_data)
+            if not found:
+                continue
+            tlp_type, ohc, ts, length, tc, pair, data = self.rng.choice(found)
+            if pair is not None:
+                self.free[pair][0] -= 1
+                self.free[pair][1] -= data
+            if length is None:
+                length = self.rng.randrange(1, 1024)
+            poisoned = kind in (KIND_POISONED, KIND_POISONED_CHECKED)
+            dwords = make_tlp(self.rng, tlp_type, length=length, tc=tc, ohc=ohc, ts=ts, poisoned=poisoned,
+                              digest=digest)
+            self.pad(start)
+            self.dwords.extend(dwords)
+            self.placed.append((start, end, kind, digest))
+            return
+        raise GenError("no %s TLP ends at DW %d when it starts at DW %d to %d" % (kind, end, earliest, latest))
+
+    def take(self):
+        """The flit bodies laid out so far, closed with NOP TLPs. They must keep the packing rule."""
+        self.pad(-(-len(self.dwords) // fmt.TLP_DWORDS) * fmt.TLP_DWORDS)
+        bodies = [self.dwords[start:start + fmt.TLP_DWORDS] for start in range(0, len(self.dwords), fmt.TLP_DWORDS)]
+        tlps = walk_tlps(bodies)
+        assert [(start, end) for start, end, _ in tlps] == [(start, end) for start, end, _, _ in self.placed]
+        for flit in range(len(bodies)):
+            for half in (0, 1):
+                first = flit * fmt.TLP_DWORDS + half * fmt.HALF_DWORDS
+                last = flit * fmt.TLP_DWORDS + (fmt.HALF_DWORDS if half == 0 else fmt.TLP_DWORDS) - 1
+                starts = sum(1 for start, _, _ in tlps if first <= start <= last)
+                carried = sum(1 for start, end, _ in tlps if start < first <= end)
+                assert starts + carried <= fmt.MAX_STARTS_PER_HALF, (flit, half, starts, carried)
+        self.dwords = []
+        self.placed = []
+        return bodies
+
+
+def walk_tlps(bodies):
+    """(first DW, last DW, DWs) of every TLP but NOP TLPs, in stream positions."""
+    stream = [dword for body in bodies for dword in body]
+    tlps = []
+    position = 0
+    while position < len(stream):
+        if stream[position] >> 24 == 0:
+            position += 1
+            continue
+        size = fmt.tlp_size(fmt.decode_dw0(stream[position]))
+        tlps.append((position, position + size - 1, stream[position:position + size]))
+        position += size
+    return tlps
+
+
+def digest_bins(bodies):
+    """Where the digests of the flits fall: (own or open, beat, DW in the beat, good) for every TLP with TS = 001."""
+    bins = set()
+    for start, end, dwords in walk_tlps(bodies):
+        if fmt.decode_dw0(dwords[0])["ts"] != 1:
+            continue
+        flit, beat, offset = locate(end)
+        same = locate(start)[:2] == (flit, beat)
+        bins.add(("own" if same else "open", beat, offset, dwords[-1] == ecrc_digest(dwords[:-1])))
+    return bins
+
+
+def lay(stream, specs):
+    """Beat by beat: own TLPs (offset of the last DW, kind, digest) that start and end in the beat, then an
+    opener (beats ahead, offset, kind, digest) that runs into a later beat. Beats that an opener spans hold
+    nothing of their own."""
+    for index, spec in enumerate(specs):
+        flit, beat = divmod(index, 4)
+        base = beat_start(flit, beat)
+        length = beat_length(beat)
+        if stream.position() >= base + length:
+            assert not spec.get("owns") and not spec.get("opener"), index
+            continue
+        stream.pad(max(base, stream.position()))
+        for offset, kind, digest in spec.get("owns", []):
+            stream.place(base + offset, kind, digest, latest=base + offset - 2, with_data=spec.get("with_data", False))
+        opener = spec.get("opener")
+        if opener:
+            ahead, offset, kind, digest = opener
+            flit_to, beat_to = divmod(index + ahead, 4)
+            stream.place(beat_start(flit_to, beat_to) + offset, kind, digest, latest=base + length - 1,
+                         order=spec.get("order", "random"), min_header=spec.get("min_header", 0))
+
+
+def sweep_specs(rng, flits, open_plan, own_plan, own_limit=2):
+    """Beat specs of flits back to back in which every beat ends the TLP left open by the beat before, at the
+    next compatible (offset, digest) of open_plan[beat], puts up to own_limit own digests on entries of own_plan,
+    and opens a TLP for the next beat. The first beat starts fresh and the last one leaves nothing open. Entries
+    used are removed from the plans."""
+    beats = [beat for _ in range(flits) for beat in range(4)]
+    opens = [None] * len(beats)
+    for index in range(1, len(beats)):
+        beat = beats[index]
+        previous = opens[index - 1]
+        previous_length = beat_length(beats[index - 1])
+        if previous is not None and previous[0] >= previous_length - 1:
+            continue
+        lowest = 0 if previous is None else previous[0] - previous_length + 4
+        for entry in open_plan[beat]:
+            if entry[0] >= lowest:
+                open_plan[beat].remove(entry)
+                opens[index] = entry
+                break
+    specs = []
+    for index, beat in enumerate(beats):
+        length = beat_length(beat)
+        current = 0 if opens[index] is None else opens[index][0] + 1
+        following = opens[index + 1] if index + 1 < len(beats) else None
+        limit = length - 1 if following is None else min(length - 2, length + following[0] - 4)
+        owns = []
+        while len(owns) < own_limit:
+            options = [entry for entry in own_plan if entry[0] == beat and current + 3 <= entry[1] <= limit]
+            if not options:
+                break
+            entry = rng.choice(options)
+            own_plan.remove(entry)
+            owns.append((entry[1], KIND_CHECKED, entry[2]))
+            current = entry[1] + 1
+        spec = {"owns": sorted(owns)}
+        if following is not None:
+            spec["opener"] = (1, following[0], KIND_CHECKED, following[1])
+        specs.append(spec)
+    return specs
+
+
+def send_bodies(scenario, bodies, gaps=None, drops=None):
+    """Sends flit bodies back to back as consecutive payload flits. gaps maps a flit to (gap mask, gap length),
+    and drops maps a flit to the flits that go in front of it and are not accepted."""
+    gaps = gaps or {}
+    drops = drops or {}
+    for index, body in enumerate(bodies):
+        for raw in drops.get(index, []):
+            scenario.send(raw)
+        gap_mask, gap_length = gaps.get(index, (0, 0))
+        scenario.send(scenario.payload_flit(body), gap_mask=gap_mask, gap_length=gap_length)
+
+
+def settle_credits(scenario):
+    scenario.quiet()
+    scenario.drain_messages()
+    scenario.return_consumed()
+    scenario.quiet()
+
+
+def run_ecrc(scenario):
+    start(scenario, control_value(max_payload=2, vc1=True, tc_map=0xF0), cap_control=ECRC_CHECK_ENABLE)
+    scenario.write(0x114, COR_MASK_ADVISORY_OPEN)
+    scenario.set_ready(READY_DATA | READY_HEADER, READY_HIGH)
+
+    digest_sweep(scenario)
+    scenario.read(0x104)
+    scenario.read(0x110)
+    four_digests(scenario)
+    long_digests(scenario)
+    valid_gaps(scenario)
+    split_across_drops(scenario)
+    enable_toggle(scenario)
+
+    # VC1 off and TC 7 on VC1 for FCPE, Max Payload Size 128 bytes for oversized TLPs
+    scenario.phase()
+    scenario.write(0x004, control_value(max_payload=0, vc1=False, tc_map=0x80))
+    mixed_beats(scenario)
+    overflow_then_checked(scenario)
+    scenario.check_status()
+    scenario.end()
+
+
+def digest_sweep(scenario):
+    """Checked digests at every DW of every beat, once good and once bad, both for TLPs that start in the beat and
+    for TLPs open from the beat before."""
+    rng = scenario.rng
+    wanted = set()
+    for beat in range(4):
+        for offset in range(beat_length(beat)):
+            for good in (True, False):
+                wanted.add(("open", beat, offset, good))
+                if offset >= 3:
+                    wanted.add(("own", beat, offset, good))
+    open_plan = {beat: [(offset, digest) for offset in range(beat_length(beat)) for digest in (GOOD, BAD)]
+                 for beat in range(4)}
+    own_plan = [(beat, offset, digest) for beat in range(4) for offset in range(3, beat_length(beat))
+                for digest in (GOOD, BAD)]
+    for beat in range(4):
+        rng.shuffle(open_plan[beat])
+    seen = set()
+
+    # Open digests, with own digests between them
+    while any(open_plan.values()):
+        scenario.phase()
+        stream = DigestStream(scenario, 128)
+        lay(stream, sweep_specs(rng, 11, open_plan, own_plan))
+        bodies = stream.take()
+        seen |= digest_bins(bodies)
+        send_bodies(scenario, bodies)
+        settle_credits(scenario)
+
+    missing = wanted - seen
+    assert not missing, sorted(missing)
+
+
+def four_digests(scenario):
+    """Four own digests in a beat, and beats in which the open TLP's digest comes first and three own ones follow,
+    with the bad digests at each rank."""
+    scenario.phase()
+    patterns = [(BAD, GOOD, GOOD, GOOD), (GOOD, BAD, GOOD, GOOD), (GOOD, GOOD, BAD, GOOD), (GOOD, GOOD, GOOD, BAD),
+                (BAD, BAD, BAD, BAD), (GOOD, GOOD, GOOD, GOOD), (BAD, GOOD, BAD, GOOD), (GOOD, BAD, GOOD, BAD)]
+    turn = itertools.cycle(patterns)
+
+    def owns(offsets, pattern):
+        return [(offset, KIND_CHECKED, digest) for offset, digest in zip(offsets, pattern)]
+
+    specs = []
+    for _ in range(3):
+        specs += [{"owns": owns((3, 7, 11, 15), next(turn))} for _ in range(3)]
+        specs.append({"owns": owns((3, 10), next(turn))})
+
+    # Beat 0 opens a TLP for beat 1, and so on. A start at DW 13 of a beat ends at DW 0 to 2 of the next.
+    for offsets in ((0, 0, 0), (1, 1, 1), (2, 2, 2), (0, 1, 2), (3,)):
+        pattern = next(turn)
+        following = next(turn)
+        specs.append({"owns": owns((3, 7, 11), pattern), "opener": (1, offsets[0], KIND_CHECKED, following[0]),
+                      "order": "early"})
+        for beat, offset in enumerate(offsets, 1):
+            pattern = following
+            spec = {"owns": owns([offset + 4 * rank for rank in (1, 2, 3) if offset + 4 * rank < beat_length(beat)],
+                                 pattern[1:])}
+            if beat < len(offsets):
+                following = next(turn)
+                spec.update(opener=(1, offsets[beat], KIND_CHECKED, following[0]), order="early")
+            specs.append(spec)
+        if len(offsets) == 1:
+            specs += [{"owns": owns((3, 7, 11, 15), next(turn))}, {"owns": owns((3, 10), next(turn))}]
+    stream = DigestStream(scenario, 128)
+    lay(stream, specs)
+    send_bodies(scenario, stream.take())
+    settle_credits(scenario)
+
+
+def long_digests(scenario):
+    """Checked TLPs open over two to five beats, ending at every DW of every beat with a good and with a bad
+    digest. Each starts in the beat where the one before ends, so they cross flit boundaries and whole beats 3."""
+    rng = scenario.rng
+    plan = [(beat, offset, digest) for beat in range(4) for offset in range(beat_length(beat))
+            for digest in (GOOD, BAD)]
+    rng.shuffle(plan)
+    seen = set()
+    while plan:
+        scenario.phase()
+        stream = DigestStream(scenario, 128)
+
+        # A chunk ends while the partner still holds data credits for the longest TLP.
+        while plan and sum(stream.free[pair][1] for pair in stream.free if pair[1] != CLASS_NP) > 200:
+            beat_to, offset, digest = plan.pop()
+            current = beat_number(stream.position())
+            target = current + 2 + (beat_to - current - 2) % 4
+            stream.place(beat_start(target // 4, beat_to) + offset, KIND_CHECKED, digest,
+                         latest=beat_start(current // 4, current % 4) + beat_length(current % 4) - 1,
+                         classes=(CLASS_P, CLASS_CPL))
+        bodies = stream.take()
+        for start, end, dwords in walk_tlps(bodies):
+            if beat_number(end) - beat_number(start) >= 2:
+                seen.add(locate(end)[1:] + (dwords[-1] == ecrc_digest(dwords[:-1]),))
+        send_bodies(scenario, bodies)
+        settle_credits(scenario)
+    missing = {(beat, offset, good) for beat in range(4) for offset in range(beat_length(beat))
+               for good in (True, False)} - seen
+    assert not missing, sorted(missing)
+
+
+def valid_gaps(scenario):
+    """Valid drops for 1 to 5 cycles between the beats of a flit while checked TLPs run across those beats, so the
+    beats ahead of a gap wait at the verdict gate."""
+    rng = scenario.rng
+    scenario.phase()
+    masks = (0b1000, 0b0100, 0b0010, 0b1110, 0b0110, 0b1010)
+    flit_count = 15
+    gaps = {index: (masks[index % len(masks)], 1 + index % 5) for index in range(flit_count)}
+    open_plan = {beat: [(rng.randrange(beat_length(beat)), rng.choice((GOOD, BAD))) for _ in range(4 * flit_count)]
+                 for beat in range(4)}
+    own_plan = [(beat, offset, digest) for beat in range(4) for offset in range(3, beat_length(beat))
+                for digest in (GOOD, BAD)]
+    stream = DigestStream(scenario, 128)
+    lay(stream, sweep_specs(rng, flit_count, open_plan, own_plan))
+    send_bodies(scenario, stream.take(), gaps=gaps)
+    settle_credits(scenario)
+
+
+def corrupted(scenario, raw):
+    """The flit again with a bad CRC, as the link can deliver it ahead of its replay."""
+    body = [int.from_bytes(raw[4 * index:4 * index + 4], "big") for index in range(fmt.TLP_DWORDS)]
+    return fmt.flit_bytes(body, fmt.USAGE_PAYLOAD, ((raw[236] & 3) << 8) | raw[237], raw[238] >> 6,
+                          ((raw[238] & 3) << 8) | raw[239], rng=scenario.rng, crc_good=False)
+
+
+def garbage(scenario, raw):
+    """A bad-CRC flit with the sequence number of raw and a 3-DW TLP start at every third DW."""
+    body = fill([three_dword(scenario.rng) for _ in range(19)])
+    return fmt.flit_bytes(body, fmt.USAGE_PAYLOAD, ((raw[236] & 3) << 8) | raw[237], rng=scenario.rng,
+                          crc_good=False)
+
+
+def split_across_drops(scenario):
+    """Checked TLPs split across accepted flits with dropped flits between the parts: payload split with a bad
+    flit, an idle flit, a duplicate and a flit ahead before the replay, then headers that run from beat 3 of one
+    accepted flit into the next with bad and idle flits between."""
+    rng = scenario.rng
+
+    # Payload split over flits 0 to 1 and 1 to 2
+    for first, second in ((GOOD, BAD), (BAD, GOOD)):
+        scenario.phase()
+        stream = DigestStream(scenario, 128)
+        specs = [{"owns": [(3, KIND_CHECKED, second), (9, KIND_CHECKED, first)]}, {"owns": [(6, KIND_CHECKED, first)]},
+                 {"owns": [(4, KIND_CHECKED, second)], "opener": (3, 6, KIND_CHECKED, first), "order": "early"},
+                 {}, {}, {"owns": [(11, KIND_CHECKED, second)]}, {"owns": [(15, KIND_CHECKED, first)]},
+                 {"opener": (3, 13, KIND_CHECKED, second), "order": "early"}, {}, {}, {},
+                 {"owns": [(10, KIND_CHECKED, first)]}]
+        lay(stream, specs)
+        bodies = stream.take()
+        raws = [scenario.payload_flit(body) for body in bodies]
+        scenario.send(raws[0])
+        scenario.send(corrupted(scenario, raws[1]))
+        scenario.send(scenario.idle_flit())
+        scenario.send(raws[0])
+        scenario.send(raws[2])
+        scenario.send(raws[1])
+        scenario.send(garbage(scenario, raws[2]))
+        scenario.send(scenario.idle_flit(fmt.USAGE_NOP))
+        scenario.send(raws[1])
+        scenario.send(raws[2])
+        settle_credits(scenario)
+
+    # Headers from beat 3 into the next accepted flit. A case gives the first DW in beat 3, the shortest header
+    # that reaches the next flit, the beat and DW of the digest there, and the flits dropped between.
+    scenario.phase()
+    cases = [(10, 0, 0, 4, ("bad",)), (9, 0, 0, 9, ("idle",)), (8, 4, 1, 2, ("bad", "idle")),
+             (5, 7, 0, 5, ("idle", "idle", "bad")), (7, 5, 2, 0, ("bad", "bad")), (10, 0, 0, 2, ("idle",)),
+             (6, 6, 0, 15, ("idle", "bad"))]
+    stream = DigestStream(scenario, 128)
+    stream.place(3, KIND_CHECKED, BAD)
+    for flit, (first, min_header, end_beat, end_offset, _) in enumerate(cases):
+        digest = (GOOD, BAD)[flit % 2]
+        other = (BAD, GOOD)[flit % 2]
+        straddle = beat_start(flit, 3) + first
+        if stream.position() + 4 <= straddle:
+            stream.place(straddle - 1, KIND_CHECKED, other, latest=straddle - 4)
+        end = beat_start(flit + 1, end_beat) + end_offset
+        stream.place(end, KIND_CHECKED, digest, earliest=straddle, latest=straddle, min_header=min_header)
+        for _ in range(2):
+            flit_now, beat, _ = locate(end)
+            if locate(end + 4)[:2] == (flit_now, beat):
+                end += 4
+                stream.place(end, KIND_CHECKED, other)
+    bodies = stream.take()
+    raws = [scenario.payload_flit(body) for body in bodies]
+    scenario.send(raws[0])
+    for index, (_, _, _, _, dropped) in enumerate(cases, 1):
+        for kind in dropped:
+            scenario.send(corrupted(scenario, raws[index]) if kind == "bad" else scenario.idle_flit())
+        scenario.send(raws[index])
+    settle_credits(scenario)
+
+
+def enable_toggle(scenario):
+    """ECRC Check Enable cleared and set again between flits. The TLPs open across a change have good digests,
+    so their descriptors are the same whether a TLP takes the enable at its start or at its end."""
+    rng = scenario.rng
+    for _ in range(2):
+        scenario.phase()
+        open_plan = {beat: [(rng.randrange(beat_length(beat)), rng.choice((GOOD, BAD))) for _ in range(8)]
+                     for beat in (1, 2, 3)}
+        open_plan[0] = [(rng.randrange(16), GOOD) for _ in range(8)]
+        own_plan = [(beat, offset, digest) for beat in range(4) for offset in range(3, beat_length(beat))
+                    for digest in (GOOD, BAD)]
+        stream = DigestStream(scenario, 128)
+        lay(stream, sweep_specs(rng, 3, open_plan, own_plan))
+        bodies = stream.take()
+        for index, body in enumerate(bodies):
+            if index:
+                scenario.quiet()
+                scenario.write(0x118, 0 if index == 1 else ECRC_CHECK_ENABLE)
+            scenario.send(scenario.payload_flit(body))
+        settle_credits(scenario)
+
+
+def mixed_specs(rng, flits, kinds, forced):
+    """Random beats of two own TLPs at most and an opener for the next beat, each of a kind from kinds. A beat in
+    forced gets a checked own TLP and, for ("own", kind), an own TLP of that kind, or for ("open", kind), the TLP
+    of that kind open into it."""
+    specs = []
+    open_offset = None
+    total = 4 * flits
+    for index in range(total):
+        length = beat_length(index % 4)
+        current = 0 if open_offset is None else open_offset + 1
+        role, forced_kind = forced.get(index, (None, None))
+        wanted = []
+        if role is not None:
+            wanted = [KIND_CHECKED] + ([forced_kind] if role == "own" else [])
+            rng.shuffle(wanted)
+        next_role, next_kind = forced.get(index + 1, (None, None))
+        opener_kind = next_kind if next_role == "open" else rng.choice(kinds)
+        opening = index + 1 < total and (next_role is not None or rng.random() < 0.9)
+        limit = length - 2 if opening else length - 1
+        owns = []
+        while len(owns) < 2:
+            kind = wanted[len(owns)] if len(owns) < len(wanted) else rng.choice(kinds)
+            lowest = current + MIN_SIZE[kind] - 1
+            if lowest > limit:
+                assert len(owns) >= len(wanted), index
+                break
+            offset = rng.randrange(lowest, min(limit, lowest + 4) + 1)
+            owns.append((offset, kind, rng.choice((GOOD, BAD))))
+            current = offset + 1
+        following = None
+        if opening and current <= length - 1:
+            next_length = beat_length((index + 1) % 4)
+            lowest = max(0, MIN_SIZE[opener_kind] - 1 - length + current)
+            if lowest < next_length:
+                following = lowest if next_role is not None else rng.randrange(lowest, next_length)
+        assert next_role is None or following is not None, index
+        spec = {"owns": owns}
+        if following is not None:
+            spec["opener"] = (1, following, opener_kind, rng.choice((GOOD, BAD)))
+        specs.append(spec)
+        open_offset = following
+    return specs
+
+
+def mixed_beats(scenario):
+    """Checked TLPs in the same beats as TLPs without a check (no digest, malformed, FCPE on VC1 with VC1 disabled)
+    and as poisoned ones, each of them also as the TLP open into the beat, and as one that waits in the park."""
+    rng = scenario.rng
+    unchecked = (KIND_PLAIN, KIND_MALFORMED, KIND_FCPE, KIND_POISONED, KIND_POISONED_CHECKED)
+    kinds = (KIND_CHECKED,) * 4 + unchecked
+    stream = DigestStream(scenario, 32)
+    pairs = [(role, kind) for kind in unchecked for role in ("own", "open")]
+    forced = {4 * (number // 2) + 1 + number % 2: pair for number, pair in enumerate(pairs)}
+    specs = mixed_specs(rng, 12, kinds, forced)
+
+    # An MWr or CplD over Max Payload Size, open over a whole beat
+    specs += [{"owns": [(3, KIND_CHECKED, GOOD)], "opener": (2, 8, KIND_OVERSIZED, BAD), "order": "early"}, {},
+              {"owns": [(12, KIND_CHECKED, BAD)], "opener": (1, 5, KIND_CHECKED, GOOD), "order": "early"},
+              {"owns": [(10, KIND_FCPE, BAD)]}]
+
+    # FCPE and malformed TLPs open over a whole beat, so that they wait in the park
+    specs += [{"owns": [(4, KIND_CHECKED, GOOD)], "opener": (2, 3, KIND_FCPE, BAD), "order": "early",
+               "with_data": True}, {},
+              {"owns": [(7, KIND_CHECKED, GOOD), (11, KIND_CHECKED, BAD)], "opener": (2, 2, KIND_MALFORMED, BAD),
+               "order": "early"}, {},
+              {"owns": [(7, KIND_CHECKED, GOOD), (12, KIND_CHECKED, BAD)], "with_data": True}]
+    lay(stream, specs)
+    placed = list(stream.placed)
+    bodies = stream.take()
+
+    beats = {}
+    for start, end, kind, _ in placed:
+        where = locate(end)[:2]
+        beats.setdefault(where, []).append(("own" if locate(start)[:2] == where else "open", kind))
+    for pair in pairs:
+        assert any(pair in tlps and ("own", KIND_CHECKED) in tlps for tlps in beats.values()), pair
+    send_bodies(scenario, bodies)
+    settle_credits(scenario)
+
+
+def overflow_then_checked(scenario):
+    """Completions use up VC0's completion header credits, and the partner sends more: completions that end in the
+    beat they start in, run into the next beat, over a whole beat, into the next flit, and into the next flit with
+    an idle flit between. Each is refused for Receiver Overflow at its end, and the checked TLPs after it in the
+    same beat must get their own results."""
+    scenario.phase()
+    stream = DigestStream(scenario, 32)
+    count = 0
+    index = 0
+    while count < 32:
+        base = beat_start(index // 4, index % 4)
+        for offset in range(0, beat_length(index % 4) - 3, 4):
+            if count < 32:
+                stream.place(base + offset + 3, KIND_CHECKED, (BAD, GOOD, GOOD)[count % 3], classes=(CLASS_CPL,))
+                count += 1
+        index += 1
+    assert stream.free[(0, CLASS_CPL)][0] == 0
+
+    specs = [{}] * index
+
+    # Refused TLPs with a bad digest ahead of checked ones with a good digest and the other way round. Own TLPs
+    # with data keep payload of a TLP that is not refused in every flit.
+    specs += [{"owns": [(4, KIND_OVERFLOW, BAD), (9, KIND_CHECKED, GOOD)], "opener": (1, 3, KIND_OVERFLOW, BAD),
+               "with_data": True},
+              {"owns": [(7, KIND_CHECKED, GOOD), (12, KIND_OVERFLOW, GOOD)], "opener": (1, 3, KIND_CHECKED, BAD)},
+              {"opener": (1, 2, KIND_OVERFLOW, GOOD)},
+              {"owns": [(6, KIND_CHECKED, BAD), (11, KIND_OVERFLOW, BAD), (15, KIND_CHECKED, GOOD)]},
+              {"owns": [(5, KIND_CHECKED, BAD)], "opener": (2, 2, KIND_OVERFLOW, BAD), "with_data": True},
+              {},
+              {"owns": [(7, KIND_CHECKED, GOOD)], "opener": (1, 3, KIND_OVERFLOW, BAD)},
+              {"owns": [(7, KIND_CHECKED, GOOD), (12, KIND_OVERFLOW, BAD)], "opener": (1, 3, KIND_CHECKED, GOOD)},
+              {"owns": [(10, KIND_OVERFLOW, GOOD), (15, KIND_CHECKED, BAD)], "with_data": True}]
+    lay(stream, specs)
+    refused = sum(1 for _, _, kind, _ in stream.placed if kind == KIND_OVERFLOW)
+    bodies = stream.take()
+    overflows = scenario.model.error_counts.get("unc17", 0)
+    send_bodies(scenario, bodies, drops={len(bodies) - 1: [scenario.idle_flit()]})
+    assert scenario.model.error_counts.get("unc17", 0) - overflows == refused
+    settle_credits(scenario)
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "small": (run_small, 15),
@@ -1848,6 +2499,7 @@ RUNS = {
     "resets": (run_resets, 61),
     "ringreset": (run_ringreset, 71),
     "ring": (run_ring, 81),
+    "ecrc": (run_ecrc, 91),
 }
 
 
