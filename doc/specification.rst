@@ -437,7 +437,9 @@ enabled is a Flow Control Protocol Error (FCPE, bit 13). A TLP with data and EP 
 A TLP with TS = 001 carries a digest. Its ECRC is CRC-32 with generator 0x04C11DB7 and an initial
 register of all ones, over every header, OHC and data DW in order, each DW bit 31 first. The
 digest DW, the last of the TLP, holds the bitwise NOT of the final register. ECRC is checked only
-with ECRC Check Enable set and only on TLPs that are not malformed.
+with ECRC Check Enable set and only on TLPs that are not malformed. The enable is read when the
+TLP's start is decoded, so a change applies to the TLPs whose starts are decoded after it, and a
+TLP open across the change keeps the value it started with.
 
 The ECRC register is formed for every TLP, checked or not, and restarts at every TLP start
 (section ECRC terms). Only the TLPs that the parser marks as checked get a result, so a TLP that

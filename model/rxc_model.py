@@ -111,6 +111,7 @@ class OpenTlp:
         self.tlp_class = None
         self.routed = False
         self.optional = False
+        self.checked = False
 
 
 class Model:
@@ -379,6 +380,8 @@ class Model:
     def _start_tlp(self, dw0, flit, position, time):
         fields = fmt.decode_dw0(dw0)
         tlp = OpenTlp(fields, flit, position)
+        # ECRC Check Enable counts as it stands when the TLP's start is decoded.
+        tlp.checked = fields["ts"] == 1 and bool(self.ecrc_enable)
         tlp_type = fields["type"]
         supported = tlp_type in fmt.TYPE_TABLE
         malformed = (not supported or (fields["ohc"] >> 3) != 0 or fields["ts"] not in (0, 1)
@@ -447,7 +450,7 @@ class Model:
         with_data = fmt.has_data(fields["type"])
         poisoned = with_data and (tlp.dwords[1] >> 15) & 1
         ecrc_bad = 0
-        if fields["ts"] == 1 and self.ecrc_enable:
+        if tlp.checked:
             register = ecrc_register(tlp.dwords[:-1])
             ecrc_bad = int(tlp.dwords[-1] != (~register & 0xFFFFFFFF))
         data_flit = 0
