@@ -493,7 +493,7 @@ ECRC terms
 
 The ECRC needs every DW of a checked TLP, and until release 2.0 the parser kept each accepted beat
 for four more cycles, and the ECRC copied it along an eight-stage chain, only to feed it. Now the
-start finder forms a beat's ECRC terms on its own stage registers, three DWs a stage behind the
+start finder forms a beat's ECRC terms from its own stage registers, three DWs a stage behind the
 walk, and the beat is never stored for the ECRC.
 
 * The CRC-32 register runs from zero at DW 0 and restarts at all ones ahead of every non-NOP
@@ -506,9 +506,10 @@ walk, and the beat is never stored for the ECRC.
 * Beat 3 ends after DW 10, so the register stops there.
 
 Stages 5 to 8 of the start finder cover DWs 0 to 11, three each, as the walk's starts for those
-DWs become known. DWs 12 and 13 are taken in the ECRC unit from the window register that holds
-the beat in the cycle after its release, and DWs 14 and 15 from the older window register one
-cycle later. All of this depends on the beat alone, so it can run ahead of the verdict. The terms
+DWs become known. The terms of DWs 9 to 11, formed from stage 8, are registered in the ECRC unit
+when the beat is released. DWs 12 and 13 are taken there from the window register that holds the
+beat in the cycle after its release, and DWs 14 and 15 from the older window register one cycle
+later. All of this depends on the beat alone, so it can run ahead of the verdict. The terms
 of a discarded beat are never released and need no checkpoint.
 
 Behind the gate the ECRC unit keeps one register across accepted beats, that of the TLP open at
@@ -520,7 +521,9 @@ compare, since the CRC is linear.
 
 The parser marks, for each accepted beat, which digests belong to checked TLPs and with which
 header queue index, in TLP order with the open TLP first. A TLP is checked when ECRC Check Enable
-is set, it has a digest, and it gets a descriptor. The marks come six cycles after the beat's
+is set, it has a digest, and the header queue takes its descriptor. The queue takes the first
+lanes of a cycle up to its free entries, and the parser marks no TLP whose descriptor it drops,
+so no result can land on an entry that another descriptor holds. The marks come six cycles after the beat's
 release, and the results go to the header queue one cycle later. The other compares are dropped,
 so a TLP refused for Receiver Overflow at its end leaves nothing behind.
 
@@ -538,12 +541,16 @@ Descriptor written, parser error reported         *R* + 4         *R* + 4
 ECRC result at the header queue                   *R* + 17        *R* + 7
 ================================================  ==============  ==============
 
-For the last beat of a flit at line rate that is 13 cycles from the west pins to the descriptors
-and error events, as before, so the timing of every event that the bench and the header log see
-is unchanged. Only the ECRC results arrive 10 cycles sooner, and a checked descriptor can leave
-for the east port that much earlier. A result still comes at least three cycles after its
-descriptor is written, which the header queue needs, because it ignores a result for an index
-that it does not hold yet.
+The table holds for a TLP whose start is served in its own beat's cycle. A start served one cycle
+later, from the backlog, has its credit request, descriptor and error one cycle later too, 3 to 5
+cycles after its end beat passes the gate. For the last beat of a flit at line rate that is 13
+cycles from the west pins to the descriptors and parser errors, as before, and the credit
+decisions are unchanged too. The ECRC results arrive 10 cycles sooner, and a checked descriptor,
+with every descriptor queued behind it, can leave for the east port up to that much earlier, so
+the read-out error events (ECRC Error and Poisoned) can come sooner as well. A result never comes
+before its descriptor is written, at least two cycles after it for a start served late, and the
+header queue takes a result in the cycle of the write, since it ignores a result for an index that
+it does not hold yet.
 
 Beat storage
 ------------
@@ -569,8 +576,10 @@ The cases that the parser must handle are unchanged by the ECRC terms.
 * ``link_start``. The start finder's carry is cleared, so the first beat of the new link has no
   open TLP and uses no carried register, which therefore needs no reset. Nothing of the old link
   is in flight by then (section Link state).
-* The header queue full. The queue drops the descriptor (Receiver Overflow), and the result for
-  its index is ignored as before.
+* The header queue full. The queue drops the descriptor (Receiver Overflow), and the parser marks
+  no digest for it. Release 1.1 still sent that TLP's result, under the index of an entry that the
+  full queue held, which could flag a good descriptor with an ECRC error and stop the queue's read
+  side (design review, release 2.0).
 * East stalls. The parser never stalls, so nothing changes, except that a checked descriptor
   waits less for its result.
 * The core reset clears the valid flags of the ECRC unit's stages and outputs. The ring reset

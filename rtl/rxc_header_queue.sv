@@ -13,6 +13,7 @@ module rxc_header_queue (
   input  logic [3:0][255:0] desc_data,
   input  logic [3:0]       desc_digest,
   output logic [7:0]       hq_wr_ptr,
+  output logic [2:0]       hq_space,
 
   input  logic [3:0]       ecrc_valid,
   input  logic [3:0][7:0]  ecrc_index,
@@ -40,6 +41,7 @@ module rxc_header_queue (
   logic       output_pop;
 
   assign hq_wr_ptr = write_pointer[7:0];
+  assign hq_space  = space;
 
   // Write acceptance
   logic [3:0] write_accept;
@@ -263,8 +265,17 @@ module rxc_header_queue (
   assign qerr_hdr = sw_hdr[255:32];
 
   // Invariants
+  // Every ECRC result names a descriptor that the queue holds or takes in the same cycle.
+  logic [3:0] result_held;
+
+  always_comb begin
+    for (int result = 0; result < 4; result++)
+      result_held[result] = !ecrc_valid[result] || {1'b0, 8'(ecrc_index[result] - send_pointer[7:0])} < queue_span;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (result_held == 4'hf);
       assert (9'(result_pointer - send_pointer) <= 9'(write_pointer - send_pointer));
       assert (9'(write_pointer - send_pointer) <= 9'd256);
     end

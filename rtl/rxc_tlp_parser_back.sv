@@ -13,6 +13,7 @@ module rxc_tlp_parser_back (
   input  logic [7:0]            cfg_tcvc_map,
   input  logic                  cfg_ecrc_en,
   input  logic [7:0]            hq_wr_ptr,
+  input  logic [2:0]            hq_space,
   input  logic [3:0]            slot_valid,
   input  logic [3:0][6:0][31:0] slot_header,
   input  logic [3:0]            slot_own,
@@ -378,12 +379,12 @@ module rxc_tlp_parser_back (
       q_has_header[j] <= !dlpe_lane[j] && out_has_header[j];
     end
     record_own        <= b_own;
-    record_checked    <= out_start;
+    record_marked     <= out_start;
     record_ends       <= b_ends;
     record_end_pos    <= b_end_pos;
     record_last       <= b_last;
     record_parked     <= ~b_final;
-    park_emit_checked <= out_checked[0];
+    park_emit_marked  <= out_checked[0];
     if (rst || link_start) begin
       q_desc       <= 4'd0;
       q_perr       <= 4'd0;
@@ -398,6 +399,12 @@ module rxc_tlp_parser_back (
   end
 
   // Descriptor lanes, contiguous from lane 0
+  // The queue takes only as many lanes as it has room for. A descriptor that it drops gets no ECRC
+  // mark, so that no result can land on an entry that another descriptor holds.
+  logic [3:0] record_marked;
+  logic       park_emit_marked;
+  logic [3:0] record_taken;
+
   always_comb begin
     logic [2:0] count;
     desc_valid  = 4'd0;
@@ -405,7 +412,8 @@ module rxc_tlp_parser_back (
     desc_digest = 4'd0;
     count       = 3'd0;
     for (int j = 0; j < 4; j++) begin
-      record_tag[j] = hq_wr_ptr + {5'd0, count};
+      record_tag[j]   = hq_wr_ptr + {5'd0, count};
+      record_taken[j] = !q_desc[j] || count < hq_space;
       if (q_desc[j]) begin
         desc_valid[count[1:0]]  = 1'b1;
         desc_data[count[1:0]]   = q_word[j];
@@ -415,7 +423,9 @@ module rxc_tlp_parser_back (
     end
   end
 
-  assign park_emit_tag = hq_wr_ptr;
+  assign park_emit_tag     = hq_wr_ptr;
+  assign park_emit_checked = park_emit_marked && record_taken[0];
+  assign record_checked    = record_marked & record_taken;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin

@@ -15,6 +15,7 @@ module rxc_tlp_parser_chain
   input  logic              clk,
   input  logic              rst,
   input  logic              link_start,
+  input  logic              link_up,
   input  logic              scan_en,
   input  logic              cap_p_valid,
   input  logic [1:0]        cap_p_idx,
@@ -440,7 +441,9 @@ module rxc_tlp_parser_chain
       assert (!vd_valid || beat3_seen[VERDICT_DELAY-1]);
       assert (!(s3_valid && s3_idx == 2'd0) || flits_awaiting == {2'd0, vd_valid});
       assert (!(vd_valid && !verdict_pop && verdict_count == 2'd2));
-      assert (!s5.valid || ready6);
+      // A flit cut by a link drop never gets its verdict, and beats behind it may then be lost
+      // until link_start clears the pipeline.
+      assert (!link_up || !s5.valid || ready6);
     end
   end
 

@@ -220,6 +220,7 @@ module rxc_top (
   logic [3:0][7:0] ecrc_index;
   logic [3:0]      ecrc_bad;
   logic [7:0]   hq_wr_ptr;
+  logic [2:0]   hq_space;
   logic         qerr_valid;
   logic [4:0]   qerr_bit;
   logic         qerr_routed;
@@ -258,6 +259,7 @@ module rxc_top (
     .clk             (core_clk),
     .rst             (core_reset),
     .link_start      (link_start),
+    .link_up         (link_up_q),
     .scan_en         (scan_en),
     .cap_p_valid     (cap_p_valid),
     .cap_p_idx       (cap_p_idx),
@@ -269,6 +271,7 @@ module rxc_top (
     .cfg_tcvc_map    (cfg_tcvc_map),
     .cfg_ecrc_en     (cfg_ecrc_en),
     .hq_wr_ptr       (hq_wr_ptr),
+    .hq_space        (hq_space),
     .desc_valid      (desc_valid),
     .desc_data       (desc_data),
     .desc_digest     (desc_digest),
@@ -374,6 +377,7 @@ module rxc_top (
     .desc_data    (desc_data),
     .desc_digest  (desc_digest),
     .hq_wr_ptr    (hq_wr_ptr),
+    .hq_space     (hq_space),
     .ecrc_valid   (ecrc_valid),
     .ecrc_index   (ecrc_index),
     .ecrc_bad     (ecrc_bad),
