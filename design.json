@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=ringreset",
       "+test=ring",
-      "+test=ecrc"
+      "+test=ecrc",
+      "+test=guards"
     ]
   },
   "spec": "doc/specification.rst",

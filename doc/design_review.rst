@@ -364,6 +364,94 @@ they are estimates.
        variant with ``sw_hdr_ready`` low for 200 cycles. Passes with no Nak. Up to 31 forwarded
        flits were ahead of the next descriptor, and 39 in the variant.
 
+Release 2.0: the parser's beat store
+====================================
+
+Release 2.0 forms the ECRC terms on the start finder's registers instead of keeping each accepted
+beat for the ECRC, and holds waiting beats at the verdict gate by clock gates (specification,
+sections ECRC terms, Latency and Beat storage). The change was reviewed by working concrete cases
+through it against the requirements and the specification, and by a differential simulation of
+the new RTL beside release 1.1's, with random streams of malformed, NOP, FCPE, poisoned, refused
+and checked TLPs, bad, replayed, duplicate and idle flits, valid gaps, link drops and ECRC Check
+Enable changes (20,000 cycles a seed, 11 seeds). The two designs agreed on every port, with the
+ECRC results 10 cycles sooner. The review stopped with three serious findings and four minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 30
+     - The change's netlist on release 1.1's frozen outline. Its scan netlist has 13,143 um² of
+       cells, so utilization falls to 41.42 %, and the floorplan check of every landing fails.
+     - serious
+     - A new outline at the RTL freeze of release 2.0, from the scan netlist at 45 % and 1.6:1
+       (185.328 × 296.730 um core), with the floorplan derived again on it.
+     - ``make floorplan-check`` in the landing checks; runs layout-11 and layout-12.
+   * - 31
+     - The header queue full while checked TLPs arrive (a core that releases credits it does not
+       own, sw_hdr_ready low). A dropped TLP's result still came, under the index of an entry
+       that the full queue held. It set a false ECRC error on a good descriptor and moved the
+       result pointer back, so the read side stopped after two descriptors. Release 1.1 has the
+       same fault, and the new text said the result was ignored.
+     - serious
+     - The queue gives the parser its free entries, and the parser marks no digest for a lane
+       that the queue drops. The queue asserts that every result names an entry that it holds or
+       takes in that cycle.
+     - Bench run guards, case 1, which fails with the marking of release 1.1. The queue's
+       assertion runs in every run.
+   * - 32
+     - Latency text. A checked TLP whose start is served one cycle late, from the backlog, has its
+       descriptor written at *R* + 5 and its result at *R* + 7, two cycles apart, where the text
+       said at least three. The text also said that every event keeps its timing, but every
+       descriptor queued behind a checked one now leaves sooner, and so do the read-out error
+       events.
+     - serious
+     - Text corrected (specification, Latency). No harm in the RTL, because the queue takes a
+       result in the cycle of the write.
+     - Bench run guards, case 2 (checked TLPs among starts served late), with the queue's
+       assertion of row 31.
+   * - 33
+     - A flit whose beats 0 to 2 wait at the gate and whose beat 3 is followed by a link drop.
+       It never gets a verdict, beat 3 reaches stage 5 while stage 6 holds, and the gate's stall
+       assertion fails, although the specification allows the case and ``link_start`` clears
+       the stages. Older than the change.
+     - minor
+     - The assertion holds only while the link is up.
+     - Bench run guards, case 3.
+   * - 34
+     - Bench gaps for the new logic. In the nine runs a bad digest of a TLP open from an earlier
+       beat sits only at DWs 0, 1, 2 and 4, no checked TLP is among the starts served late, and
+       only one flit has valid gaps inside it.
+     - minor
+     - New runs.
+     - Bench run ecrc (every digest position, good and bad, for TLPs starting in the beat and
+       open from earlier beats and flits, with valid gaps) and bench run guards, case 2.
+   * - 35
+     - The synthesis that keeps the units apart misses 1 GHz by 20 ps, from the stream's marks
+       to ``ecrc_bad`` through the result select.
+     - minor
+     - None. That synthesis serves only the unit equivalence proofs and the area records. The
+       flat netlist meets the clock, with 65.5 ps of placed slack on the path.
+     - Sign-off slack of the routed block.
+   * - 36
+     - The specification said that the terms are formed on the start finder's own registers,
+       but those of DWs 9 to 11 are formed from stage 8 and registered in the ECRC unit.
+     - minor
+     - Text corrected (specification, ECRC terms).
+     -
+
+Two points came from writing the new bench runs. ECRC Check Enable was sampled at a TLP's start
+in the RTL and at its end in the model, and the specification did not say which. The
+specification now says at the start, and the model follows. No run changes the enable while a
+checked TLP with a bad digest is open. The clock gate of the window's older beat saves only clock
+power: an always-enabled gate changes no port in any run, because every reader of the older beat
+acts on it only in a cycle in which the real gate also loads, so no bench can catch that fault.
+
 Status of the checks
 ====================
 

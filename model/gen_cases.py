@@ -1843,6 +1843,7 @@ def run_ring(scenario):
 # ECRC run
 
 ECRC_CHECK_ENABLE = 1 << 8
+MULTIPLE_HEADER_ENABLE = 1 << 10
 COR_MASK_ADVISORY_OPEN = 0x0000C000
 
 KIND_CHECKED = "checked"
@@ -2489,6 +2490,265 @@ def overflow_then_checked(scenario):
     settle_credits(scenario)
 
 
+# Guards run
+
+QUEUE_EXTRA_NP = 28
+QUEUE_FILL = 256
+QUEUE_EDGE_GOOD = 8
+POSTED_TYPES = ((0x30, 0x33, 0x34), (0x40, 0x60, 0x70, 0x74))
+NON_POSTED_TYPES = ((0x03, 0x20, 0x04, 0x05), (0x44, 0x45))
+COMPLETION_TYPES = ((0x0A,), (0x4A,))
+CLASS_TYPES = {CLASS_P: POSTED_TYPES, CLASS_NP: NON_POSTED_TYPES, CLASS_CPL: COMPLETION_TYPES}
+
+
+def run_guards(scenario):
+    start(scenario, control_value(max_payload=2, vc1=True, tc_map=0xF0), cap_control=ECRC_CHECK_ENABLE)
+    scenario.write(0x114, COR_MASK_ADVISORY_OPEN)
+    scenario.set_ready(READY_DATA | READY_HEADER, READY_HIGH)
+
+    full_queue(scenario)
+    late_starts(scenario)
+    scenario.check_status()
+    scenario.clear_errors()
+    drop_at_gate(scenario)
+    scenario.check_status()
+    scenario.end()
+
+
+def credited_tlp(scenario, free, digest, poisoned=False, length=None):
+    """A TLP of a class and VC that the partner still holds credits for, chosen in proportion to the header
+    credits left. digest is None for no digest, else GOOD or BAD. A TLP with a length is a write or a
+    completion, since non-posted requests with data carry one DW."""
+    rng = scenario.rng
+    tc_map = scenario.model.tc_map()
+    forced = poisoned or length is not None
+    need = {pair: 1 if pair[1] == CLASS_NP else ((length or 4) + 3) // 4 for pair in free}
+    pairs = [pair for pair, (header, data) in sorted(free.items())
+             if header >= 1 and (not forced or data >= need[pair]) and not (length and pair[1] == CLASS_NP)]
+    if not pairs:
+        raise GenError("the partner holds no credits for another TLP")
+    vc, tlp_class = rng.choices(pairs, weights=[free[pair][0] for pair in pairs])[0]
+    with_data = forced or (free[(vc, tlp_class)][1] >= need[(vc, tlp_class)] and rng.random() < 0.5)
+    tlp_type = rng.choice(CLASS_TYPES[tlp_class][int(with_data)])
+    if tlp_type in fmt.CONFIG_TYPES:
+        size = 1
+    elif with_data:
+        size = length or rng.randrange(1, 5)
+    else:
+        size = rng.randrange(1, 1024)
+    tc = rng.choice([tc for tc in range(8) if (tc_map >> tc) & 1 == vc])
+    dwords = make_tlp(rng, tlp_type, length=size, tc=tc, ts=0 if digest is None else 1, poisoned=poisoned,
+                      digest=digest or GOOD)
+    free[(vc, tlp_class)][0] -= 1
+    free[(vc, tlp_class)][1] -= (size + 3) // 4 if with_data else 0
+    return dwords
+
+
+def full_queue(scenario):
+    """The switch core holds sw_hdr_ready low and releases non-posted header credits that it never took, so
+    the partner fills the header queue to its 256 entries and the queue drops the descriptors behind them.
+    The first and last entries are checked TLPs with good digests: a dropped TLP's result under an index of
+    the full queue would land on the oldest entries, and the last ones are the kept neighbours of the drops.
+    Dropped TLPs carry good and bad digests, one of them runs over several beats and one is poisoned. Once
+    ready rises, every kept descriptor leaves in order, one per cycle, with its own ECRC result, and only
+    then do the ECRC and poisoning errors of the kept descriptors come."""
+    rng = scenario.rng
+    model = scenario.model
+    scenario.phase()
+    scenario.set_ready(READY_HEADER, READY_LOW)
+    model.hold_queue()
+    for vc in (0, 1):
+        scenario.release_all(vc, CLASS_NP, QUEUE_EXTRA_NP, 0)
+    scenario.quiet()
+
+    free = {(vc, tlp_class): list(model.credits_available(vc, tlp_class))
+            for vc in (0, 1) for tlp_class in (CLASS_P, CLASS_NP, CLASS_CPL)}
+    tlps = [credited_tlp(scenario, free, GOOD) for _ in range(QUEUE_EDGE_GOOD)]
+    for _ in range(QUEUE_FILL - 2 * QUEUE_EDGE_GOOD):
+        pick = rng.random()
+        if pick < 0.4:
+            tlps.append(credited_tlp(scenario, free, GOOD))
+        elif pick < 0.65:
+            tlps.append(credited_tlp(scenario, free, BAD))
+        elif pick < 0.85:
+            tlps.append(credited_tlp(scenario, free, None))
+        else:
+            tlps.append(credited_tlp(scenario, free, rng.choice((None, GOOD, BAD)), poisoned=True))
+    tlps += [credited_tlp(scenario, free, GOOD) for _ in range(QUEUE_EDGE_GOOD)]
+
+    dropped = [credited_tlp(scenario, free, digest) for digest in (BAD, GOOD, BAD, BAD, GOOD)]
+    dropped.append(credited_tlp(scenario, free, BAD, length=24))
+    dropped += [credited_tlp(scenario, free, digest) for digest in (GOOD, BAD, None, GOOD)]
+    dropped.append(credited_tlp(scenario, free, BAD, poisoned=True))
+    dropped += [credited_tlp(scenario, free, digest) for digest in (BAD, GOOD, BAD)]
+
+    # Every cycle with a drop raises one Receiver Overflow, each logged and each sending ERR_FATAL at a
+    # known cycle.
+    scenario.write(0x118, ECRC_CHECK_ENABLE | MULTIPLE_HEADER_ENABLE)
+    scenario.message_ready(1)
+    first = len(model.header_expected)
+    overflows = model.error_counts.get("unc17", 0)
+    packer = fmt.Packer()
+    for tlp in tlps + dropped:
+        packer.add(tlp)
+    bodies = packer.take()
+    send_bodies(scenario, bodies)
+    scenario.quiet()
+    scenario.message_ready(0)
+    assert len(model.header_expected) - first == QUEUE_FILL
+    assert model.queue_dropped == len(dropped)
+    assert 1 < model.error_counts.get("unc17", 0) - overflows < len(dropped)
+    long_drop = [(start, end) for start, end, dwords in walk_tlps(bodies) if dwords == dropped[5]]
+    assert len(long_drop) == 1 and beat_number(long_drop[0][1]) > beat_number(long_drop[0][0])
+    scenario.check_status()
+    scenario.clear_errors()
+    scenario.write(0x118, ECRC_CHECK_ENABLE)
+
+    scenario.phase()
+    model.release_queue()
+    scenario.set_ready(READY_HEADER, READY_HIGH)
+    scenario.gapless(PORT_HEADER, len(model.header_expected))
+    scenario.quiet()
+    scenario.drain_messages()
+    scenario.check_status()
+    scenario.clear_errors()
+    scenario.return_consumed()
+    scenario.quiet()
+    for vc in (0, 1):
+        for tlp_class, advertised in ADVERTISED.items():
+            assert model.credits_available(vc, tlp_class) == advertised
+
+
+# Flit layouts for starts served late: (first DW, size, checked) per TLP, in flit positions. Flit Q follows P,
+# whose last TLP runs into Q's DW 0 and 1.
+LATE_LAYOUTS = {
+    "P": [(0, 8, True), (8, 8, True),
+          (16, 3, False), (19, 3, False), (22, 3, False), (25, 3, False), (28, 3, False), (31, 4, True),
+          (35, 3, False), (38, 3, False), (41, 4, True), (45, 4, True),
+          (49, 4, True), (53, 4, True), (57, 4, True)],
+    "Q": [(2, 3, False), (5, 3, False), (8, 3, False), (11, 4, True), (15, 4, True),
+          (19, 8, True), (27, 5, True),
+          (32, 3, False), (35, 3, False), (38, 3, False), (41, 3, False), (44, 3, False), (47, 4, True),
+          (51, 4, True), (55, 4, True)],
+    "R": [(0, 3, False), (3, 3, False), (6, 3, False), (9, 3, False), (12, 3, False), (15, 4, True),
+          (19, 13, True),
+          (32, 4, True), (36, 4, True), (40, 3, False), (43, 4, True), (47, 12, True)],
+}
+
+
+def lay_late(scenario, names, digests):
+    """Bodies of the named layouts back to back. digests gives GOOD or BAD to the checked TLPs in turn."""
+    stream = DigestStream(scenario, 128)
+    turn = itertools.cycle(digests)
+    for flit, name in enumerate(names):
+        base = flit * fmt.TLP_DWORDS
+        for start, size, checked in LATE_LAYOUTS[name]:
+            position = base + start
+            if checked:
+                stream.place(position + size - 1, KIND_CHECKED, next(turn), earliest=position, latest=position)
+            else:
+                stream.place(position + size - 1, KIND_PLAIN, GOOD, earliest=position, latest=position)
+    return stream.take()
+
+
+def served_late(bodies, first_gaps):
+    """The TLPs whose start waits a cycle for a header slot, as (first DW, last DW, DWs). Beats of flits back
+    to back pass the gate in consecutive cycles; first_gaps holds the flits sent after idle cycles, whose
+    beat 0 finds no backlog."""
+    starts = {}
+    for tlp in walk_tlps(bodies):
+        starts.setdefault(beat_number(tlp[0]), []).append(tlp)
+    late = []
+    waiting = 0
+    for number in range(4 * len(bodies)):
+        flit, beat = divmod(number, 4)
+        if beat == 0 and flit in first_gaps:
+            waiting = 0
+        room = 4 - waiting
+        tlps = starts.get(number, [])
+        late += tlps[room:]
+        waiting = max(0, len(tlps) - room)
+        assert waiting <= (2 if beat % 2 else 4), (flit, beat)
+    return late
+
+
+def late_bins(bodies, first_gaps):
+    """What the late starts cover: (digest good, where) for each checked one, where names the digest in the
+    start's beat, in a later beat, after a header that runs past the beat end, or as the last start of a half
+    flit."""
+    bins = set()
+    for start, end, dwords in served_late(bodies, first_gaps):
+        fields = fmt.decode_dw0(dwords[0])
+        if fields["ts"] != 1:
+            continue
+        good = dwords[-1] == ecrc_digest(dwords[:-1])
+        flit, beat, offset = locate(start)
+        bins.add((good, "own" if beat_number(end) == beat_number(start) else "later"))
+        if offset + fmt.header_dwords(fields) > beat_length(beat):
+            bins.add((good, "header"))
+        half_end = fmt.HALF_DWORDS if beat < 2 else fmt.TLP_DWORDS
+        if not any(flit * fmt.TLP_DWORDS + half_end > other[0] > start for other in walk_tlps(bodies)):
+            bins.add((good, "half end"))
+    return bins
+
+
+def late_starts(scenario):
+    """Beats with five and six starts, so that starts wait a cycle in the backlog, where the late starts are
+    checked TLPs with good and bad digests: digests in the start's beat and in later beats, last starts of
+    both half flits, and headers that run into the next beat and the next flit. The layouts go once back to
+    back and once with idle cycles ahead of the second flit, which then finds no backlog and the header
+    from the flit before waits for its tail."""
+    seen = set()
+    for names, digests, gap in ((("P", "Q"), (GOOD, BAD, GOOD), 0), (("P", "Q"), (BAD, GOOD, BAD), 2),
+                                (("R",), (GOOD, BAD), 0), (("R",), (BAD, GOOD), 0)):
+        scenario.phase()
+        bodies = lay_late(scenario, names, digests)
+        first_gaps = {1} if gap else set()
+        seen |= late_bins(bodies, first_gaps)
+        counts = [len([tlp for tlp in walk_tlps(bodies) if beat_number(tlp[0]) == number])
+                  for number in range(4 * len(bodies))]
+        assert 5 in counts and 6 in counts
+        send_bodies(scenario, bodies, gaps={1: (0b0001, gap)} if gap else None)
+        settle_credits(scenario)
+    missing = {(good, where) for good in (True, False) for where in ("own", "later", "header", "half end")} - seen
+    assert not missing, sorted(missing)
+
+
+def drop_at_gate(scenario):
+    """The PHY drops valid after beats 0 to 2 of a flit, long enough for them to wait at the verdict gate, and
+    dl_link_up falls at the first edge after beat 3 (the second edge in one case), so the flit gets no verdict.
+    A checked TLP of the accepted flit before it runs into it and is cut. After 40 cycles the link comes up and
+    checked traffic from sequence 1 is handled as usual."""
+    rng = scenario.rng
+    for gap, delay in ((2, 0), (6, 1), (15, 0)):
+        scenario.phase()
+        stream = DigestStream(scenario, 128)
+        for end, digest in ((7, GOOD), (15, BAD), (22, BAD), (40, GOOD), (50, GOOD)):
+            stream.place(end, KIND_CHECKED, digest, order="random", latest=end - 3)
+        stream.place(fmt.TLP_DWORDS + 9, KIND_CHECKED, rng.choice((GOOD, BAD)), earliest=53, latest=55)
+        for end, digest in ((fmt.TLP_DWORDS + 20, GOOD), (fmt.TLP_DWORDS + 36, BAD), (fmt.TLP_DWORDS + 52, GOOD)):
+            stream.place(end, KIND_CHECKED, digest, order="random", latest=end - 3)
+        accepted, held = stream.take()
+        scenario.send(scenario.payload_flit(accepted))
+        scenario.model.set_link(0)
+        scenario.send(scenario.payload_flit(held), gap_mask=0b1000, gap_length=gap)
+        scenario.wait_west()
+        scenario.wait(delay)
+        scenario.command(OP_LINK, 0)
+        scenario.wait(LINK_LOW_CYCLES)
+        scenario.link(1)
+        scenario.quiet()
+
+        stream = DigestStream(scenario, 128)
+        specs = [{"owns": [(3, KIND_CHECKED, BAD), (11, KIND_CHECKED, GOOD)], "opener": (1, 4, KIND_CHECKED, BAD)},
+                 {"owns": [(9, KIND_CHECKED, GOOD)]}, {"owns": [(7, KIND_CHECKED, BAD)]},
+                 {"owns": [(5, KIND_CHECKED, GOOD)], "opener": (1, 2, KIND_CHECKED, GOOD)},
+                 {"owns": [(8, KIND_CHECKED, BAD)]}]
+        lay(stream, specs)
+        send_bodies(scenario, stream.take())
+        settle_credits(scenario)
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "small": (run_small, 15),
@@ -2500,6 +2760,7 @@ RUNS = {
     "ringreset": (run_ringreset, 71),
     "ring": (run_ring, 81),
     "ecrc": (run_ecrc, 91),
+    "guards": (run_guards, 101),
 }
 
 

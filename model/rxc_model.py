@@ -60,6 +60,7 @@ PARK_EVENT = 3
 PACKING_EVENT = 3
 HEADER_SLOTS = 4
 STAGING_ENTRIES = 4
+HEADER_QUEUE_ENTRIES = 256
 
 # Staging order inside one cycle: parser slots 0 to 3, then these
 RANK_QUEUE = 4
@@ -106,6 +107,7 @@ class OpenTlp:
         self.malformed = False
         self.error = None
         self.start_release = None
+        self.end_release = None
         self.plan = None
         self.vc = 0
         self.tlp_class = None
@@ -142,6 +144,9 @@ class Model:
         self.staging_trace = []
         self.clock_epoch = 0
         self.pending_messages = set()
+        self.queue_room = None
+        self.queue_held_errors = []
+        self.queue_dropped = 0
         self.link_up = False
         self.kept_count = 0
         self.consumed_before = {(vc, tlp_class): [0, 0] for vc in (0, 1) for tlp_class in ADVERTISED}
@@ -152,6 +157,7 @@ class Model:
     def _restart_timing(self):
         self.current_beat = None
         self.parser_lanes = set()
+        self.full_drop_cycles = set()
         self.beat3_sends = []
 
     def restart_clock(self):
@@ -298,6 +304,7 @@ class Model:
                 else:
                     flit.sure_payload = True
             if index + 1 == tlp.size:
+                tlp.end_release = self.current_beat["release"]
                 if tlp.error is not None:
                     self._parser_event(tlp)
                 finished.append(tlp)
@@ -352,17 +359,20 @@ class Model:
         else:
             tlp.plan = None
 
-    def _parser_event(self, tlp):
-        """A TLP's error leaves on its own slot's lane when its end beat has passed the gate by the cycle after
-        its slot plan; otherwise it waits in the park and leaves on lane 0 behind the end beat."""
-        if tlp.plan is None:
-            raise GenError("an error on a start that the parser drops")
-        release = self.current_beat["release"]
+    def _lane_time(self, tlp):
+        """(cycle, lane) of a TLP's descriptor write or error report. It leaves on its own slot's lane when its
+        end beat has passed the gate by the cycle after its slot plan; otherwise it waits in the park and
+        leaves on lane 0 behind the end beat."""
+        release = tlp.end_release
         plan, lane = tlp.plan
         if release == tlp.start_release or release in (plan, plan + 1):
-            when = (plan + SLOT_EVENT, lane)
-        else:
-            when = (release + PARK_EVENT, 0)
+            return plan + SLOT_EVENT, lane
+        return release + PARK_EVENT, 0
+
+    def _parser_event(self, tlp):
+        if tlp.plan is None:
+            raise GenError("an error on a start that the parser drops")
+        when = self._lane_time(tlp)
         assert when not in self.parser_lanes, when
         self.parser_lanes.add(when)
         header = self._header(tlp) if tlp.error == UNC_MALFORMED else None
@@ -464,15 +474,56 @@ class Model:
                  | (data_dword << 25) | (int(tlp.routed) << 31))
         for index, dword in enumerate(self._header(tlp)):
             value |= dword << (32 + 32 * index)
+        if self.queue_room is not None:
+            if tlp.optional:
+                raise GenError("a flit that breaks the packing rule while the header queue fills")
+            if self.queue_room == 0:
+                self._full_drop(tlp)
+                return
+            self.queue_room -= 1
         self.header_expected.append((value, tlp.optional, flit.send_index))
         if tlp.optional:
             if ecrc_bad or poisoned:
                 raise GenError("an error inside a flit that breaks the packing rule")
             return
+        error = None
         if ecrc_bad:
-            self.unc_error(UNC_ECRC, self._header(tlp), tlp.routed, "queue")
+            error = (UNC_ECRC, self._header(tlp), tlp.routed)
         elif poisoned:
-            self.unc_error(UNC_POISONED, self._header(tlp), tlp.routed, "queue")
+            error = (UNC_POISONED, self._header(tlp), tlp.routed)
+        if error is None:
+            return
+        if self.queue_room is not None:
+            self.queue_held_errors.append(error)
+        else:
+            self.unc_error(*error, "queue")
+
+    # Header queue held by the switch core
+
+    def hold_queue(self):
+        """sw_hdr_ready goes low while the header queue is empty: from here every descriptor stays, and the
+        queue drops the ones that find all its entries taken."""
+        self.queue_room = HEADER_QUEUE_ENTRIES
+        self.queue_held_errors = []
+
+    def release_queue(self):
+        """sw_hdr_ready rises: the held descriptors leave in order, and their read-out errors come now."""
+        self.queue_room = None
+        errors = self.queue_held_errors
+        self.queue_held_errors = []
+        for bit, header, routed in errors:
+            self.unc_error(bit, header, routed, "queue")
+
+    def _full_drop(self, tlp):
+        """The full queue drops the descriptor of a TLP that passed the credit check, so its credits stay
+        taken. The queue raises one Receiver Overflow a cycle after each write cycle with a drop, whatever
+        the number of descriptors dropped in it."""
+        self.queue_dropped += 1
+        cycle = self._lane_time(tlp)[0] + 1
+        if cycle in self.full_drop_cycles:
+            return
+        self.full_drop_cycles.add(cycle)
+        self.unc_error(UNC_OVERFLOW, None, False, "full", (cycle, RANK_FULL_DROP))
 
     # Credits
 
