@@ -91,7 +91,7 @@ reset-sync-check-cases:
 # corner, from scripts/compare_views.tcl. Both corners read the hand-off SPEF, because the platform
 # has one set of extraction rules.
 VIEW_HANDOFF ?= $(BUILD)/handoff
-VIEW_DEF ?= $(BUILD)/eco/final.def
+VIEW_DEF ?= $(BUILD)/layout/final.def
 VIEW_DIR := $(BUILD)/view_check
 VIEW_LIB_slow := SS
 VIEW_LIB_fast := FF

@@ -120,17 +120,16 @@ layout-pictures: layout-congestion
 		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --out $(LAYOUT_PICTURES)/congestion.png
 
 # The floorplan's supply grid against a reference layout's: wires on M5 to M8 and the V5, V6 and V7 cuts
-# with their landings. The reference is release 1.1's layout after the strap ECO, as make eco builds it;
-# point GRID_REFERENCE at a kept copy of its DEF once the ECO has left the tree. laypnr writes the
-# floorplan's DEF. The comparison's cases run first.
+# with their landings. GRID_REFERENCE names the reference DEF, such as release 1.1's routed block built
+# from its own commit. laypnr writes the floorplan's DEF. The comparison's cases run first.
 GRID_DB ?= $(LAYOUT_RESULTS)/2_floorplan.odb
 GRID_DEF ?= $(LAYOUT_DIR)/floorplan.def
-GRID_REFERENCE ?= $(BUILD)/eco/final.def
 GRID_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: grid-compare grid-compare-cases
 
 grid-compare: grid-compare-cases
+	@[ -n "$(GRID_REFERENCE)" ] || { echo "grid compare: set GRID_REFERENCE to a reference DEF"; exit 1; }
 	GRID_DB=$(GRID_DB) GRID_DEF=$(GRID_DEF) $(LAYOUT_TOOL) -exit -threads $(THREADS) scripts/write_grid_def.tcl \
 		> $(LAYOUT_DIR)/grid_def.log 2>&1 || { tail -20 $(LAYOUT_DIR)/grid_def.log; exit 1; }
 	python3 scripts/compare_grid.py --reference $(GRID_REFERENCE) --candidate $(GRID_DEF) --lef $(GRID_TECH_LEF) \
@@ -167,11 +166,11 @@ ir-review:
 		openroad -exit -no_init -threads 8 scripts/ir_review.tcl > $(IR_REPORT).log 2>&1; \
 		status=$$?; cat $(IR_REPORT).rpt; exit $$status
 
-# hand-off views of the routed block after the strap ECO: GDS, netlist, LEF abstract, SPEF and Liberty
-# at the slow and fast corners, pin order, the constraints and the rule check report; laypnr writes the
-# views, one session a corner
+# hand-off views of the routed block: GDS, netlist, LEF abstract, SPEF and Liberty at the slow and fast
+# corners, pin order, the constraints and the rule check report; laypnr writes the views, one session a
+# corner
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LAYOUT = $(BUILD)/eco
+HANDOFF_LAYOUT = $(BUILD)/layout
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LEFS := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64 fakeram7_64x256,$(HANDOFF_PLATFORM)/lef/$(lef).lef)
@@ -213,26 +212,38 @@ handoff:
 		constraints/rxc_views.sdc $(HANDOFF_DIR)/
 	python3 scripts/rule_check.py --def $(HANDOFF_LAYOUT)/final.def $(RULE_LEFS) --report $(HANDOFF_DIR)/rule_check.rpt
 	ls -l $(HANDOFF_DIR)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) abstract-check-release-1.0
 
-# Release 1.0's abstract, whose 0.16 um straps close the reserved tracks beside them under the
-# kit's wide-metal spacing, is the case that the track check must fail with the counts of that
-# release.
-ABSTRACT_RELEASE_DIR := $(ABSTRACT_CHECK_DIR)/release_1.0
+# Setup and hold of the routed block in both modes at the slow and fast corners on its extracted
+# wires, and hold at every input port at the fast corner against its floor (10 ps, so that the top can
+# time the block from its Liberty model); laypnr reads the routed database. A floor above any port's
+# hold is the case that must fail.
+ROUTED_TIMING_DIR := $(LAYOUT_DIR)/routed_timing
+PORT_HOLD_FLOOR_PS ?= 10
 
-.PHONY: abstract-check-release-1.0
+.PHONY: routed-timing routed-timing-case
 
-abstract-check-release-1.0:
-	rm -rf $(ABSTRACT_RELEASE_DIR) && mkdir -p $(ABSTRACT_RELEASE_DIR)
-	HANDOFF_CORNER=slow HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
-		HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(ABSTRACT_RELEASE_DIR) \
-		HANDOFF_BLOATED_LEF=$(ABSTRACT_RELEASE_DIR)/rxc_bloated.lef \
-		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
-		> $(ABSTRACT_RELEASE_DIR)/handoff_slow.log 2>&1
-	python3 scripts/check_abstract_tracks.py --lef $(ABSTRACT_RELEASE_DIR)/rxc.lef \
-		--tech-lef $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef --def $(LAYOUT_DIR)/final.def \
-		> $(ABSTRACT_RELEASE_DIR)/tracks.rpt; status=$$?; cat $(ABSTRACT_RELEASE_DIR)/tracks.rpt; \
-		if [ $$status -eq 1 ] && grep -q '^M6: 983 of 1225 ' $(ABSTRACT_RELEASE_DIR)/tracks.rpt \
-			&& grep -q '^M7: 620 of 772 ' $(ABSTRACT_RELEASE_DIR)/tracks.rpt; then \
-			echo "release 1.0 abstract: fails as expected"; \
-		else echo "release 1.0 abstract: exit $$status, expected 1 with 983 and 620 tracks open"; exit 1; fi
+routed-timing: routed-timing-case
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) routed-timing-run ROUTED_TIMING_OUT=$(ROUTED_TIMING_DIR)
+
+routed-timing-case:
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) routed-timing-run ROUTED_TIMING_OUT=$(ROUTED_TIMING_DIR)/case \
+		PORT_HOLD_FLOOR_PS=1000 ROUTED_MODES=func > /dev/null 2>&1; then \
+		echo "routed timing case: a 1000 ps floor passed"; exit 1; \
+	elif grep -q '^FAIL: hold at an input port' $(ROUTED_TIMING_DIR)/case/timing_func.txt; then \
+		echo "routed timing case: fails as expected"; \
+	else echo "routed timing case: no report of the failure"; exit 1; fi
+
+ROUTED_MODES ?= func shift
+
+.PHONY: routed-timing-run
+
+routed-timing-run:
+	rm -rf $(ROUTED_TIMING_OUT) && mkdir -p $(ROUTED_TIMING_OUT)
+	for mode in $(ROUTED_MODES); do \
+		ROUTED_MODE=$$mode ROUTED_TIMING_REPORT=$(ROUTED_TIMING_OUT)/timing_$$mode.txt ROUTED_DB=$(LAYOUT_RESULTS)/6_final.odb \
+		ROUTED_SPEF=$(LAYOUT_RESULTS)/6_final.spef ROUTED_SLOW_LIBS="$(call handoff_libs,SS)" \
+		ROUTED_FAST_LIBS="$(call handoff_libs,FF)" PORT_HOLD_FLOOR_PS=$(PORT_HOLD_FLOOR_PS) \
+		$(LAYOUT_TOOL) -exit -threads $(THREADS) flow/routed_timing.tcl > $(ROUTED_TIMING_OUT)/timing_$$mode.log 2>&1 \
+		|| { tail -20 $(ROUTED_TIMING_OUT)/timing_$$mode.log; exit 1; }; \
+		cat $(ROUTED_TIMING_OUT)/timing_$$mode.txt; \
+	done
