@@ -35,14 +35,15 @@ export PRE_FLOORPLAN_TCL = $(RXC_FLOW_DIR)/outline.tcl
 export RXC_UTILIZATION = 45
 export RXC_ASPECT = 1.6
 export RXC_CORE_MARGIN = 2.16
-# Outline frozen at RTL freeze (commit 1437445): 45 % of the scan netlist's cells and the macros at
-# 1.6:1 gave this core, and it never grows after freeze.
-export RXC_CORE_WIDTH = 193.104
-export RXC_CORE_HEIGHT = 309.150
 export FOOTPRINT_TCL = $(RXC_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(RXC_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RXC_FLOW_DIR)/macros.tcl
-export RXC_EAST_STRIP = 10
+# The header queue's write crossbar and reorder buffer sit between the buffer columns and the queue,
+# whose pins face each other there. On release 2.0's smaller outline that gap crowded (3,749 tracks over
+# capacity at placement with the columns centred and a 10 um strip); the columns at 45 % of the width
+# and a 7 um strip widen it to 53 um (662 tracks).
+export RXC_EAST_STRIP = 7
+export RXC_BUFFER_CENTRE = 0.45
 export RXC_LOG_CHANNEL = 16
 export MACRO_PLACE_HALO = 2 2
 # The wider side halo leaves the router room at the macros' pin edges, where M6 is the only layer

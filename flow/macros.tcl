@@ -85,12 +85,12 @@ foreach inst $queue_banks {
   incr bank
 }
 
-# data buffer: two columns back to back in the middle, the west one's pins facing west and the
-# east one's facing east, centred between the south edge and the log
+# data buffer: two columns back to back, the west one's pins facing west and the east one's facing
+# east, at RXC_BUFFER_CENTRE of the core's width, centred between the south edge and the log
 # The macro width is off the site grid, so columns snapped to it came 10 nm apart and their
 # obstructions broke the spacing rules. The west column now stands at least two sites off.
 set site 0.054
-set buffer_x [expr { round(($core_x0 + $core_width / 2) / $site) * $site }]
+set buffer_x [expr { round(($core_x0 + $core_width * $::env(RXC_BUFFER_CENTRE)) / $site) * $site }]
 set west_x [expr { floor(($buffer_x - 2 * $site - $ram_width) / $site) * $site }]
 set buffer_y [rxc_base [expr { $core_y0 + ($log_y - $core_y0 - 4 * $ram_height) / 2 }]]
 set index 0
