@@ -21,7 +21,6 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 -include tools/layout.mk
--include tools/eco.mk
 
 # replay protocol models (outside CI)
 model:
@@ -37,12 +36,6 @@ readme-picture:
 	python3 scripts/readme_picture.py --def $(BUILD)/layout/final.def --out runs/pictures/block.png \
 		$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
 		fakeregfile_128x64 fakeram7_64x256,--lef $(CHECKS_PLATFORM)/lef/$(lef).lef)
-
-# one supply crossing on M5 to M8 before and after the strap ECO
-.PHONY: strap-picture
-strap-picture:
-	python3 scripts/strap_picture.py --gds "release 1.0" $(BUILD)/layout/final.gds \
-		--gds "release 1.1 (ECO)" $(BUILD)/eco/final.gds --window 2.6 4.3 5.4 6.4 --out runs/pictures/eco_straps.png
 
 clean:
 	rm -rf $(BUILD)/*
@@ -96,9 +89,12 @@ checks-synth-models:
 	python3 scripts/liberty_models.py --netlist $(CHECKS_SYNTH_NETLIST) $(addprefix --liberty ,$(CHECKS_LIBS)) \
 		$(addprefix --model ,$(MODEL_FILES)) --out $(CHECKS_DIR)/synth_cells.v
 
-# utilization and SLVT share of the synthesized netlist and of the layout
+# utilization and SLVT share of the synthesized netlist and of the layout, and the scan netlist's cell
+# area at RTL freeze against release 2.0's target (10 % under release 1.1's 15,233 um2)
+FREEZE_AREA_LIMIT := 13710
 area-vt-check: area-vt-check-cases
-	python3 scripts/check_area_vt.py --netlist $(CHECKS_SYNTH_NETLIST) $(CHECKS_LEFS) --outline $(OUTLINE)
+	python3 scripts/check_area_vt.py --netlist $(CHECKS_SYNTH_NETLIST) $(CHECKS_LEFS) --outline $(OUTLINE) \
+		--freeze-area-limit $(FREEZE_AREA_LIMIT)
 	python3 scripts/check_area_vt.py --def $(CHECKS_DEF) $(CHECKS_LEFS) --outline $(OUTLINE)
 
 area-vt-check-cases:

@@ -1,18 +1,20 @@
-# Setup and hold of the ECO's layout in one mode at the slow and fast corners, on its extracted wires
+# Setup and hold of the routed block in one mode at the slow and fast corners, on its extracted wires,
+# and the thinnest hold from the input ports of each edge at the fast corner against its floor
 
-set mode $::env(ECO_MODE)
-set report_file $::env(ECO_TIMING_REPORT)
+set mode $::env(ROUTED_MODE)
+set report_file $::env(ROUTED_TIMING_REPORT)
+set hold_floor $::env(PORT_HOLD_FLOOR_PS)
 
 define_corners slow fast
-foreach lib $::env(ECO_SLOW_LIBS) {
+foreach lib $::env(ROUTED_SLOW_LIBS) {
   read_liberty -corner slow $lib
 }
-foreach lib $::env(ECO_FAST_LIBS) {
+foreach lib $::env(ROUTED_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db $::env(ECO_DB)
+read_db $::env(ROUTED_DB)
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $::env(ROUTED_SPEF)
 }
 
 # constraints against the built tree
@@ -42,11 +44,24 @@ foreach port [all_inputs] {
     }
   }
 }
+if { [dict size $worst] == 0 } {
+  close $report
+  error "routed timing: no path from an input port"
+}
 foreach group [lsort [dict keys $worst]] {
   puts $report [format "%s fast input_hold_%s %.1f %s" $mode $group {*}[dict get $worst $group]]
+}
+set thinnest [lindex [dict get $worst all] 0]
+if { $thinnest < $hold_floor } {
+  puts $report [format "FAIL: hold at an input port %.1f ps, floor %s ps" $thinnest $hold_floor]
+} else {
+  puts $report [format "PASS: hold at every input port %.1f ps or more, floor %s ps" $thinnest $hold_floor]
 }
 close $report
 puts [exec cat $report_file]
 
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > [file rootname $report_file]_slow_setup.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 > [file rootname $report_file]_fast_hold.rpt
+if { $thinnest < $hold_floor } {
+  error "routed timing: input port hold below its floor"
+}

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Reports the utilization of a placed or routed block and holds its SLVT share to the limit."""
+"""Reports the utilization of a placed or routed block and holds its SLVT share to the limit, and the
+standard-cell area of the scan netlist at RTL freeze to the release's target."""
 
 import argparse
 import json
@@ -86,6 +87,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--outline", help="outline fixed at RTL freeze (JSON), reported beside the measurement")
     parser.add_argument("--slvt-limit", type=float, default=35.0, help="highest SLVT share of cells, percent")
+    parser.add_argument("--freeze-area-limit", type=float,
+                        help="largest standard-cell area of the scan netlist at RTL freeze (the outline's), um2")
     args = parser.parse_args()
 
     masters, sites = read_lef(args.lef)
@@ -158,11 +161,22 @@ def main():
         if by_vt[flavour]:
             print(f"{flavour:<18} {by_vt[flavour]} cells, {100.0 * by_vt[flavour] / cells:.2f} %")
 
+    failed = False
+    if args.freeze_area_limit is not None:
+        if not outline:
+            print("area and vt: the freeze area limit needs --outline")
+            return 1
+        freeze_area = float(outline["cell_area_um2"])
+        if freeze_area > args.freeze_area_limit:
+            print(f"FAIL: {freeze_area:.1f} um2 of cells at RTL freeze is above the limit of {args.freeze_area_limit:g} um2")
+            failed = True
+        else:
+            print(f"PASS: {freeze_area:.1f} um2 of cells at RTL freeze, limit {args.freeze_area_limit:g} um2")
     if slvt_share > args.slvt_limit:
         print(f"FAIL: SLVT share {slvt_share:.2f} % is above the limit of {args.slvt_limit:g} %")
         return 1
     print(f"PASS: SLVT share {slvt_share:.2f} %, limit {args.slvt_limit:g} %")
-    return 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Full build from the checkout to GDS, release 1.0's layout and the strap ECO of release 1.1, the
-# sign-off command on both, and the project's own checks of the routed block after the ECO. Every
+# Full build from the checkout to GDS, the hand-off views, the sign-off command on the routed block
+# and over the workload's busiest window, and the project's own checks of the routed block. Every
 # step runs; the summary counts them.
 set -u
 cd "$(dirname "$0")/.."
@@ -21,22 +21,21 @@ step() {
 }
 
 step "synthesis" make synth
-step "layout to GDS, release 1.0" make layout
-step "metal-only ECO of the supply straps" make eco
+step "layout to GDS" make layout
 step "hand-off views" make handoff
-step "sign-off command, release 1.0" signoff run signoff/rxc.toml -j 8
-step "sign-off command, ECO" signoff run signoff/rxc_eco.toml -j 8 --out build/signoff-eco
-step "IR drop over the workload's busiest window, ECO" signoff run signoff/rxc_eco_busy.toml --only power,ir -j 8 --out build/signoff-eco-busy
+step "sign-off command" signoff run signoff/rxc.toml -j 8
+step "IR drop over the workload's busiest window" signoff run signoff/rxc_busy.toml --only power,ir,goals -j 8 --out build/signoff-busy
 step "hand-off timing models against the routed block" make view-check THREADS=4
-step "manufacturability rules" make rule-check RULE_DEF=build/eco/final.def
-step "clock groups on the routed block" make clock-report CLOCK_DEF=build/eco/final.def CLOCK_EXTRACT=1
-step "floorplan and scan targets" make floorplan-check CHECKS_DEF=build/eco/final.def
-step "utilization and SLVT share" make area-vt-check CHECKS_DEF=build/eco/final.def
-step "scan shift through every chain" make scan-shift CHECKS_DEF=build/eco/final.def
+step "setup, hold and input port hold on extracted wires" make routed-timing
+step "manufacturability rules" make rule-check
+step "clock groups on the routed block" make clock-report CLOCK_DEF=build/layout/final.def CLOCK_EXTRACT=1
+step "floorplan and scan targets" make floorplan-check CHECKS_DEF=build/layout/final.def
+step "utilization, SLVT share and the cell area at RTL freeze" make area-vt-check CHECKS_DEF=build/layout/final.def
+step "scan shift through every chain" make scan-shift CHECKS_DEF=build/layout/final.def
 step "control outputs known after reset" make reset-xcheck
 step "reset synchronizer unit bench" make reset-sync-check
 step "header log inputs behind registers" make header-log-inputs-check
-step "static drop at the timer's default activity, ECO" make ir-review IR_DEF=build/eco/final.def
+step "static drop at the timer's default activity" make ir-review IR_DEF=build/layout/final.def
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
