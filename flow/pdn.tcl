@@ -14,9 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Settings of the grid, in um. The flow sources post_pdn.tcl inside a procedure, so the settings that it
 # reads are global.
-# M5 straps: VDD and VSS alternate at half the pitch. The width and pitch will be resized later.
+# M5 straps: VDD and VSS alternate at half the pitch. At 1.35 um the straps and their via stacks down to
+# the rails took a third of M5 and much of M3 and M4, and release 2.0's block overflowed global routing by
+# 1,382 tracks. At 2.7 um it overflowed by 51, and the sign-off drop over the workload is 1.37 % of the
+# 3 % limit, against 1.04 % on release 1.1's grid (run layout-12).
 set ::rxc_pdn(m5_width) 0.216
-set ::rxc_pdn(m5_pitch) 1.35
+set ::rxc_pdn(m5_pitch) 2.7
 set ::rxc_pdn(m5_offset) 0.3
 # M6 and M7 straps: a group fills the three free tracks between two reserved tracks with three straps of
 # the layer's minimum width. A VDD group and a VSS group alternate at half the group pitch, which must be
