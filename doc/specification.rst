@@ -981,10 +981,11 @@ stages 5 to 8) and the ECRC unit's three tail stages. At the scan flop's 0.3645 
 at the verdict gate and at the window's older beat took 311 um² of hold multiplexers away, as two
 syntheses of the same RTL with and without them showed.
 
-The flat synthesis of the release 2.0 RTL counts 77,656 cells, 17,968 of them registers, in
-23,140.6 um² including the 11,583.8 um² of macros. After the scan swap the standard cells take
-13,143 um², 13.7 % less than release 1.1's 15,233 um², and that fixes the outline of release
-2.0 (section Floorplan).
+The RTL of release 2.0 was frozen at commit 7ec3b74, after the fixes of its review (design review,
+rows 30 to 36). Its flat synthesis counts 77,652 cells, 17,968 of them registers, in 23,134.7 um²
+including the 11,583.8 um² of macros. After the scan swap the standard cells take 13,137 um², 13.8 %
+less than release 1.1's 15,233 um² and under the 13,710 um² that release 2.0 aims at, and that fixes
+the outline of release 2.0 (section Floorplan).
 
 Errors and AER
 ==============
@@ -1342,25 +1343,24 @@ Outline
 
 The outline is a rectangle 1.6 times as tall as it is wide, with west and east as the long edges.
 Utilization is the standard-cell area of the scan netlist plus the macro area, over the core
-area, and it is 45 % at RTL freeze. The outline was fixed from the scan netlist of the frozen RTL
-(commit 1437445) and never grows after that.
+area, and it is 45 % at RTL freeze. The outline of release 2.0 was fixed from the scan netlist of
+its frozen RTL (commit 7ec3b74) and never grows after that.
 
 The macros cover 8 × 8.36 × 33.60 + 6 × 33.25 × 46.80 = 2,247 + 9,337 = 11,584 um². The
-standard cells of the frozen scan netlist take 15,254 um², so the core needs
-(15,254 + 11,584) / 0.45 = 59,640 um². At 1.6:1 that is 193.07 um wide and 308.9 um tall, and
+standard cells of the frozen scan netlist take 13,137 um², so the core needs
+(13,137 + 11,584) / 0.45 = 54,936 um². At 1.6:1 that is 185.29 um wide and 296.5 um tall, and
 the edges are rounded up to the site width (0.054 um) and the row height (0.27 um).
 
-=========  ===================  ===========
-Outline    Size (um)            Area (um²)
-=========  ===================  ===========
-Core       193.104 × 309.150    59,698
-Die        197.424 × 313.470    61,886
-=========  ===================  ===========
+=========  ===================  ===========  ===================
+Outline    Size (um)            Area (um²)   Release 1.1 (um²)
+=========  ===================  ===========  ===================
+Core       185.328 × 296.730    54,992       59,698
+Die        189.648 × 301.050    57,093       61,886
+=========  ===================  ===========  ===================
 
-The die adds a margin of 2.16 um on every side. The rounded core gives a utilization of 44.96 %,
-and the macros take 19 % of it. The macro areas rest on the typical-only views, so these figures
-are estimates in that respect. The first full synthesis, before scan insertion, had given about
-13,400 um² of cells (section Cells and area), against 5,000 um² in the plan.
+The die adds a margin of 2.16 um on every side. The rounded core gives a utilization of 44.95 %,
+and the macros take 21 % of it. The macro areas rest on the typical-only views, so these figures
+are estimates in that respect.
 
 Placement
 ---------
@@ -1369,22 +1369,26 @@ The macros are placed from the data flow, which runs west to east. Every macro k
 4.32 um at its sides and 2.16 um at top and bottom. The wider side halo keeps cells back from the
 pin edges, where wires turn up to M6.
 
-* The west third holds capture, flit CRC, flit check, parser and ECRC, with no macro. The
-  512-bit beat fans out there into the CRC and ECRC XOR trees, the four DW muxes and the buffer's
-  write port.
-* The data buffer stands in the middle as two back-to-back columns of four register files, the
-  west column's pins facing west and the east column's facing east. Each column is 8.36 um wide
+* The west part holds capture, flit CRC, flit check, parser and ECRC, with no macro. The
+  512-bit beat fans out there into the flit CRC's XOR trees, the start finder with its ECRC
+  terms, the four DW muxes and the buffer's write port.
+* The data buffer stands as two back-to-back columns of four register files at 45 % of the core's
+  width, the west column's pins facing west and the east column's facing east. Each column is 8.36 um wide
   and 4 × 33.60 = 134.4 um tall, so each 512-bit stream crosses only the 16.8 um of the two
   columns. The columns stand 0.118 um apart. The register file's width is off the 0.054 um site
   grid, and columns snapped to the grid 10 nm apart broke the M1 to M4 spacing rules at every
   row joint, so the west column stands two sites off the east one.
 * The header queue is a column of four RAMs near the east edge with its pins facing west toward
   the parser. The banks stand 2.16 um apart, which keeps their pins on M4 tracks, so the column is
-  4 × 46.80 + 3 × 2.16 = 193.68 um tall. A strip of 10 um between it and the east edge holds the
+  4 × 46.80 + 3 × 2.16 = 193.68 um tall. A strip of 7 um between it and the east edge holds the
   east output flops.
+* The queue's write crossbar and reorder buffer, and the data buffer's read side, sit in the gap
+  between the buffer columns and the queue, into which both columns turn their pins. The gap is
+  53 um wide. With the columns centred and a 10 um strip, as in release 1.1, it was 41 um on the
+  smaller outline and crowded at placement (run layout-11).
 * The two header log RAMs sit at the north edge above the header queue, facing each other across
   a 16 um channel (the west one mirrored with its pins east, the east one with its pins west).
-  The queue column leaves 309.15 − 193.68 − 46.8 = 68.7 um of height under the log.
+  The queue column leaves 296.73 − 193.68 − 46.8 = 56.3 um of height under the log.
 * The flit check and credit logic sit near the south pins on the west half of the south edge.
 
 The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only layer that carries
@@ -1392,8 +1396,8 @@ signals east and west over a macro. Over the buffer columns M6 has 134.4 / 0.064
 Every fourth is reserved and the power straps take three in every forty, which leaves about 1,420
 free, and the parser's 1,024-bit write bus to the header queue would take most of them. The bus
 therefore runs through the channels above and below the buffer columns, 512 bits in each. The
-columns are centred between the south edge and the header log, so each channel is about 63 um
-tall, with about 1,300 M4 tracks and 660 free M6 tracks.
+columns are centred between the south edge and the header log, so each channel is about 57 um
+tall, with about 1,180 M4 tracks and 600 free M6 tracks.
 
 Pins
 ----
@@ -1460,23 +1464,28 @@ Power grid
 ==========
 
 The grid is built from these layers. Every strap, and every via stack that passes M6 and M7, is
-placed between reserved tracks. The M6 and M7 straps are those of release 1.1, which redrew them
-by a metal-only ECO on the routed block of release 1.0.
+placed between reserved tracks. The grid builder draws the rails, the M5 straps, the M8 and M9
+mesh and the macro grid (``flow/pdn.tcl``). The M6 and M7 straps and their V5, V6 and V7 cuts
+follow in ``flow/post_pdn.tcl`` as plain database edits, because the grid builder has no via for a
+0.032 um strap and cannot draw the staggered cut patterns below.
 
 =========  ===========  ===========  ==================================================
 Layer      Width (um)   Pitch (um)   Use
 =========  ===========  ===========  ==================================================
 M1, M2     0.018        0.54         rails along the cell rows
-M5         0.216        1.35         VDD and VSS straps, which also take the macros'
+M5         0.216        2.7          VDD and VSS straps, which also take the macros'
                                      M4 supply pins
 M6, M7     0.032        5.12         VDD and VSS straps in groups of three, on the
                                      three free tracks between two reserved ones
 M8, M9     1.6          6.0          mesh that carries the block's supply pins
 =========  ===========  ===========  ==================================================
 
-The pitch is that of the groups, with a VDD group and a VSS group 2.56 um apart. There are 121
-groups on M6 and 76 on M7, 362 and 227 straps (the lowest VSS group on M6 and the leftmost on M7
-have two, see below).
+Each pitch is that of one net, with VDD and VSS straps or groups half a pitch apart. There are 116
+groups on M6 and 73 on M7, 347 and 218 straps (the lowest VSS group on M6 and the leftmost on M7
+have two, see below). The M5 pitch was 1.35 um in release 1.1. Release 2.0 takes every other strap
+away, because the straps and their via stacks down to the rails crowded M3 and M4 on the smaller
+outline (global-route overflow 1,382 tracks against 51), and the drop at the workload stays at
+1.37 % (run layout-12).
 
 Why the M6 and M7 straps are 0.032 um
 -------------------------------------
@@ -1492,21 +1501,18 @@ LEF, so the LEF's rule is the one that decides whether a chip wire fits.
 
 Release 1.0 filled each group's three tracks with one 0.16 um strap. The reserved tracks on both
 sides of such a strap were closed to the chip, 242 of the 1,225 reserved M6 tracks and 152 of the
-772 on M7. The ECO of release 1.1 (``eco/power_straps.tcl``, run by ``make eco``) takes release
-1.0's routed database, removes the 0.16 um straps and their V5, V6 and V7 arrays, and draws three
-0.032 um straps on the same three tracks, with new cut arrays where the old ones stood. The new
-straps cover exactly the old strap's span, so no signal wire or via comes closer to supply metal
-than before, and no signal wire had to move. Cells, their places, the clock tree, the pins, the
-signal wires and the other supply layers are unchanged, which the ECO's sign-off configuration
-(``signoff/rxc_eco.toml``) holds against release 1.0 with its frozen check.
+772 on M7. Release 1.1 redrew them as three 0.032 um straps by a metal-only ECO on release 1.0's
+routed database, and release 2.0's grid script draws that plan from the start. On release 1.1's
+netlist and outline the script's grid equals the ECO's on M5 to M8 and V5 to V7, shape for shape
+(run layout-10).
 
 The cut arrays keep the kit's cut spacing, which the DRC deck counts corner to corner. V6 already
 needed a wider cut pitch than the grid builder's default in release 1.0.
 
 =====  ==============  ==================  =========  =========  ======================================
-Cut    Cut (um)        Spacing (um),       Cuts per   Cuts per   Pattern in release 1.1
+Cut    Cut (um)        Spacing (um),       Cuts per   Cuts per   Pattern since release 1.1
                        LEF and deck        crossing,  crossing,
-                                           1.0        1.1
+                                           1.0        1.1, 2.0
 =====  ==============  ==================  =========  =========  ======================================
 V5     0.024 × 0.032   0.034 and 0.033     6          8          three cuts 0.076 um apart on each outer
                                                                  strap, two on the middle one, shifted
@@ -1521,16 +1527,17 @@ V7     0.032 × 0.032   0.046 and 0.045     42         34         0.132 um pitch
 
 A cut goes in only where both landings of its via lie inside straps of its net. Groups at the
 grid's edges lie partly beyond the ends of the straps that they cross, and there a via's landing
-would stand out of a strap's end as a bend or a short piece of metal, which the deck forbids. That
-leaves out 507 V5, 273 V6 and 572 V7 cuts along the edges, and the lowest VSS
-strap on M6 and the leftmost on M7, which would get no cut at all, are not drawn. The ECO draws
-137,917 V5, 22,717 V6 and 132,504 V7 cuts at the 17,303 V5, 4,598 V6 and 3,914 V7 crossings of
-release 1.0.
+would stand out of a strap's end as a bend or a short piece of metal, which the deck forbids. In
+release 2.0 that leaves out 246 V5, 448 V6 and 550 V7 cuts along the edges, and the lowest VSS
+strap on M6 and the leftmost on M7, which would get no cut at all, are not drawn. The grid has
+63,786 V5, 20,722 V6 and 122,326 V7 cuts at 8,004, 4,234 and 3,614 crossings. The M5 and M8 straps
+are drawn out to the outermost M6 and M7 groups of their net, so that no crossing at the grid's
+edge is lost.
 
-The straps now carry 60 % of the metal of the old ones, but the current runs along them only
-between crossings about 1.35 um (M5) and 6.0 um (M8) apart, so the static drop barely moves
-(section Static drop): 7.29 mV on VDD against 7.14 mV, and 6.98 mV on VSS against 7.21 mV, in the
-sign-off analysis of the workload run.
+The thin straps carry 60 % of the metal of release 1.0's, but the current runs along them only
+between crossings about 2.7 um (M5) and 6.0 um (M8) apart. On release 1.1 the drop barely moved
+with them: 7.29 mV on VDD against 7.14 mV, and 6.98 mV on VSS against 7.21 mV, in the sign-off
+analysis of the workload run.
 
 History of the grid
 -------------------
@@ -1544,7 +1551,10 @@ layout-07), because the worst drops were left at dense XOR clusters of the CRC t
 ran along the thin M1 and M2 rails to the M5 straps. The project's own review of layout-07 reads
 27.2 mV (3.89 %) on VDD and 26.8 mV (3.83 %) on VSS. With the M8 straps 6.0 um apart, the M6 and M7
 straps carry current only over short distances, so the release 1.1 ECO could go back to minimum
-width there.
+width there. Release 2.0 went back to M5 straps every 2.7 um. The project's review had driven the
+denser straps, but it runs at the timer's default activity, which is no case that the block meets,
+while the sign-off command's figure at the workload's activity stays at 1.37 % with them and the
+routing gains a quarter of M3 (run layout-12).
 
 Static drop
 -----------

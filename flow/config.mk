@@ -35,6 +35,10 @@ export PRE_FLOORPLAN_TCL = $(RXC_FLOW_DIR)/outline.tcl
 export RXC_UTILIZATION = 45
 export RXC_ASPECT = 1.6
 export RXC_CORE_MARGIN = 2.16
+# Outline frozen at the RTL freeze of release 2.0 (commit 7ec3b74): 45 % of the scan netlist's cells
+# (13,137 um2) and the macros at 1.6:1 gave this core, and it never grows after freeze.
+export RXC_CORE_WIDTH = 185.328
+export RXC_CORE_HEIGHT = 296.730
 export FOOTPRINT_TCL = $(RXC_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(RXC_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RXC_FLOW_DIR)/macros.tcl

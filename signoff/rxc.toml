@@ -17,6 +17,11 @@ figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 68.2
 
+# outline of release 2.0, frozen at its RTL freeze: die 189.648 x 301.050 um, under release 1.1's 61,886.5 um2
+[[goal]]
+figure = "die_area_um2"
+max = 57094
+
 # fewer placed cells than release 1.1's 124,740
 [[goal]]
 figure = "placed_cells"
