@@ -147,7 +147,7 @@ RULE_LEFS := --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(L
 
 clock-report:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(LAYOUT_DIR)/clock_report.rpt CLOCK_EXTRACT=$(CLOCK_EXTRACT) \
-		openroad -exit -no_init -threads 8 scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1; \
+		openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1; \
 		status=$$?; cat $(LAYOUT_DIR)/clock_report.rpt; exit $$status
 
 RULE_DEF ?= $(LAYOUT_DIR)/final.def
@@ -163,7 +163,7 @@ IR_REPORT = $(dir $(IR_DEF))ir_review
 
 ir-review:
 	IR_DEF=$(IR_DEF) IR_REPORT=$(IR_REPORT).rpt \
-		openroad -exit -no_init -threads 8 scripts/ir_review.tcl > $(IR_REPORT).log 2>&1; \
+		openroad -exit -no_init -threads $(THREADS) scripts/ir_review.tcl > $(IR_REPORT).log 2>&1; \
 		status=$$?; cat $(IR_REPORT).rpt; exit $$status
 
 # hand-off views of the routed block: GDS, netlist, LEF abstract, SPEF and Liberty at the slow and fast
