@@ -1287,12 +1287,13 @@ along a chain.
 =============  ======  ==================
 Chains         Count   Flops per chain
 =============  ======  ==================
-core           16      1,392 to 1,393
+core           16      1,111 to 1,112
 ring           1       163
 =============  ======  ==================
 
-That is 22,450 scan flops in all on the released layout. The scan shift simulation of its
-routed netlist shifted 1,649 cycles through all 17 chains with no mismatch. Clock gates are the
+That is 17,948 scan flops in all on the layout of release 2.0 (22,450 in release 1.1). The scan
+shift simulation of its routed netlist shifted 1,368 cycles through all 17 chains with no mismatch
+(run layout-13). Clock gates are the
 ICG cell behind ``rxc_clock_gate`` with the test enable on ``scan_en``, so gated flops shift.
 ``scan_en`` is a constant in each mode. The test program changes it only while the clocks are
 stopped and holds both resets inactive during shift.
@@ -1302,7 +1303,7 @@ output delay of 5.0 ns, half of the 10 ns period on each side, each counted from
 arrival at the registers, with minimum delays of 0 ns. The chip's half covers its scan routing,
 which may cross a large part of the die between this block and the next one on the chain. The
 block's half covers the path from the north pin to the first chain flop or from the last flop to
-the pin, which is a few hundred picoseconds of buffered wire in a block of 193 by 309 um of core,
+the pin, which is a few hundred picoseconds of buffered wire in a block of 185 by 297 um of core,
 so the block's side closes easily. The minimum delay of 0 ns means the block holds its first flop
 against data that changes at the clock edge, because shift paths are hold-critical and the chip
 adds no hold margin.

@@ -22,3 +22,7 @@ signoff-05,strap ECO with the landing rule (commit cc62bd8); signoff/rxc_eco.tom
 ir-02,power and ir over the workload's window 150-4150 ns on the layout of signoff-05 (signoff/rxc_eco_busy.toml),power and ir,not read,not read,not read,not read,not read,59698
 release-1.1,commit 767ec60 from a clean clone: make signoff (17 of 17 steps; release 1.0 and ECO signed off) then signoff run signoff/rxc_eco.toml --release,signed off (release),0.0289,0.000,0.0155,not read,0,59698
 layout-10-grid-straps,flow of this change on release 1.1's netlist (md5 b7fe3a55) and frozen outline; M6/M7 straps and V5-V7 cuts drawn in flow/post_pdn.tcl; grid equal to release 1.1's ECO layout on M5-M8 and V5-V7 (0 differences); smaller outline 185.328 x 296.46 also built (347 M6 and 218 M7 straps),floorplan,not run,not run,not run,not run,not run,59698
+layout-11-centred,release 2.0 netlist (commit 38de6e6); buffer columns centred and 10 um east strip as in release 1.1; release 1.1's grid,routed (trial),0.021,0.000,0.006,4244,0,54992
+layout-11-west,release 2.0 netlist (commit 38de6e6); buffer columns at 45 % and 7 um east strip; placement estimate 662 tracks over capacity (3749 centred),placed,0.0113,0.000,-0.0137,not run,not routed,54992
+layout-12-m5-1.35,layout-11-west floorplan with the new M6/M7 straps; M5 every 1.35 um,global route,0.0170,0.000,0.0176,1382,not routed,54992
+layout-12-m5-2.7,layout-11-west floorplan with the new M6/M7 straps; M5 every 2.7 um; sign-off slack/power/ir: setup +32.0 ps hold +14.4 ps IR 1.37 % cell power 62.0 mW,routed,0.0320,0.000,0.0144,51,0,54992
