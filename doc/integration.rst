@@ -3,21 +3,212 @@ rxc integration notes
 =========================
 
 The switch places 18 copies of ``rxc_top``, one for each x8 port. Each copy is a flat ASAP7 hard
-block of about 88,000 cells and 14 SRAM macros, timed at 1.0 GHz at SS (0.63 V, 100 C) and at FF.
+block of about 77,600 cells and 14 SRAM macros, timed at 1.0 GHz at SS (0.63 V, 100 C) and at FF.
 The PHY connects on the west edge, the transmit data link layer on the south edge and the switch
 core on the east edge. Clocks, resets, scan and the management ring use the north edge. The ports
 and registers are listed in the interface document (rxc interface), and the block's function is
 described in the specification (rxc flit-mode receive checker).
 
-Every figure here names the run that produced it. Some figures were measured for these notes
-because no run record gives them. They come from the released layout, the routed block after the
-hold ECO (run layout-09), which is the layout of the sign-off run signoff-03, and they are marked
-"release layout". Release 1.1 is that layout with its M6 and M7 supply straps redrawn at minimum
-width by a metal-only ECO (run eco-01). Its cells, places, clock tree, pins and signal wires are
-those of release 1.0, so every figure of the release layout holds for release 1.1, apart from the
-power grid's (sections Power and Reserved tracks), which are given for both. Figures that depend on
-the SRAM macros' timing or power are estimates, because the macros have typical views only
-(section Hand-off views).
+These notes describe release 2.0. Its layout is run layout-13, and run signoff-06 is the sign-off
+command's full run on that layout, which passed with 28 checks. The hand-off views and the timing
+model check are ``make handoff`` and ``make view-check`` on the same layout. Every figure names
+its source. Some figures were read or computed for these notes from the files of run layout-13
+(the routed DEF, the pin order file and the flow's scan chain report) because no run record gives
+them, and they are marked "layout-13". Release 1.1's figures appear only where they are compared
+with release 2.0's. Figures that depend on the SRAM macros' timing or power are estimates, because
+the macros have typical views only (section Estimates).
+
+Changes in release 2.0
+======================
+
+Release 2.0 has the ports, the function and the port budgets of release 1.1 at 1.0 GHz. The TLP
+parser no longer stores beats for the ECRC and holds waiting beats with clock gates, which saves
+standard-cell area and power, and the outline was made smaller at the new RTL freeze
+(specification, Cells and area). A copy of release 2.0 cannot take the place of a release 1.1 copy
+in the chip's floorplan unchanged, because the outline, the pin coordinates, the placement offsets
+of mirrored copies, the clock insertion delay and every hand-off view are new.
+
+.. list-table:: Release 1.1 and release 2.0 as the chip sees them
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+     - Source of the release 2.0 figure
+   * - Die (um)
+     - 197.424 × 313.470
+     - 189.648 × 301.050
+     - sign-off, run signoff-06
+   * - Core (um)
+     - 193.104 × 309.150, from (2.16, 2.16)
+     - 185.328 × 296.730, from (2.16, 2.16)
+     - sign-off, run signoff-06
+   * - Signal pins
+     - 1,487
+     - 1,487, same edges, order and layers
+     - ``rxc_pins.csv`` of both releases
+   * - MY location, x mod 0.256 um
+     - 0.240
+     - 0.080
+     - layout-13 (section Orientation and the track grid)
+   * - MX location, y mod 0.256 um
+     - 0.162
+     - 0.038
+     - layout-13
+   * - Reserved tracks open, M6 and M7
+     - 1,225 and 772
+     - 1,176 and 741
+     - ``make handoff``
+   * - M9 supply pins, VDD and VSS
+     - 32 and 33
+     - 31 and 31
+     - layout-13, ``rxc.lef``
+   * - M5 supply strap pitch per rail (um)
+     - 1.35
+     - 2.7
+     - layout-13
+   * - ``core_clk`` insertion, flops' mean, SS and FF (ps)
+     - 290.7 and 168.1
+     - 251.0 and 149.0
+     - ``make clock-report``, extracted
+   * - Port registers off that mean, SS and FF (ps)
+     - 16.7 and 14.7
+     - 10.4 and 8.8
+     - ``make clock-report``, extracted
+   * - Hold at every input port, FF (ps)
+     - 17.7 or more, west 27.1
+     - 17.3 or more, west 19.7
+     - ``make routed-timing``
+   * - Setup at SS and hold at FF, functional mode (ps)
+     - +28.9 and +15.5
+     - +31.9 and +14.6
+     - sign-off, run signoff-06
+   * - Scan chain lengths, core and ring
+     - 1,392 to 1,393, and 163
+     - 1,111 to 1,112, and 163
+     - layout-13, scan chain report
+   * - Power over the workload run, whole block and cells alone (mW)
+     - 179.6 and 75.7
+     - 165.5 and 61.8
+     - sign-off, run signoff-06
+   * - Static IR drop, VDD and VSS
+     - 1.04 % and 1.00 %
+     - 1.37 % and 1.34 %
+     - sign-off, run signoff-06
+   * - ECRC result at the header queue, cycles after the gate
+     - *R* + 17
+     - *R* + 7
+     - specification, Latency
+
+Release 1.1's figures come from its sign-off run signoff-05, the clock report of run release-1.1
+and the timing and track checks of run eco-01. The clock, power and IR figures of both releases
+rest on the typical-only SRAM views and are estimates.
+
+Outline and pins
+----------------
+
+The origin is still the lower-left corner of the die and the core still starts at (2.16, 2.16), so
+the east edge moves 7.776 um and the north edge 12.420 um toward the origin. Every signal pin keeps
+its edge, its place in the order and its layer, and sits on the block's M4 or M5 tracks as before,
+but its coordinates are new and must be taken from the new ``rxc_pins.csv``. For example,
+``core_clk`` moves from x = 98.700 um to x = 94.812 um, and the west pins now span y = 2.268 to
+298.764 um instead of 2.316 to 311.148 um. The stretch of the south edge without pins now starts
+at x = 94.152 um.
+
+Track offsets
+-------------
+
+R0 copies are placed as before, at multiples of 0.256 um for the reserved tracks and of 0.768 um
+to keep every pin on the chip's M4 and M5 tracks as well. Mirrored copies need new offsets, 0.080 um
+in x for MY and 0.038 um in y for MX (section Orientation and the track grid). A mirrored copy
+placed at release 1.1's offsets would have its reserved tracks off the chip's tracks, by 0.032 um
+for MY and 0.004 um for MX.
+
+Supply grid and power
+---------------------
+
+The flow now draws the whole grid, with release 1.1's three 0.032 um M6 and M7 straps between
+reserved tracks from the start, so there is no metal-only ECO on the routed block. The M5 straps of
+each rail are 2.7 um apart instead of 1.35 um, because the straps and their via stacks crowded M3
+and M4 on the smaller outline (specification, Power grid). The M9 supply pins keep their width of
+1.6 um and their pitch of 6.0 um. Cell power over the workload run fell from 75.7 mW to 61.8 mW,
+and the sign-off static drop rose from 1.04 % to 1.37 % on VDD and from 1.00 % to 1.34 % on VSS,
+within the limit of 3 % (section Power).
+
+Timing models
+-------------
+
+Every view was rebuilt from the new layout (``make handoff``), and the Liberty models agree with
+the routed block within 0.37 ps on every compared arc at both corners (``make view-check``). The
+table compares the arcs that the check picks in each release. Each arc is the worst port of its
+group in its own release, so the port may differ between the two. The slack counts the port budgets
+from the clock at the block's pin, as the model does, so it carries the block's insertion delay.
+
+.. list-table:: Port arcs of the routed block, slack in ps (``make view-check``; 1.1: run eco-01)
+   :header-rows: 1
+   :widths: 28 10 15 15 16 16
+
+   * - Arc
+     - Check
+     - SS, 1.1
+     - SS, 2.0
+     - FF, 1.1
+     - FF, 2.0
+   * - west, worst by hold
+     - hold
+     - −177.75
+     - −137.57
+     - −111.60
+     - −102.01
+   * - west, median by setup
+     - setup
+     - 678.89
+     - 648.34
+     - 668.65
+     - 654.97
+   * - south output
+     - setup
+     - −105.31
+     - −57.42
+     - 79.84
+     - 104.96
+   * - east output
+     - setup
+     - −128.50
+     - −106.84
+     - 144.06
+     - 150.45
+   * - north ring input
+     - hold
+     - 20.82
+     - 27.03
+     - 1.56
+     - 5.26
+   * - north ring output
+     - setup
+     - 1,204.79
+     - 1,216.32
+     - 1,294.59
+     - 1,301.14
+
+Most of the shift follows from the shorter insertion delay, because the clock reaches the
+registers about 40 ps sooner at SS and 19 ps sooner at FF. That takes setup slack from the inputs
+and gives it to the outputs. Once the chip's tree makes up the insertion delay, the west inputs hold
+by 19.7 ps or more at FF, against 27.1 ps in release 1.1 (section Insertion delay).
+
+Function and port budgets
+-------------------------
+
+The ports, their function and their timing budgets are unchanged, and the block's constraint files
+are the same as release 1.1's. The ECRC results reach the header queue 10 cycles sooner. A checked
+descriptor, and every descriptor queued behind it, can therefore leave on ``sw_hdr`` up to 10
+cycles sooner, and the ECRC Error and Poisoned events that are raised at read-out can come sooner
+as well. Descriptors, parser errors and credit decisions keep their timing, 13 cycles from the west
+pins for the last beat of a flit at line rate (specification, Latency). One fault was corrected.
+Release 1.1 could send an ECRC result for a descriptor that the full header queue had dropped,
+which could flag a good descriptor with an ECRC error and stop the queue's read side. Release 2.0
+marks no digest for a dropped descriptor (specification, Beat storage).
 
 Outline and placement
 =====================
@@ -33,42 +224,66 @@ Outline
      - Size (um)
      - Area (um²)
    * - Die
-     - 197.424 × 313.470
-     - 61,886
+     - 189.648 × 301.050
+     - 57,093.5
    * - Core
-     - 193.104 × 309.150, from (2.16, 2.16)
-     - 59,698
+     - 185.328 × 296.730, from (2.16, 2.16)
+     - 54,992.4
 
-The outline was fixed at RTL freeze (commit 1437445) and has not changed since, and the sign-off
-limits keep the die area at 61,887 um² or less. The block's origin is the lower-left corner of the
-die. West and east are the long edges. Signals route on M2 to M7, and M8 and M9 carry only the power
-grid.
+The outline was fixed at the RTL freeze of release 2.0 (commit 7ec3b74), from the scan netlist at
+45 % utilization, and the sign-off goals keep the die area at 57,094 um² or less (run signoff-06
+read 57,093.5 um²). The block's origin is the lower-left corner of the die. West and east are the
+long edges. Signals route on M2 to M7, and M8 and M9 carry only the power grid.
 
 The core sits 2.16 um inside every die edge. No cell is placed in that margin, which holds only the
-signal pins on the die edge and the wires that reach them. The supply straps stop 2.1 um short of
-the edges.
+signal pins on the die edge and the wires that reach them. The supply straps stop at least 2.1 um
+short of the edges (layout-13).
 
 Orientation and the track grid
 ------------------------------
 
 Every fourth M6 and M7 track of the block is reserved for the chip's wires across it (section
 Reserved tracks). Those tracks are useful to the chip only if they fall on the chip's own tracks,
-and this depends on the orientation, because neither side of the die is a whole number of track
-pitches. In the block, the horizontal M6 tracks and the vertical M7 tracks start 0.016 um from the
-south and west die edges and repeat every 0.064 um, as the platform lays them out. The last M7 track
-is 0.032 um from the east edge, and the last M6 track is 0.046 um from the north edge. A mirrored
-copy has its tracks shifted against those of an unmirrored copy.
+and this depends on the orientation, because neither side of the die is a whole number of M6 and
+M7 track pitches. The track grid below is that of the routed DEF of run layout-13.
 
-The table assumes that the chip's M6 and M7 tracks follow the same pattern from the chip's origin
-and that the chip counts its reserved tracks as every fourth track from its first. For each
-orientation it gives the placement location (the lower-left corner of the placed copy, as used by
-DEF and by the placement command) modulo 0.256 um at which the copy's reserved tracks fall on the
-chip's reserved tracks. If a location differs from these values by a multiple of 0.064 um, the
-reserved tracks still fall on chip tracks, but on a different set of every fourth track. The last
-column shows whether the pins can fall on the chip's M4 and M5 tracks (pitch 0.048 um, starting
-at 0.012 um) at the same time.
+.. list-table:: Block tracks (layout-13)
+   :header-rows: 1
+   :widths: 12 16 32 40
 
-.. list-table:: Placement location that puts the reserved tracks on the chip's reserved set (track grid of the release layout)
+   * - Layer
+     - Direction
+     - Tracks (um)
+     - Last track
+   * - M4
+     - horizontal
+     - y = 0.012 + 0.048 *k*
+     - y = 301.020, 0.030 um from the north edge
+   * - M5
+     - vertical
+     - x = 0.012 + 0.048 *k*
+     - x = 189.612, 0.036 um from the east edge
+   * - M6
+     - horizontal
+     - y = 0.016 + 0.064 *k*
+     - y = 301.008, 0.042 um from the north edge
+   * - M7
+     - vertical
+     - x = 0.016 + 0.064 *k*
+     - x = 189.584, 0.064 um from the east edge
+
+A mirrored copy has its tracks shifted against those of an unmirrored copy. The table below assumes
+that the chip's M6 and M7 tracks follow the same pattern from the chip's origin and that the chip
+counts its reserved tracks as every fourth track from its first. For each orientation it gives the
+placement location (the lower-left corner of the placed copy, as used by DEF and by the placement
+command) modulo 0.256 um at which the copy's reserved tracks fall on the chip's reserved tracks. A
+mirrored track lands at the location plus the die size less the track's own coordinate, so the
+offsets are 0.032 um less the die width or height, modulo 0.256 um. If a location differs from these
+values by a multiple of 0.064 um, the reserved tracks still fall on chip tracks, but on a different
+set of every fourth track. The last column shows whether the pins can fall on the chip's M4 and M5
+tracks (pitch 0.048 um, starting at 0.012 um) at the same time.
+
+.. list-table:: Placement location that puts the reserved tracks on the chip's reserved set (layout-13)
    :header-rows: 1
    :widths: 16 14 14 56
 
@@ -81,26 +296,27 @@ at 0.012 um) at the same time.
      - 0
      - every pin, with x and y both multiples of 0.768 um
    * - MY (FN)
-     - 0.240
+     - 0.080
      - 0
      - west and east pins (M4) with y a multiple of 0.768 um. North and south pins (M5) are at
-       best 8 nm off track, with x ≡ 0.496 or 0.752 um (mod 0.768 um).
+       best 8 nm off track, with x ≡ 0.080 or 0.592 um (mod 0.768 um).
    * - MX (FS)
      - 0
-     - 0.162
+     - 0.038
      - north and south pins (M5) with x a multiple of 0.768 um. West and east pins (M4) are at best
-       8 nm off track, with y ≡ 0.418 or 0.674 um (mod 0.768 um).
+       8 nm off track, with y ≡ 0.038 or 0.550 um (mod 0.768 um).
    * - R180 (S)
-     - 0.240
-     - 0.162
+     - 0.080
+     - 0.038
      - none. All pins are at best 8 nm off track.
 
-For example, an MX copy at y = 400.546 um has its reserved M6 tracks on the chip's reserved set,
-and its west and east pins sit 8 nm below the chip's M4 tracks. An MX copy at a y location that is
-a multiple of 0.064 um has its reserved tracks 0.030 um off the chip's tracks, and an MY copy at
-such an x location has them 0.016 um off. Placing a mirrored
-copy with its location on the chip's track grid does not put its reserved tracks on track.
-The location must carry the offset from the table.
+For example, an MX copy at y = 400.678 um has its reserved M6 tracks on the chip's reserved set,
+and its west and east pins sit 8 nm below the chip's M4 tracks. At y = 400.166 um the reserved
+tracks are on the same set and the pins sit 8 nm above the chip's tracks. An MX copy at a y location
+that is a multiple of 0.064 um has its reserved tracks 0.026 um off the chip's tracks, and an MY
+copy at such an x location has them 0.016 um off. Placing a mirrored copy with its location on the
+chip's track grid does not put its reserved tracks on track. The location must carry the offset
+from the table.
 
 A rotation by 90 or 270 degrees would make the reserved M6 tracks vertical and put the M4 pins on
 horizontal edges, so rotated placements cannot be used. R0 is the only orientation that keeps both
@@ -115,14 +331,14 @@ run along the whole north edge, and M5 pins cover the west half of the south edg
 shape 0.084 um deep that touches the edge. The abstract blocks M1 to M5 over the whole die, so the
 chip can reach a pin only from outside the outline. The block therefore assumes that each pin edge
 has a routing channel outside it, and two copies cannot abut at an edge that carries pins. The
-east half of the south edge, from x = 98.7 um to the corner, is the only stretch without pins. The
-specification gives no spacing between copies, and no layout with two copies side by side has been
-built or checked.
+east part of the south edge, from x = 94.152 um (the end of the last pin) to the corner, 95.496 um
+long, is the only stretch without pins (layout-13). The specification gives no spacing between
+copies, and no layout with two copies side by side has been built or checked.
 
 Pins
 ====
 
-.. list-table:: Pins by edge (release layout)
+.. list-table:: Pins by edge (layout-13, ``rxc_pins.csv``)
    :header-rows: 1
    :widths: 10 36 10 10 34
 
@@ -135,30 +351,31 @@ Pins
      - ``phy_rx_*``
      - 515
      - M4
-     - y = 2.316 to 311.148
+     - y = 2.268 to 298.764
    * - east
      - ``sw_*``
      - 793
      - M4
-     - y = 2.172 to 311.292
+     - y = 2.172 to 298.860
    * - south
      - ``dl_*``
      - 69
      - M5
-     - x = 2.700 to 98.028
+     - x = 2.652 to 94.140
    * - north
      - clocks, resets, ``scan_*``, ``ring_*``
      - 110
      - M5
-     - x = 3.612 to 192.972
+     - x = 3.516 to 185.292
 
 The pins use M4 and M5 so that none of them lands on a reserved M6 or M7 track. Each pin is 0.024 um
 wide and sits on one of the block's M4 tracks (y = 0.012 + 0.048 *k* um) or M5 tracks
 (x = 0.012 + 0.048 *k* um). Bus bits ascend along the edge, from south to north on the west and
 east edges and from west to east on the south and north edges. On the north edge the order runs
-``scan_in[15:0]``, ``scan_en`` and ``core_rst_n`` up to x = 59.2 um, then the ring clock, reset,
-``ring_node_id`` and ring words up to x = 90.8 um. ``core_clk`` follows at x = 98.700 um, where
-its trunk starts, and then ``scan_in[16]``, ``scan_out[16]`` and ``scan_out[15:0]``.
+``scan_in[15:0]``, ``scan_en`` and ``core_rst_n`` up to x = 55.356 um, then the ring clock, reset,
+``ring_node_id`` and ring words up to x = 87.036 um. ``core_clk`` follows at x = 94.812 um, where
+its trunk starts, and then ``scan_in[16]``, ``scan_out[16]`` and ``scan_out[15:0]``. The pin
+positions in the DEF and in ``rxc_pins.csv`` agree for all 1,487 pins.
 
 Pin order file
 --------------
@@ -213,13 +430,14 @@ with a skew bound of 40 ps.
 Insertion delay
 ---------------
 
-The clock report (``make clock-report`` with ``CLOCK_EXTRACT=1``) measured these figures on the
-release layout with extracted parasitics. They are the mid-point of the early and late arrival
-after the clock pin. The macro clock pins load the tree through their typical views, so the figures
-are estimates. The ring clock figure comes from the timer's clock latency report on the same block
-with the hand-off SPEF and spans the early-derated minimum to the late-derated maximum.
+The clock report (``make clock-report`` with ``CLOCK_EXTRACT=1``) measured the ``core_clk``
+figures on the layout of run layout-13 with extracted parasitics. They are the mid-point of the
+early and late arrival after the clock pin. The macro clock pins load the tree through their
+typical views, so the figures are estimates. The report covers ``core_clk`` only. The ``ring_clk``
+column is the sign-off command's mean arrival at the 95 ring port registers, which all lie within
+0.8 ps of it (run signoff-06).
 
-.. list-table:: Clock arrival after the clock pin (ps; release layout, estimates)
+.. list-table:: Clock arrival after the clock pin (ps; layout-13 and signoff-06, estimates)
    :header-rows: 1
    :widths: 10 22 26 20 22
 
@@ -227,34 +445,38 @@ with the hand-off SPEF and spans the early-derated minimum to the late-derated m
      - ``core_clk``, flops' mean
      - Port registers, mean and furthest off the flops' mean
      - Macro clock pins, furthest off the flops' mean
-     - ``ring_clk`` registers
+     - ``ring_clk`` port registers, mean
    * - SS
-     - 290.7
-     - 290.7, 16.7
-     - 9.3
-     - 78 to 95
+     - 251.0
+     - 250.2, 10.4
+     - 6.1
+     - 78.6
    * - FF
-     - 168.1
-     - 168.9, 14.8
-     - 7.3
-     - 44 to 54
+     - 149.0
+     - 149.4, 8.8
+     - 4.0
+     - 44.7
 
 The port budgets are counted from the mean clock arrival at the block's registers. The constraints
 take the port delays from the register clock pin nearest that mean, using ``at_mean_arrival`` from
 the sign-off tools' SDC procedures, and the chip's timer needs the same procedure to read them. The
-block keeps every port register within the sign-off window of 30 ps of the mean, and the sign-off
-command's clocks check passes on the release layout (run signoff-03).
+block keeps every port register and macro clock pin within 30 ps of the flops' mean (clock report),
+and the sign-off command's clocks check passes (run signoff-06). That check takes its own mean over
+the 2,431 ``core_clk`` port registers, 260.1 ps at SS and 164.2 ps at FF, and finds every one of
+them within 13.0 ps (SS) and 9.4 ps (FF) of it.
 
 The chip's tree must therefore bring ``core_clk`` to each copy's pin earlier, by the block's
-insertion delay, than to the registers on the other side of the block's ports. That is 162 ps at
-SS and 168 ps at FF, and ``ring_clk`` is handled the same way. Any amount by which the chip's tree
-misses this counts against the chip's share of the port budgets. Hold at the west inputs leaves the
-least room. Every input port meets hold at FF by 16.4 ps or more with a minimum input delay of 0,
-the west inputs by 27.0 ps or more (run layout-09), so a flat check at the top that reads a few
-picoseconds worse than the block alone still passes. If the block's registers see the clock later than the PHY's registers, the
-PHY's minimum clock-to-output and wire delay must cover the difference. The Liberty views time
-every port against the clock pin and include the insertion delay, but the chip's tree builder must
-be given the figures above as the pin's insertion delay.
+insertion delay, than to the registers on the other side of the block's ports. That is 251.0 ps at
+SS and 149.0 ps at FF, 39.7 ps and 19.1 ps less than in release 1.1, and ``ring_clk`` is handled the
+same way. Any amount by which the chip's tree misses this counts against the chip's share of the
+port budgets. Of the functional inputs, the west inputs leave the least room for hold. Every input
+port meets hold at FF by 17.3 ps or more with a minimum input delay of 0 (``scan_in[2]``), and the
+west inputs by 19.7 ps or more (``phy_rx_data[262]``), on the extracted block
+(``make routed-timing`` on run layout-13). A flat check at the top that reads a few picoseconds
+worse than the block alone therefore still passes. If the block's registers see the clock later than
+the PHY's registers, the PHY's minimum clock-to-output and wire delay must cover the difference. The
+Liberty views time every port against the clock pin and include the insertion delay, but the chip's
+tree builder must be given the figures above as the pin's insertion delay.
 
 Port budgets
 ------------
@@ -291,8 +513,8 @@ and 5 fF on every output.
 
 The budgets of the scan ports and of ``ring_node_id`` are in their own sections below. Every south
 and east port goes straight to or from a flop, and no combinational path runs from an input to an
-output. The sign-off run on the release layout met setup with +28.9 ps at SS in functional mode
-and hold with +15.5 ps at FF, on an internal path (run signoff-03).
+output. The sign-off run met setup with +31.9 ps at SS in functional mode and hold with +14.6 ps at
+FF, both on internal paths (run signoff-06).
 
 Resets and link bring-up
 ========================
@@ -378,31 +600,32 @@ Scan is full scan with 17 chains, and no chain crosses a clock domain. The layou
 chains after global placement. The RTL ties ``scan_out`` to 0, so only the layout netlist has the
 chains.
 
-.. list-table:: Chains (release layout)
+.. list-table:: Chains (layout-13, scan chain report of the flow)
    :header-rows: 1
-   :widths: 14 16 40 30
+   :widths: 24 14 34 28
 
    * - Chain
      - Clock
      - Ports
      - Flops
-   * - 0
+   * - 0, 2, 4, 6, 9, 11 and 13
      - ``core_clk``
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 1,392
-   * - 1 to 15
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,111 each
+   * - 1, 3, 5, 7, 8, 10, 12, 14 and 15
      - ``core_clk``
-     - ``scan_in[15:1]``, ``scan_out[15:1]``
-     - 1,393 each
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,112 each
    * - 16
      - ``ring_clk``
      - ``scan_in[16]``, ``scan_out[16]``
      - 163
 
-That is 22,450 scan flops. The flops of the reset synchronizers are not on any chain. The ASAP7
+That is 17,948 scan flops. The flops of the reset synchronizers are not on any chain. The ASAP7
 scan flops have only an inverted output (QN), which drives the chain, so the data inverts at every
-flop. A chain of odd length returns its input inverted at ``scan_out``, and a chain of even length
-returns it unchanged. Clock gates take ``scan_en`` as their test enable, so gated flops shift.
+flop. A chain of odd length (1,111 or 163 flops) returns its input inverted at ``scan_out``, and a
+chain of even length (1,112 flops) returns it unchanged. Clock gates take ``scan_en`` as their test
+enable, so gated flops shift.
 
 In shift mode both clocks run at 10 ns (100 MHz) and ``scan_en`` is 1. The test program changes
 ``scan_en`` only while the clocks are stopped, and it holds both resets inactive during shift. The
@@ -431,10 +654,12 @@ shift budgets split the period evenly, with 5.0 ns for the chip and 5.0 ns for t
 
 The chip's half covers its scan routing, which can cross much of the die to the next block on the
 chain. The minimum delay of 0 means the block holds its first flop against data that changes at the
-clock edge. In shift mode the functional ports keep their functional budgets. In functional mode
-``scan_en`` is held at 0, so ``scan_in`` carries no function there, but the timer still checks
-hold at the first flop of each chain (16.4 ps or more at FF, run layout-09). The project's
-scan shift check passes on the release layout, with 1,649 shift cycles through all 17 chains.
+clock edge. In shift mode the functional ports keep their functional budgets, and the sign-off run
+met shift setup with +4.71 ns at SS (run signoff-06). In functional mode ``scan_en`` is held at 0,
+so ``scan_in`` carries no function there, but the timer still checks hold at the first flop of each
+chain (17.3 ps or more at FF, ``make routed-timing`` on run layout-13). The project's scan shift
+check passes on the layout of run layout-13 (``make scan-shift``), with 1,368 shift cycles through
+all 17 chains and no mismatch.
 
 Ring node identifier
 ====================
@@ -442,7 +667,7 @@ Ring node identifier
 ``ring_node_id[4:0]`` holds this copy's address on the management ring. It is a static strap, so
 each copy's five pins are tied to that copy's own node address. The node compares the destination
 field of every header word with it, and it places it in the source field of every response. The
-pins are in the ring domain on the north edge (x = 60.300 to 62.028 um, M5), and the constraints
+pins are in the ring domain on the north edge (x = 57.948 to 59.580 um, M5), and the constraints
 give them an input budget of 1.1 ns of the 2.5 ns ring period with a minimum of 0 in both modes.
 Tied pins meet this.
 
@@ -450,14 +675,17 @@ Power
 =====
 
 The block has one supply, VDD and VSS, at 0.7 V nominal. Its supply pins are the straps of its top
-mesh. On M9 these are 1.6 um wide and run the height of the core (y = 2.151 to 311.319 um), one
-VDD strap and one VSS strap in every 6.0 um, with 32 VDD and 33 VSS straps (release layout). The
-chip's grid connects to these M9 straps from above. The routed DEF marks the M8 straps below them
-as pins too, but the abstract gives only the M9 straps as pins and covers M8 with an obstruction,
-because the chip cannot reach M8 under the M9 straps. Below the mesh, M6 and M7 carry VDD and VSS
-in groups of three 0.032 um straps between two reserved tracks (release 1.1; one 0.16 um strap per
-group in release 1.0), and M5 straps 0.216 um wide, 1.35 um apart, feed the cell rails and the
-macros (specification, Power grid).
+mesh. On M9 these are 1.6 um wide and run the height of the core (y = 2.151 to 298.899 um), one
+VDD strap and one VSS strap in every 6.0 um, with 31 straps on each rail (layout-13). The chip's
+grid connects to these M9 straps from above. The routed DEF marks the M8 straps below them as pins
+too, but the abstract gives only the M9 straps as pins and covers M8 with an obstruction, because
+the chip cannot reach M8 under the M9 straps.
+
+Below the mesh, M6 and M7 carry VDD and VSS in groups of three 0.032 um straps between two reserved
+tracks, 347 straps on M6 and 218 on M7 (layout-13). M5 straps 0.216 um wide feed the cell rails and
+the macros, and the straps of each rail are 2.7 um apart. The flow draws the whole grid, the thin
+M6 and M7 straps included, so the routed block needs no metal change after routing (specification,
+Power grid).
 
 .. list-table:: Static IR drop, the block's own share (estimates)
    :header-rows: 1
@@ -467,38 +695,47 @@ macros (specification, Power grid).
      - VDD
      - VSS
      - Limit
-   * - release 1.1, sign-off, workload activity over the whole run, 179.6 mW (run signoff-05)
+   * - sign-off, workload activity over the whole run, 165.5 mW (run signoff-06)
+     - 9.56 mV (1.37 %)
+     - 9.39 mV (1.34 %)
+     - 3 % (21 mV)
+   * - sign-off over the workload's full-rate window, 150 to 4,150 ns
+     - not yet run
+     - not yet run
+     - 3 % (21 mV)
+   * - project's own review, the timer's default activity (``make ir-review`` on run layout-13)
+     - 57.8 mV (8.26 %)
+     - 60.1 mV (8.59 %)
+     - none, used to find hot spots
+   * - release 1.1, sign-off, whole run, 179.6 mW (run signoff-05)
      - 7.29 mV (1.04 %)
      - 6.98 mV (1.00 %)
      - 3 % (21 mV)
-   * - release 1.1, sign-off over the workload's full-rate window, 150 to 4,150 ns (run ir-02)
+   * - release 1.1, sign-off, window (run ir-02)
      - 7.33 mV (1.05 %)
      - 7.01 mV (1.00 %)
      - 3 % (21 mV)
-   * - release 1.1, project's own review, the timer's default activity (run eco-01)
+   * - release 1.1, project's own review (run eco-01)
      - 25.9 mV (3.70 %)
      - 25.8 mV (3.69 %)
-     - none, used to find hot spots
-   * - release 1.0, sign-off, whole run (run signoff-03)
-     - 7.14 mV (1.02 %)
-     - 7.21 mV (1.03 %)
-     - 3 % (21 mV)
-   * - release 1.0, sign-off, window (run ir-01)
-     - 7.17 mV (1.02 %)
-     - 7.26 mV (1.04 %)
-     - 3 % (21 mV)
-   * - release 1.0, project's own review (run eco-01)
-     - 26.2 mV (3.75 %)
-     - 27.5 mV (3.92 %)
      - none
 
 The sign-off analysis runs at the typical corner with 3 mW in each macro (42 mW for the 14) and the
-cells' power from the workload run, and it feeds each rail at every one of the block's M9 straps.
+cells' power from the workload run, and it feeds each rail at every one of the block's 31 M9 straps.
 The figure is only the block's own drop, and the drop in the chip's grid down to the M9 straps
-comes on top of it. The worst drop lies at the data buffer's macros. The window row counts only
-the workload's full-rate stream, a valid 512-bit beat in every cycle with random payload, and is
-the block's busiest sustained case (specification, Power grid). The review rows are a probe with the
-timer's default activity, which is much busier than the workload.
+comes on top of it. The worst drop lies at the data buffer's register files, at (81.2, 108.9) um on
+VDD and (89.7, 142.1) um on VSS. Of the 165.5 mW, the macros take 103.7 mW and the cells 61.8 mW,
+against 75.7 mW of cell power in release 1.1 (run signoff-05).
+
+The window run (``signoff/rxc_busy.toml``) counts only the workload's full-rate stream, a valid
+512-bit beat in every cycle with random payload, and is the block's busiest sustained case
+(specification, Power grid). It had not been run on the layout of release 2.0 when these figures
+were read, and its result is given in the project overview (rxc: flit-mode PCIe 6 receive checker,
+section Targets and results).
+
+The review rows are a probe with the timer's default activity, which is much busier than the
+workload. On release 2.0 it reads more than twice the drop of release 1.1, with the worst point in
+the west logic at about (54.4, 93.7) um, and its own power figure is 452 mW (396 mW on release 1.1).
 
 Reserved tracks
 ===============
@@ -507,7 +744,7 @@ Every fourth M6 and M7 track is reserved for the chip's routes across the block.
 shape on these tracks. The tracks are counted from the block's first track on each layer, and their
 positions are measured from the lower-left corner of the die.
 
-.. list-table:: Reserved tracks (release layout)
+.. list-table:: Reserved tracks (layout-13, ``make handoff``)
    :header-rows: 1
    :widths: 12 16 44 14 14
 
@@ -518,61 +755,60 @@ positions are measured from the lower-left corner of the die.
      - Count
    * - M6
      - horizontal
-     - y = 0.016 + 0.256 *m*, up to 313.360
+     - y = 0.016 + 0.256 *m*, up to 300.816
      - 0.256
-     - 1,225
+     - 1,176
    * - M7
      - vertical
-     - x = 0.016 + 0.256 *m*, up to 197.392
+     - x = 0.016 + 0.256 *m*, up to 189.456
      - 0.256
-     - 772
+     - 741
 
 In the block's layout, each reserved track carries an obstruction as wide as a minimum-width wire
-(0.032 um) across the whole die, and the rule check finds no block shape on a reserved track on the
-release layout. The chip's wires on these tracks must have minimum width. The block has no metal
-fill (run layout-04).
+(0.032 um) across the whole die. The rule check finds no block shape on a reserved track, with
+117,382 shapes on M6 and 46,571 on M7 checked (``make rule-check`` on run layout-13). The chip's
+wires on these tracks must have minimum width. The block has no metal fill.
 
-Every reserved track of release 1.1 can carry a minimum-width chip wire, 1,225 of 1,225 on M6 and
-772 of 772 on M7. Every shape of the block on M6 and M7, the supply straps included, has the
-minimum width of 0.032 um and keeps the minimum spacing of 0.032 um to a wire on the reserved track
-beside it. The kit asks 0.072 um beside a shape wider than 0.033 um. In release 1.0 the supply
-straps were 0.16 um wide, and the two reserved tracks beside each of its 121 M6 and 76 M7 straps
-were closed to the chip, leaving 983 of 1,225 on M6 and 620 of 772 on M7. A copy of release 1.0
-must not be given chip wires on those tracks.
+Every reserved track can carry a minimum-width chip wire, 1,176 of 1,176 on M6 and 741 of 741 on
+M7. The supply straps on M6 and M7 are 0.032 um wide, as are the signal wires there, and they keep
+the minimum spacing of 0.032 um to a wire on the reserved track beside them. The kit asks 0.072 um
+beside a shape wider than 0.033 um, and the track check finds no reserved track closed by that rule.
 
 The abstract ``rxc.lef`` covers M6 and M7 with stripes between the reserved tracks, each stopping
 0.048 um from a reserved track's centre (half the wire width plus the minimum spacing), so every
-reserved track is open from edge to edge. The stripes hold only minimum-width wires and straps, and
-carry ``DESIGNRULEWIDTH 0.032``, so the chip's router applies the minimum spacing to them. (In
-release 1.0's abstract the stripes that held a strap kept their real width, so the router kept off
-the tracks beside them.) ``make handoff`` counts the reserved tracks in the abstract on which a
-minimum-width wire keeps the technology LEF's spacing table, wide-metal rule included, to every
-obstruction and pin (1,225 of 1,225 on M6 and 772 of 772 on M7, ``abstract_tracks.rpt``). It
-checks that the tool's own abstract, which covers each layer whole, fails that count, and that
-release 1.0's abstract fails it with 983 and 620. The other layers are single obstructions, apart from M9, which holds only
-the supply pins. A trial route across the abstract in a small top level kept to a reserved M6 track
-with no spacing fault when its routing guide was given by hand. The chip's global router, which
-plans over gcells, saw little M6 capacity over the block and needs guides or layer adjustments
-there. No chip-level route has been checked beyond that trial.
+reserved track is open from edge to edge. The stripes carry ``DESIGNRULEWIDTH 0.032``, so the chip's
+router applies the minimum spacing to them. ``make handoff`` counts the reserved tracks in the
+abstract on which a minimum-width wire keeps the technology LEF's spacing table, wide-metal rule
+included, to every obstruction and pin (``abstract_tracks.rpt``). It checks that the tool's own
+abstract, which covers each layer whole, fails that count with 0 of 1,176 and 0 of 741. The other
+layers are single obstructions, apart from M9, which holds only the supply pins. The track check
+judges the obstruction rectangles one at a time and reads none of the LEF58 rules.
+
+A trial route across the abstract of an earlier release in a small top level kept to a reserved M6
+track with no spacing fault when its routing guide was given by hand. The chip's global router,
+which plans over gcells, saw little M6 capacity over the block and needs guides or layer
+adjustments there. No such trial has been run on the abstract of release 2.0, and no chip-level
+route has been checked.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the layout of release 1.1 in ``build/eco/final.def``. The
-layout must exist already, either from ``make layout`` and ``make eco`` or from ``make signoff``,
-which runs synthesis, the layout, the ECO and the hand-off in turn. The target clears ``build/handoff`` and runs the router twice,
-one run per corner. A timing model written with two corners loaded would take its delays from
-both. Each run reads the corner's cell libraries, the macros' typical views, the routed DEF and
-``rxc_views.sdc``, and extracts parasitics. The slow run also writes the abstract and the reserved
-track count (section Reserved tracks). The target then copies the GDS and the constraints and runs
-the rule check. The tools that run each step are listed in tools/README.rst.
+``make handoff`` builds the views from the routed layout in ``build/layout/final.def``. The layout
+must exist already, either from ``make layout`` or from ``make signoff``, which runs synthesis, the
+layout and the hand-off in turn. The target first runs the track check's own cases, then clears
+``build/handoff`` and runs the router twice, one run per corner. A timing model written with two
+corners loaded would take its delays from both. Each run reads the corner's cell libraries, the
+macros' typical views, the routed DEF and ``rxc_views.sdc``, and extracts parasitics. The slow run
+also writes the abstract, the reserved track count (section Reserved tracks) and the tool's own
+abstract for the count to fail on. The target then copies the GDS and the constraints and runs the
+rule check. The tools that run each step are named in the project's tool notes (Tools).
 
 ``make view-check`` times twelve port arcs at each corner both on the routed block with its SPEF and
-on the Liberty model in a wrapper, under the same budgets. On the release layout the two agree
-within 0.3 ps on every arc (run views-01), and within 0.28 ps on the layout of release 1.1 (run
-eco-01). Time the models with propagated clocks. A model carries
-the block's insertion delay in its arcs, and with an ideal clock at the model's pin the timer takes
-it back out, which moved the arcs by 35 to 206 ps in a trial (run views-01).
+on the Liberty model in a wrapper, under the same budgets. On the layout of run layout-13 the two
+agree within 0.37 ps on every arc, and a fast model written from the functional constraints, which
+leave the clocks ideal, fails the comparison as it must. Time the models with propagated clocks. A
+model carries the block's insertion delay in its arcs, and with an ideal clock at the model's pin
+the timer takes it back out, which moved the arcs by 35 to 206 ps in a trial (run views-01).
 
 .. list-table:: Files in ``build/handoff``
    :header-rows: 1
@@ -625,18 +861,23 @@ involves macro timing or macro power is an estimate:
 * setup and hold slack on paths into and out of the macros
 * the macro clock pin offsets and the insertion delay, since the tree was built against the macros'
   pin loads
-* the power of 179.6 mW (192.7 mW over the workload's full-rate window), with 3 mW assumed for
-  each macro, and the static IR drop that depends on it
+* the power of 165.5 mW over the workload run (run signoff-06), with 3 mW assumed for each macro,
+  and the static IR drop that depends on it
 * the macro area, and so the utilization of the core
 
 Open items
 ==========
 
-* The mutant that clocks one header log staging slot on the falling edge survives, because no
-  stimulus at the ports tells it apart (design review, section The surviving mutant).
+* Two mutants of run signoff-06 survive, because no stimulus at the ports tells them apart
+  (design review, section The surviving mutants). Mutant 16 clocks one header log staging slot on
+  the falling edge. Mutant 102, new in the draw of release 2.0, takes the core reset away from the
+  Ack/Nak unit's expected sequence number, which ``link_start`` also sets before the first beat is
+  captured (section Link bring-up).
 * The bench does not order the header queue's read-out and full-drop events against parser and
   DLPE events of the same cycle (design review, row 18).
 * The static IR figures are the block's own share with the supply at every M9 strap. The chip's
-  grid adds to them.
+  grid adds to them. The sign-off analysis over the workload's full-rate window had not been run
+  on release 2.0 for these notes, and the project's default-activity probe reads 8.26 % and 8.59 %.
 * No placement of two or more copies, and no chip-level route over the block, has been built or
-  checked.
+  checked, and no chip wire has been routed on the reserved tracks. Their count rests on the
+  technology LEF's rules, as the track check reads them.
