@@ -985,7 +985,9 @@ The RTL of release 2.0 was frozen at commit 7ec3b74, after the fixes of its revi
 rows 30 to 36). Its flat synthesis counts 77,652 cells, 17,968 of them registers, in 23,134.7 um²
 including the 11,583.8 um² of macros. After the scan swap the standard cells take 13,137 um², 13.8 %
 less than release 1.1's 15,233 um² and under the 13,710 um² that release 2.0 aims at, and that fixes
-the outline of release 2.0 (section Floorplan).
+the outline of release 2.0 (section Floorplan). A later commit only moved two register declarations of the
+descriptor build ahead of their first use, which one synthesis front end requires, and synthesis
+gives the same netlist byte for byte.
 
 Errors and AER
 ==============

@@ -364,6 +364,8 @@ module rxc_tlp_parser_back (
   end
 
   // Output registers, one per slot
+  logic [3:0]            record_marked;
+  logic                  park_emit_marked;
   logic [3:0]            q_desc;
   logic [3:0]            q_perr;
   logic [3:0][4:0]       q_bit;
@@ -401,8 +403,6 @@ module rxc_tlp_parser_back (
   // Descriptor lanes, contiguous from lane 0
   // The queue takes only as many lanes as it has room for. A descriptor that it drops gets no ECRC
   // mark, so that no result can land on an entry that another descriptor holds.
-  logic [3:0] record_marked;
-  logic       park_emit_marked;
   logic [3:0] record_taken;
 
   always_comb begin
