@@ -1374,7 +1374,12 @@ pin edges, where wires turn up to M6.
 
 * The west part holds capture, flit CRC, flit check, parser and ECRC, with no macro. The
   512-bit beat fans out there into the flit CRC's XOR trees, the start finder with its ECRC
-  terms, the four DW muxes and the buffer's write port.
+  terms, the four DW muxes and the buffer's write port. The three capture copies stand at the
+  west edge, one for each consumer, and the placer and the repairs buffer their fan-out. The
+  buffer columns' move west shortens the write copy's path to the west column's pins by about
+  9 um. Capture with its repair and hold buffers is 5,206 placed cells (4,902 in release 1.1),
+  3,077 of them hold buffers on the west inputs (run signoff-06, attributed as in run
+  area-power-01).
 * The data buffer stands as two back-to-back columns of four register files at 45 % of the core's
   width, the west column's pins facing west and the east column's facing east. Each column is 8.36 um wide
   and 4 × 33.60 = 134.4 um tall, so each 512-bit stream crosses only the 16.8 um of the two
@@ -1443,19 +1448,22 @@ layout-09). A port path also gets no reconvergence credit for the clock tree tha
 the register that its budget counts from, so the 5 % early and late derate on about 180 ps of tree
 costs every input about 18 ps at FF. After detailed routing the flow therefore extracts the block
 and repairs hold once more with every data input's minimum delay tightened by 12 ps, then puts the
-budgets back. That step added 88 hold buffers and resized 547 cells, and every input port now
-meets hold at FF by 16.4 ps or more.
+budgets back. On release 1.0 that step added 88 hold buffers and resized 547 cells. On release
+2.0 every input port meets hold at FF by 17.3 ps or more (run layout-13).
 
-The clock report on the first routed block of the frozen RTL (run layout-04, run 2, extracted
-parasitics) gave these offsets from the flops' mean arrival. They rest on the typical-only macro
-views and are estimates.
+The clock report on the routed block of release 2.0 (run layout-13, extracted parasitics) gives
+these figures. They rest on the typical-only macro views and are estimates.
 
-======  ========================  ========================
-Corner  Port registers (ps)       Macro clock pins (ps)
-======  ========================  ========================
-slow    15.2                      8.7
-fast    8.0                       8.4
-======  ========================  ========================
+======  ==================  ========================  ========================
+Corner  Flops' mean (ps)    Port registers (ps)       Macro clock pins (ps)
+======  ==================  ========================  ========================
+slow    251.0               10.4                      6.1
+fast    149.0               8.8                       4.0
+======  ==================  ========================  ========================
+
+The port and macro columns are the largest distance from the flops' mean. Release 1.1's tree had
+a mean of 290.7 ps at SS and 168.1 ps at FF, with 16.7 and 14.7 ps at the port registers. The
+smaller block has shorter trunks and fewer registers, so its tree is shallower.
 
 Routing layers and cells
 ------------------------
