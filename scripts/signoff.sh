@@ -24,7 +24,8 @@ step "synthesis" make synth
 step "layout to GDS" make layout
 step "hand-off views" make handoff
 step "sign-off command" signoff run signoff/rxc.toml -j 8
-step "IR drop over the workload's busiest window" signoff run signoff/rxc_busy.toml --only power,ir,goals -j 8 --out build/signoff-busy
+# The busy window's run also takes the bench and placement, whose figures the locked goals read.
+step "IR drop and cell power over the workload's busiest window" signoff run signoff/rxc_busy.toml --only bench,placement,power,ir,goals -j 8 --out build/signoff-busy
 step "hand-off timing models against the routed block" make view-check THREADS=4
 step "setup, hold and input port hold on extracted wires" make routed-timing
 step "manufacturability rules" make rule-check
