@@ -1630,38 +1630,39 @@ can carry at one per cycle, where the workload's stream has 902 in 4,096 cycles.
 command's power check over that burst (130 ns to 990 ns of the ringreset run) reads 197.6 mW,
 about 5 mW or 2.5 % more than the workload's window. That burst lasts 880 cycles and is not
 sustained, so the workload's window stays the case for IR. Its worst drop is no higher anyway,
-because the drop is set at the macros. The stalls run's burst (160 ns to 1,340 ns) reads 181.7 mW. The whole run and
-the window are from the released layout (runs signoff-03 and ir-01), the ringreset burst from the
-layout before the hold ECO (run ir-01), on which the other two rows read the same to 0.1 mW. The
-last two rows are from the layout of release 1.1, after the strap ECO (runs signoff-05 and
+because the drop is set at the macros. The stalls run's burst (160 ns to 1,340 ns) read 181.7 mW
+on release 1.0. The ringreset burst was measured on release 1.0's layout before its hold ECO (run
+ir-01), and release 1.1's rows are from its layout after the strap ECO (runs signoff-05 and
 ir-02):
 
 =====================================  ==========  ==========  ===========  ===========
 Activity                               Power       Cells       VDD drop     VSS drop
 =====================================  ==========  ==========  ===========  ===========
-workload, whole run (0 to 5,868 ns)    179.6 mW    75.7 mW     7.14 mV      7.21 mV
-                                                               (1.02 %)     (1.03 %)
-workload, window (150 to 4,150 ns)     192.7 mW    88.5 mW     7.17 mV      7.26 mV
-                                                               (1.02 %)     (1.04 %)
+release 2.0, whole run                 165.5 mW    61.8 mW     9.56 mV      9.39 mV
+                                                               (1.37 %)     (1.34 %)
+release 2.0, window                    176.8 mW    72.9 mW     9.59 mV      9.43 mV
+                                                               (1.37 %)     (1.35 %)
 release 1.1, whole run                 179.6 mW    75.7 mW     7.29 mV      6.98 mV
                                                                (1.04 %)     (1.00 %)
 release 1.1, window                    192.7 mW    88.5 mW     7.33 mV      7.01 mV
                                                                (1.05 %)     (1.00 %)
-ringreset, burst (130 to 990 ns)       197.6 mW    93.4 mW     7.17 mV      7.25 mV
-                                                               (1.02 %)     (1.04 %)
+ringreset, burst (130 to 990 ns),      197.6 mW    93.4 mW     7.17 mV      7.25 mV
+release 1.0                                                    (1.02 %)     (1.04 %)
 =====================================  ==========  ==========  ===========  ===========
 
-The worst drop on both rails lies at the pins of the data buffer's macros, whose power hardly
-depends on the activity, so 17 % more cell power in the window moves the worst drop by less than
-1 %. Glitch power is not counted, because the activity comes from a simulation without cell
-delays.
+The release 2.0 rows are run signoff-06 and the busiest-window run of the release build (run
+release-2.0). The worst drop on both rails lies at the pins of the data buffer's macros, whose power hardly
+depends on the activity, so 18 % more cell power in the window moves the worst drop by less than
+1 %. Release 2.0's drop is higher than release 1.1's although the block draws less, because its M5
+straps are twice as far apart (section Power grid). Glitch power is not counted, because the
+activity comes from a simulation without cell delays.
 
 The project's own review (``make ir-review``) runs the same kind of analysis with its default
 supply sources on the top metal, and takes every cell's activity from the timer's default
-propagation, which is far busier than the workload. On the layout of release 1.1 it reads 25.9 mV
-(3.70 %) on VDD and 25.8 mV (3.69 %) on VSS, and on release 1.0's 26.2 mV (3.75 %) and 27.5 mV
-(3.92 %) (run eco-01). It gives no verdict and serves to find hot spots, such as the CRC clusters
-above.
+propagation, which is far busier than the workload. On release 2.0 it reads 57.8 mV (8.26 %) on VDD
+and 60.1 mV (8.59 %) on VSS at 452 mW of total power (run layout-13), on the layout of release 1.1
+25.9 mV (3.70 %) and 25.8 mV (3.69 %), and on release 1.0's 26.2 mV (3.75 %) and 27.5 mV (3.92 %)
+(run eco-01). It gives no verdict and serves to find hot spots, such as the CRC clusters above.
 
 Manufacturability rules
 =======================

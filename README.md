@@ -32,12 +32,12 @@ source. Release 1.1's are those of its own records. Figures that rest on the typ
 | Line rate, east data port | 100 % | 100 % | 100 % | bench run workload |
 | Ack/Nak latency | at most 7 edges | 5 edges | 5 edges | bench run workload |
 | Descriptor drain, 22-byte TLPs | one per cycle while queued | 100 % | 100 % | bench run small |
-| Static IR drop per rail | 3 % | 1.37 % (9.56 mV) over the whole workload run; over its busiest window not yet run on this layout | 1.04 %; 1.05 % | sign-off ir; window: `signoff/rxc_busy.toml` in the release build |
+| Static IR drop per rail | 3 % | 1.37 % (9.56 mV) over the whole workload run; 1.37 % (9.59 mV) over its busiest window | 1.04 %; 1.05 % | sign-off ir; window: `signoff/rxc_busy.toml` in the release build (runs/release-2.0.rst) |
 | Standard-cell area of the scan netlist at RTL freeze | at most 13,710 um2 (10 % under release 1.1) | 13,137 um2 (13.8 % less) | 15,233 um2 | `make area-vt-check`, RTL freeze (commit 7ec3b74) |
 | Die area | the outline that 45 % gives at freeze, less than release 1.1's | 57,093.5 um2 (189.648 x 301.050 um) | 61,886.5 um2 | sign-off goals |
 | Utilization at freeze | 45 % | 44.95 %; 50.47 % as routed | 44.92 %; 50.64 % | `make floorplan-check`, sign-off placement |
 | Cell power (power less macro power), whole workload run | at most 68.2 mW (10 % under release 1.1) | 61.8 mW (18.4 % less) | 75.7 mW | sign-off power and goals |
-| Cell power over the workload's busiest window | at most 79.8 mW | not yet run on this layout | 88.5 mW | `signoff/rxc_busy.toml` |
+| Cell power over the workload's busiest window | at most 79.8 mW | 72.9 mW (17.6 % less) | 88.5 mW | `signoff/rxc_busy.toml` in the release build |
 | Placed cells | fewer than release 1.1 | 109,709 | 124,740 | sign-off placement and goals |
 | Cells | an estimate of about 48,000 until trial synthesis; locked ceiling 96,000 | 77,638 (17,968 registers) | 88,237 (22,470) | sign-off size |
 | Manufacturability rules | 0, 0, 0 | 0 um trunk wire off M6/M7, 0 padding faults, 0 shapes on reserved tracks | 0, 0, 0 | `make rule-check` |
