@@ -27,3 +27,4 @@ layout-11-west,release 2.0 netlist (commit 38de6e6); buffer columns at 45 % and 
 layout-12-m5-1.35,layout-11-west floorplan with the new M6/M7 straps; M5 every 1.35 um,global route,0.0170,0.000,0.0176,1382,not routed,54992
 layout-12-m5-2.7,layout-11-west floorplan with the new M6/M7 straps; M5 every 2.7 um; sign-off slack/power/ir: setup +32.0 ps hold +14.4 ps IR 1.37 % cell power 62.0 mW,routed,0.0320,0.000,0.0144,51,0,54992
 signoff-06,commit 4b735d4 layout of run layout-13 (RTL 7ec3b74 flow a65cc8c); whole sign-off with --record and release 2.0 goals,signed off,0.0319,0.000,0.0146,73,0,54992
+release-2.0,commit ec7b242 from a clean clone: make signoff (16 of 16 steps; SIGNOFF PASS 29 with lock and record; busiest window 72.9 mW 1.37 %) then signoff run signoff/rxc.toml --release,signed off (release),0.0319,0.000,0.0146,73,0,54992

@@ -62,7 +62,8 @@ Latency, Beat storage, Cells and area), and release 1.1's area and power by unit
 
 ## Release 2.0
 
-Release 2.0 is the RTL frozen at commit 7ec3b74, laid out on the outline that its scan netlist
+Release 2.0 is the RTL frozen at commit 7ec3b74 (commit 063f10f moved two declarations, with the
+same netlist), laid out on the outline that its scan netlist
 gives at 45 % (commit a65cc8c), with a floorplan derived again for that outline (buffer columns at
 45 % of the width, run layout-11), a power grid that draws release 1.1's 0.032 um M6 and M7 straps
 from the start and M5 straps every 2.7 um (runs layout-10 and layout-12), and the same clock tree,
@@ -71,7 +72,15 @@ to 36); the review found that a full header queue could take an ECRC result for 
 descriptor, a fault that release 1.1 has too, and release 2.0 fixes it. Two bench runs were added
 beside the nine locked ones (ecrc and guards).
 
-Release 2.0 is released once a clean clone passes `make signoff` and the release bars, recorded in runs/release-2.0.rst; until then release 1.1 stays the product.
+Version 2.0 is commit ec7b242. From a clean clone of it with an empty HOME, `make signoff` ran end
+to end in 77 minutes with all 16 steps passing: it rebuilt the netlist and DEF of runs layout-13 and
+signoff-06 with the same checksums and gave `SIGNOFF PASS rxc: 29 passed` with the lock compared and
+the record within 2 % of runs/signoff.csv, and the busiest window's goals passed. `signoff run
+signoff/rxc.toml --release` then passed in the same clone in 40 minutes: `SIGNOFF PASS rxc: 29
+passed`, with the release bars and nothing open. Both are recorded in
+[runs/release-2.0.rst](runs/release-2.0.rst). The commits after ec7b242 change only documents and
+run records. Release 2.0 replaces release 1.1 as the product; it is smaller (die 7.7 % and
+standard-cell area 13.8 % less) and draws 18.4 % less cell power.
 
 Release 1.1 stays buildable from its own commit: `git checkout 767ec60 && make signoff` builds
 release 1.0's layout, the strap ECO of release 1.1 on it and both sign-offs, as recorded in
