@@ -699,9 +699,9 @@ Power grid).
      - 9.56 mV (1.37 %)
      - 9.39 mV (1.34 %)
      - 3 % (21 mV)
-   * - sign-off over the workload's full-rate window, 150 to 4,150 ns
-     - not yet run
-     - not yet run
+   * - sign-off over the workload's full-rate window, 150 to 4,150 ns, 176.8 mW (run release-2.0)
+     - 9.59 mV (1.37 %)
+     - 9.43 mV (1.35 %)
      - 3 % (21 mV)
    * - project's own review, the timer's default activity (``make ir-review`` on run layout-13)
      - 57.8 mV (8.26 %)
@@ -729,9 +729,9 @@ against 75.7 mW of cell power in release 1.1 (run signoff-05).
 
 The window run (``signoff/rxc_busy.toml``) counts only the workload's full-rate stream, a valid
 512-bit beat in every cycle with random payload, and is the block's busiest sustained case
-(specification, Power grid). It had not been run on the layout of release 2.0 when these figures
-were read, and its result is given in the project overview (rxc: flit-mode PCIe 6 receive checker,
-section Targets and results).
+(specification, Power grid). On the layout of release 2.0 it reads 176.8 mW, of which 72.9 mW in
+the cells, and 9.59 mV (1.37 %) of drop on VDD and 9.43 mV (1.35 %) on VSS (run release-2.0,
+estimate).
 
 The review rows are a probe with the timer's default activity, which is much busier than the
 workload. On release 2.0 it reads more than twice the drop of release 1.1, with the worst point in
