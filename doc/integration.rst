@@ -876,8 +876,8 @@ Open items
 * The bench does not order the header queue's read-out and full-drop events against parser and
   DLPE events of the same cycle (design review, row 18).
 * The static IR figures are the block's own share with the supply at every M9 strap. The chip's
-  grid adds to them. The sign-off analysis over the workload's full-rate window had not been run
-  on release 2.0 for these notes, and the project's default-activity probe reads 8.26 % and 8.59 %.
+  grid adds to them. The project's default-activity probe reads 8.26 % and 8.59 % on release 2.0,
+  against 1.37 % and 1.35 % in the sign-off analysis over the workload's full-rate window.
 * No placement of two or more copies, and no chip-level route over the block, has been built or
   checked, and no chip wire has been routed on the reserved tracks. Their count rests on the
   technology LEF's rules, as the track check reads them.
