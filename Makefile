@@ -100,6 +100,17 @@ area-vt-check: area-vt-check-cases
 area-vt-check-cases:
 	scripts/check_area_vt_cases.sh
 
+# hold cells of the layout, as scripts/unit_breakdown.py counts them, against release 2.1's target of
+# at most half of release 2.0's 23,730; the check's bad cases run on the same breakdown
+HOLD_CELL_LIMIT := 11865
+.PHONY: hold-cell-check
+hold-cell-check:
+	@[ -f $(CHECKS_DEF) ] || { echo "checks: no $(CHECKS_DEF)"; exit 1; }
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/unit_breakdown.py --def $(CHECKS_DEF) $(CHECKS_LEFS) > $(CHECKS_DIR)/unit_breakdown.tsv
+	scripts/check_hold_cells_cases.sh $(CHECKS_DIR)/unit_breakdown.tsv
+	scripts/check_hold_cells.sh $(CHECKS_DIR)/unit_breakdown.tsv $(HOLD_CELL_LIMIT)
+
 # everything from the checkout to GDS, the sign-off command and the project's own checks
 signoff:
 	scripts/signoff.sh

@@ -24,6 +24,7 @@ front() {
     step front "sign-off lock, design, bench, coverage and mutants" \
         signoff run signoff/rxc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
     step front "header log inputs behind registers" make header-log-inputs-check
+    step front "hold record tables and their bad cases" scripts/hold_record_cases.sh
 }
 
 placed_checks() {
@@ -59,9 +60,9 @@ echo "##### summary"
 cat build/ci/*.result
 total=$(cat build/ci/*.result | wc -l)
 failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
-# Fourteen steps in all; a lane that stopped early leaves fewer lines.
-if [ "$total" -ne 14 ]; then
-    echo "ci: $total of 14 steps reported"
+# Fifteen steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 15 ]; then
+    echo "ci: $total of 15 steps reported"
     failed=$((failed + 1))
 fi
 echo "ci: $((total - failed)) passed, $failed failed"

@@ -918,6 +918,7 @@ def main():
     if power:
         by_unit = defaultdict(lambda: [0.0] * 4)
         buffers = Counter()
+        hold_buffers = Counter()
         apart_power = defaultdict(lambda: [0.0] * 4)
         names = {"clock": "clock tree buffers", "scan": "scan enable tree and scan output buffers",
                  "tie": "tie cells", "physical": "filler, decap and tap cells", "macro": "macros (Liberty figures)"}
@@ -927,6 +928,8 @@ def main():
                 entry = by_unit[units[cell]] if units[cell] else apart_power["unattributed logic and buffers"]
                 if kind in ("repair", "hold") and units[cell]:
                     buffers[units[cell]] += values[3]
+                if kind == "hold" and units[cell]:
+                    hold_buffers[units[cell]] += values[3]
             else:
                 entry = apart_power[names[kind]]
             for position in range(4):
@@ -937,9 +940,10 @@ def main():
         if abs(everything[3] - sum(v[3] for v in power.values())) > 1e-9:
             fail("power rows do not add up to the table")
 
-        def power_row(label, values, buffer_power=None, share=True):
+        def power_row(label, values, buffer_power=None, share=True, hold_power=None):
             return ([label] + [number(v * 1e3, 3) for v in values] +
                     ["" if buffer_power is None else number(buffer_power * 1e3, 3),
+                     "" if hold_power is None else number(hold_power * 1e3, 3),
                      f"{100.0 * values[3] / cells[3]:.1f}" if share else ""])
 
         rows = []
@@ -947,11 +951,12 @@ def main():
             if unit == PARSER + " (all)":
                 parts = [u for u in by_unit if u.startswith(PARSER)]
                 values = [sum(by_unit[u][i] for u in parts) for i in range(4)]
-                rows.append(power_row(PARSER + " (four parts together)", values, sum(buffers[u] for u in parts)))
+                rows.append(power_row(PARSER + " (four parts together)", values, sum(buffers[u] for u in parts),
+                                      hold_power=sum(hold_buffers[u] for u in parts)))
             elif unit in by_unit:
-                rows.append(power_row(unit, by_unit[unit], buffers[unit]))
+                rows.append(power_row(unit, by_unit[unit], buffers[unit], hold_power=hold_buffers[unit]))
         rows.append(power_row("units together", [sum(v[i] for v in by_unit.values()) for i in range(4)],
-                              sum(buffers.values())))
+                              sum(buffers.values()), hold_power=sum(hold_buffers.values())))
         for key in sorted(apart_power):
             rows.append(power_row(key, apart_power[key]))
         rows.append(power_row("cells together (power less macro power)", cells))
@@ -959,7 +964,7 @@ def main():
         rows.append(power_row("all instances of the table", everything, share=False))
         out.table(f"Power by unit, mW: {args.power}",
                   ["Unit", "Internal", "Switching", "Leakage", "Total", "Of which repair and hold buffers",
-                   "Share of cell power %"], rows)
+                   "Of which hold buffers", "Share of cell power %"], rows)
 
     # ---- register groups
     if args.groups:
