@@ -7,7 +7,7 @@ LAYOUT_NETLIST ?= $(SYNTH_DIR)/rxc_synth.v
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/rxc/base
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs/asap7/rxc/base
 # Hooks of the clock tree and later stages, and the hand-off script, leave the placed block as it is.
-LAYOUT_LATE_HOOKS := flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/trunk_nets.tcl flow/pre_route.tcl \
+LAYOUT_LATE_HOOKS := flow/pre_cts.tcl flow/post_cts.tcl flow/hold_budgets.tcl flow/hold_record.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/trunk_nets.tcl flow/pre_route.tcl \
 	flow/stage_timing.tcl flow/post_global_route.tcl flow/post_detail_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl \
 	flow/handoff.tcl
 LAYOUT_FILES := flow/config.mk $(filter-out $(LAYOUT_LATE_HOOKS),$(wildcard flow/*.tcl)) constraints/rxc_func.sdc
@@ -247,3 +247,46 @@ routed-timing-run:
 		|| { tail -20 $(ROUTED_TIMING_OUT)/timing_$$mode.log; exit 1; }; \
 		cat $(ROUTED_TIMING_OUT)/timing_$$mode.txt; \
 	done
+
+# Hold record of the saved stages at the fast corner: each endpoint's hold slack with its path class,
+# before any repair (the built tree, on the placement estimate), after the tree, at global route and
+# on the routed block (placement and global-route estimates against extraction), and every hold cell
+# with the stage that inserted it and its class; laypnr reads the stage databases. HOLD_POWER names
+# the sign-off command's per-instance power table of the routed block, for the hold cells' power.
+HOLD_RECORD_DIR := $(LAYOUT_DIR)/hold_record
+HOLD_POWER ?= $(BUILD)/signoff/rxc/power/instances.tsv
+
+.PHONY: hold-record hold-record-cases
+
+hold-record: hold-record-cases
+	rm -rf $(HOLD_RECORD_DIR) && mkdir -p $(HOLD_RECORD_DIR)
+	set -e; run() { HOLD_DB=$(LAYOUT_RESULTS)/$$1 HOLD_MODE=$$2 HOLD_PARASITICS=$$3 HOLD_STAGE=$$4 \
+		HOLD_OUT=$(HOLD_RECORD_DIR)/$$4_$$2_$$5 HOLD_LIBS="$(call handoff_libs,FF)" PLATFORM_DIR=$(HANDOFF_PLATFORM) \
+		$(LAYOUT_TOOL) -exit -threads 2 flow/hold_record.tcl > $(HOLD_RECORD_DIR)/$$4_$$2_$$5.log 2>&1 \
+		|| { tail -20 $(HOLD_RECORD_DIR)/$$4_$$2_$$5.log; return 1; }; grep '^hold record' $(HOLD_RECORD_DIR)/$$4_$$2_$$5.log; }; \
+	run 4_1_cts_pre_repair.odb func placement pre_repair placement & p1=$$!; \
+	run 4_1_cts_pre_repair.odb shift placement pre_repair_shift placement & p2=$$!; \
+	run 4_cts.odb func placement cts placement & p3=$$!; \
+	run 5_1_grt.odb func placement grt placement & p4=$$!; \
+	wait $$p1 && wait $$p2 && wait $$p3 && wait $$p4; \
+	run 6_final.odb func $(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef final extracted & p1=$$!; \
+	run 6_final.odb shift $(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef final_shift extracted & p2=$$!; \
+	run 6_final.odb func placement final placement & p3=$$!; \
+	run 6_final.odb func global_route final global_route & p4=$$!; \
+	wait $$p1 && wait $$p2 && wait $$p3 && wait $$p4
+	cd $(HOLD_RECORD_DIR) && python3 $(CURDIR)/scripts/hold_record.py \
+		--cells "after the tree=cts_func_placement_hold_cells.tsv" \
+		--cells "at global route=grt_func_placement_hold_cells.tsv" \
+		--cells "after detailed routing=final_func_extracted_hold_cells.tsv" \
+		$(if $(wildcard $(HOLD_POWER)),--power $(abspath $(HOLD_POWER))) \
+		--slack "before repair, func, placement estimate=pre_repair_func_placement_endpoints.tsv" \
+		--slack "before repair, shift, placement estimate=pre_repair_shift_shift_placement_endpoints.tsv" \
+		--slack "routed, func, extracted=final_func_extracted_endpoints.tsv" \
+		--slack "routed, shift, extracted=final_shift_shift_extracted_endpoints.tsv" \
+		--compare "placement estimate=final_func_placement_endpoints.tsv,extraction=final_func_extracted_endpoints.tsv" \
+		--compare "global-route estimate=final_func_global_route_endpoints.tsv,extraction=final_func_extracted_endpoints.tsv" \
+		--near 30 > hold_record.rst
+	cat $(HOLD_RECORD_DIR)/hold_record.rst
+
+hold-record-cases:
+	scripts/hold_record_cases.sh
