@@ -82,14 +82,21 @@ export PRE_CTS_TCL = $(RXC_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXC_FLOW_DIR)/post_cts.tcl
 export RXC_SDC_FILE := $(SDC_FILE)
-# The macros' inputs need 50 ps of hold, which their views already hold. The margin (ps) covers the
-# gap between the estimates here and the extracted wires: at 10 ps the routed block missed hold at
-# the fast corner by 7.8 ps on input ports.
-export HOLD_SLACK_MARGIN = 20
+# Hold margins (ps), from the hold record (specification, Clock tree and hold repair). Before routing
+# register paths get none, the input ports' minimum delays are tightened by the 10 ps floor and the
+# estimate's optimism on port nets, and the macro inputs get a margin for the optimism there. After
+# detailed routing every endpoint is repaired on extracted wires to cover the gap between the flow's
+# extraction and sign-off's. The macros' inputs need 50 ps of hold, which their views hold.
+export HOLD_SLACK_MARGIN = 0
+export RXC_PORT_HOLD_MARGIN = 20
+export RXC_MACRO_HOLD_MARGIN = 10
+export RXC_ROUTED_HOLD_MARGIN = 6
 
 # routing: padding stays in force for every later legalization
 export PRE_GLOBAL_ROUTE_TCL = $(RXC_FLOW_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RXC_FLOW_DIR)/post_global_route.tcl
+# The repair on the global routes runs in the hook above, against the flow's hold budgets.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(RXC_FLOW_DIR)/pre_route.tcl
 # Hold at the input ports is repaired once more on extracted wires after detailed routing.
 export POST_DETAIL_ROUTE_TCL = $(RXC_FLOW_DIR)/post_detail_route.tcl

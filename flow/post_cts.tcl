@@ -12,7 +12,27 @@ source $::env(RXC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# The built tree before any repair, for the hold record
+write_db $::env(RESULTS_DIR)/4_1_cts_pre_repair.odb
+source $::env(RXC_FLOW_DIR)/stage_timing.tcl
+rxc_stage_timing cts_pre_repair
+
+# Repair against the flow's hold budgets (specification, Clock tree and hold repair): no margin on
+# register paths, whose estimates here read close to extraction, margins on the input ports and macro
+# inputs, whose estimates read optimistic, and no padding of endpoints that meet their budget.
+source $::env(RXC_FLOW_DIR)/hold_budgets.tcl
+rxc_free_hold_cells
+rxc_tighten_port_hold $::env(RXC_PORT_HOLD_MARGIN)
+rxc_macro_hold_margin $::env(RXC_MACRO_HOLD_MARGIN)
+if { ![info exists ::env(RXC_HOLD_REPAIR_TCL)] } {
+  error "hold repair: no repair options script is named"
+}
+source $::env(RXC_HOLD_REPAIR_TCL)
+repair_timing_helper {*}$::rxc_hold_repair_args
+
+# sign-off budgets again
+source $::env(RXC_SDC_FILE)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

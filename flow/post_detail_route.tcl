@@ -1,10 +1,11 @@
-# Hold ECO on the routed block: input ports on extracted wires
+# Hold repair on the routed block, on extracted wires, for every endpoint
 
-# Input ports must keep 12 ps of hold at the fast corner on the wires that sign-off extracts. The
-# global-route estimate read up to 24 ps more hold on some west input nets than extraction does, so
-# the margin of the earlier repairs does not reach the ports. The port budgets are tightened by the
-# margin for this repair alone and put back afterwards.
+# The flow's extraction reads hold up to 5.2 ps more than sign-off's on register paths and up to 8 ps
+# more on input port paths (run layout-14). Every endpoint is therefore repaired to the routed margin
+# (6 ps), and the input budgets are tightened by 12 ps on top of it for this repair alone, which
+# leaves every port its 10 ps floor at sign-off.
 set port_hold_margin 12
+set ::rxc_hold_margin $::env(RXC_ROUTED_HOLD_MARGIN)
 set platform $::env(PLATFORM_DIR)
 set extraction_rules $platform/rcx_patterns.rules
 
@@ -29,9 +30,9 @@ proc rxc_port_hold { label } {
   puts [format "hold eco: %s, worst input port %s at %.2f ps against the tightened budget" $label {*}$worst]
 }
 
-set core_inputs [concat $phy_in $dl_in $sw_in]
-set_input_delay {*}$core_edge -min [expr { -$port_hold_margin }] $core_inputs
-set_input_delay {*}$ring_edge -min [expr { -$port_hold_margin }] $ring_in
+source $::env(RXC_FLOW_DIR)/hold_budgets.tcl
+rxc_free_hold_cells
+rxc_tighten_port_hold $port_hold_margin
 rxc_port_hold before
 
 # The router's own routed repair extracts, repairs, routes the changes and extracts again. Where the
