@@ -21,6 +21,8 @@ LAYOUT_CTS_ARGS := -max_skew 40 -no_inverters
 export RXC_TRUNK_LAYERS_TCL := $(CURDIR)/tools/trunk_layers.tcl
 # the router's own repair on extracted wires, sourced by the hold ECO after detailed routing
 export RXC_ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
+# the router's options for the hold repairs after the tree and on the global routes
+export RXC_HOLD_REPAIR_TCL := $(CURDIR)/tools/hold_repair.tcl
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
