@@ -13,8 +13,9 @@ gds = "build/layout/final.gds"
 from_ns = 150
 to_ns = 4150
 
-# Cell power over the window: at most 79.8 mW, 10 % under release 1.1's 88.7 mW.
+# Cell power over the window: at most 70.1 mW, release 2.0's 72.9 mW less half of its hold cells'
+# share there (about 6.7 mW) and 0.5 mW for the clock tree and resizing.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 79.8
+max = 70.1
