@@ -1422,8 +1422,11 @@ north  clocks, resets, ``scan_*``, ``ring_*``                 110   M5
 Pins stay on M4 and M5 so that none lands on a reserved M6 or M7 track. The prefixes are fixed,
 because the sign-off limits match ports by them.
 
+Clock tree and hold repair
+==========================
+
 Clock tree
-==========
+----------
 
 The core clock enters on the north edge and runs as a trunk on M6 and M7 to the middle of the
 block, and the ring clock reaches the ring node at the north edge the same way. The trunks are
@@ -1437,19 +1440,105 @@ disconnected while the tree is built. Each then gets a leaf buffer of its own on
 tree, sized and placed so that its arrival lies nearest the flops' mean at both corners. A
 separate macro tree would clock the macros early, and hanging them on a flop leaf after the tree
 is built would make that leaf late. The macros' inputs need 50 ps of hold in their typical-only
-views. Hold is repaired with a margin of 20 ps at the fast corner, because a 10 ps margin left
-the extracted block short of hold on west input ports.
+views, which their timing checks hold.
+
+The tree is the same in release 2.1 as in release 2.0: the same placement, the same builder
+settings and the same macro leaves, so the tree that hold repair starts from is unchanged (the
+tree stage's database before repair is the same file in both flows). The tree does nothing of its
+own for hold. Its skew bound keeps the launch and capture clocks of neighbouring flops close, and
+the hold record shows that this is enough for the start finder's delay stages: before any repair,
+only 134 of the 8,815 flop-to-flop endpoints with nothing but buffers and inverters between them
+miss hold at the fast corner (run hold-01). Putting each delay stage's launch and capture flops on
+one leaf buffer would save at most the cells of those 134 endpoints, and was not done.
+
+Hold repair
+-----------
+
+Hold is a fast-corner matter in this block: the flops' clock-to-output at FF is about 30 ps, the
+hold uncertainty is 10 ps, the 5 % early and late derates act on about 150 ps of tree, and a flop
+that feeds the next one straight, or the next flop on its scan chain, has almost no wire between
+them. Release 2.0 repaired every endpoint to a margin of 20 ps after the tree and on the global
+routes, because a 10 ps margin had left west input ports short of hold on extracted wires. The
+hold record of release 2.0's layout (run hold-01) shows what that cost and where the margin is
+needed:
+
+* Hold repair put in 23,730 cells (21.6 % of the placed cells, 1,917 um2, 5.72 mW of the
+  workload's 61.79 mW of cell power): 18,735 after the tree, 4,943 on the global routes and 52
+  after detailed routing. By path class, 12,103 sit on scan paths (the chain's QN to the next
+  flop's SI), 6,539 on flop-to-flop paths with no logic between, 2,087 at macro inputs, 2,031 on
+  input port paths and 970 on the rest. By unit, the TLP parser's start finder holds 8,360 of
+  them, the capture stage 3,077 and the header log 2,590.
+* Before any repair, on the built tree with the 10 ps uncertainty and no margin, few endpoints
+  miss hold at FF: 1,122 input port paths (worst −34.2 ps), 1,398 scan paths (worst −15.5 ps), 349
+  macro inputs (worst −23.3 ps), 134 flop-to-flop paths (worst −5.4 ps) and 2 others. But 14,813
+  of the 17,931 scan paths and 4,111 of the 8,815 flop-to-flop paths lie under 20 ps, so the
+  margin bought a cell for most of them. Shift mode gives the same figures: the scan inputs'
+  checks are timed in both modes, on the same tree and with the same uncertainty.
+* Endpoint by endpoint on the same routed netlist, near the limit (under 30 ps extracted), the
+  placement estimate that the repair after the tree reads and the global-route estimate read
+  within 2.6 ps of extraction on register paths at the 95th percentile (scan paths 1.9 and 2.3 ps,
+  flop-to-flop paths 2.3 and 2.6 ps, other paths 4.0 and 5.0 ps). They read optimistic on the input
+  ports (95th percentile 14.1 and 6.6 ps, at most 34.5 and 21.4 ps) and at the macro inputs (27.3
+  and 10.6 ps, at most 46.3 and 48.4 ps).
+
+So a margin pays only on the ports and at the macros, and the remainder is repaired where the
+wires are known. Release 2.1 repairs hold in three steps, with these margins at the fast corner:
+
+============================  ================================  ==========================================
+Path class                    After the tree, on global routes  After detailed routing, on extracted wires
+============================  ================================  ==========================================
+input ports                   20 ps                             18 ps
+macro inputs                  10 ps                             6 ps
+register paths (scan,         0 ps                              6 ps
+flop to flop, other)
+============================  ================================  ==========================================
+
+* Input ports: the minimum input delays are tightened by 20 ps for the repairs after the tree and
+  on the global routes, the specification's 10 ps floor at every input port and the global-route
+  estimate's 95th percentile of optimism on the port paths, rounded up.
+* Macro inputs: the repairs before routing aim 10 ps past the hold uncertainty at the macros'
+  inputs, the global-route estimate's 95th percentile of optimism there, by a hold uncertainty of
+  20 ps at the 22 macro clock pins (which sets the uncertainty of every check at their inputs).
+* Register paths: no margin before routing.
+* After detailed routing the block is extracted and every endpoint is repaired on the extracted
+  wires to 6 ps, and the input ports to 18 ps (their budgets tightened by 12 ps on top of the 6 ps).
+  These margins cover the gap between the flow's extraction and sign-off's, which the second trial
+  of the plan measured endpoint by endpoint near the limit: the flow read hold up to 5.2 ps more
+  than sign-off on register paths (99th percentile 2.2 ps) and up to 8.0 ps more on input port
+  paths (mean 4.4 ps), and a routed margin of 3 ps left 1.2 ps at sign-off (run layout-14). The
+  ports keep their 10 ps floor on the sign-off extraction.
+* No repair adds cells at an endpoint that already meets its budget. Left to itself, the router's
+  hold repair also buffers endpoints that meet their budget by a little, which added 2,168 cells on
+  the global routes in the first trial (run layout-14).
+* The constraints that sign-off reads are not changed by any of this: each step puts the sign-off
+  budgets back after its repair.
+
+Hold cells. Besides the platform's buffers, the repairs may use the kit's hold buffers HB1xp67,
+HB2xp67, HB3xp67 and HB4xp67 at LVT, which the platform's dont-use list bars along with every cell
+of fractional drive. At FF, with a 20 ps input slew and a 1 fF load, they give 15.5, 23.0, 30.2
+and 38.0 ps for 0.058, 0.073, 0.087 and 0.102 um2 (266 to 373 ps per um2), against BUFx2's
+14.5 ps for 0.073 um2 (199 ps per um2), and they leak a third to a quarter of BUFx2 (181 to 252 pW
+at TT against 671 pW). They are safe here for these reasons:
+
+* The kit has their LEF, GDS and Liberty at SS, TT and FF, so the flow, the hand-off models and
+  sign-off time them at both corners like any other cell.
+* They are LVT, so the SLVT share does not grow.
+* A hold cell drives one short net to one or a few loads, so the weak drive that keeps them out
+  of general logic costs little: the electrical check of sign-off judges their slew and load.
+* Their pins are reached like other cells': the router leaves no marker, and sign-off's drc and
+  lvs and the rule check run on the layout that holds them. Release 2.0's routed repair already
+  used 542 of them, because that step runs without the dont-use list, and it passed sign-off.
+
+Scan order. The chains stay stitched by location as in release 2.0. With no margin on the scan
+paths, those that miss hold before repair (1,398, worst −15.5 ps) get one or two hold cells each,
+and a scan order that follows the clock arrivals could save part of those at most.
 
 Every input port must meet hold at the fast corner by at least 10 ps on the sign-off extraction,
 because the chip times the block from its Liberty model and a flat check at the top can read a
-few picoseconds worse. The repairs after the tree and at global route work on estimated wires, and
-on some west input nets the estimate read up to 24 ps more hold than extraction does (run
-layout-09). A port path also gets no reconvergence credit for the clock tree that it shares with
-the register that its budget counts from, so the 5 % early and late derate on about 180 ps of tree
-costs every input about 18 ps at FF. After detailed routing the flow therefore extracts the block
-and repairs hold once more with every data input's minimum delay tightened by 12 ps, then puts the
-budgets back. On release 1.0 that step added 88 hold buffers and resized 547 cells. On release
-2.0 every input port meets hold at FF by 17.3 ps or more (run layout-13).
+few picoseconds worse. A port path gets no reconvergence credit for the clock tree that it shares
+with the register that its budget counts from, so the 5 % early and late derate on about 150 ps of
+tree costs every input about 15 ps at FF, and the estimates read the port paths optimistic, as the
+record shows.
 
 The clock report on the routed block of release 2.0 (run layout-13, extracted parasitics) gives
 these figures. They rest on the typical-only macro views and are estimates.
