@@ -21,14 +21,19 @@ rxc_stage_timing cts_pre_repair
 # register paths, whose estimates here read close to extraction, margins on the input ports and macro
 # inputs, whose estimates read optimistic, and no padding of endpoints that meet their budget.
 source $::env(RXC_FLOW_DIR)/hold_budgets.tcl
-rxc_free_hold_cells
 rxc_tighten_port_hold $::env(RXC_PORT_HOLD_MARGIN)
 rxc_macro_hold_margin $::env(RXC_MACRO_HOLD_MARGIN)
 if { ![info exists ::env(RXC_HOLD_REPAIR_TCL)] } {
   error "hold repair: no repair options script is named"
 }
 source $::env(RXC_HOLD_REPAIR_TCL)
-repair_timing_helper {*}$::rxc_hold_repair_args
+repair_timing_helper -setup
+set masters [rxc_masters]
+rxc_free_hold_cells
+repair_timing_helper -hold {*}$::rxc_hold_repair_args
+rxc_bar_hold_cells
+rxc_note_hold_resizes $masters cts
+rxc_clear_macro_hold_margin
 
 # sign-off budgets again
 source $::env(RXC_SDC_FILE)

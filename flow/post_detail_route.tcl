@@ -30,8 +30,10 @@ proc rxc_port_hold { label } {
   puts [format "hold eco: %s, worst input port %s at %.2f ps against the tightened budget" $label {*}$worst]
 }
 
+# The routed repair also resizes for setup and slew, so it keeps the platform's dont-use list and
+# inserts the platform's buffers for hold.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RXC_FLOW_DIR)/hold_budgets.tcl
-rxc_free_hold_cells
 rxc_tighten_port_hold $port_hold_margin
 rxc_port_hold before
 

@@ -16,14 +16,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # setup, and hold against the flow's budgets
 estimate_parasitics -global_routing
 source $::env(RXC_FLOW_DIR)/hold_budgets.tcl
-rxc_free_hold_cells
 rxc_tighten_port_hold $::env(RXC_PORT_HOLD_MARGIN)
 rxc_macro_hold_margin $::env(RXC_MACRO_HOLD_MARGIN)
 if { ![info exists ::env(RXC_HOLD_REPAIR_TCL)] } {
   error "hold repair: no repair options script is named"
 }
 source $::env(RXC_HOLD_REPAIR_TCL)
-repair_timing_helper {*}$::rxc_hold_repair_args
+repair_timing_helper -setup
+set masters [rxc_masters]
+rxc_free_hold_cells
+repair_timing_helper -hold {*}$::rxc_hold_repair_args
+rxc_bar_hold_cells
+rxc_note_hold_resizes $masters grt
+rxc_clear_macro_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
