@@ -101,7 +101,8 @@ area-vt-check-cases:
 	scripts/check_area_vt_cases.sh
 
 # hold cells of the layout, as scripts/unit_breakdown.py counts them, against release 2.1's target of
-# at most half of release 2.0's 23,730; the check's bad cases run on the same breakdown
+# at most half of release 2.0's 23,730, and no hold buffer outside hold repair; the checks' bad cases
+# run on the same breakdown
 HOLD_CELL_LIMIT := 11865
 .PHONY: hold-cell-check
 hold-cell-check:
@@ -110,6 +111,16 @@ hold-cell-check:
 	python3 scripts/unit_breakdown.py --def $(CHECKS_DEF) $(CHECKS_LEFS) > $(CHECKS_DIR)/unit_breakdown.tsv
 	scripts/check_hold_cells_cases.sh $(CHECKS_DIR)/unit_breakdown.tsv
 	scripts/check_hold_cells.sh $(CHECKS_DIR)/unit_breakdown.tsv $(HOLD_CELL_LIMIT)
+	python3 scripts/check_hold_cell_use.py --def $(CHECKS_DEF) \
+		$(foreach stage,cts grt,--resized $(BUILD)/layout/results/asap7/rxc/base/rxc_hold_resized_$(stage).txt)
+
+# the constraints that the layout's stages wrote carry the sign-off budgets alone, after the hold
+# repairs tightened them for their own use
+STAGE_SDC_DIR ?= $(BUILD)/layout/results/asap7/rxc/base
+.PHONY: stage-constraints-check
+stage-constraints-check:
+	scripts/check_stage_constraints_cases.sh
+	python3 scripts/check_stage_constraints.py $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(STAGE_SDC_DIR)/$(stage).sdc)
 
 # everything from the checkout to GDS, the sign-off command and the project's own checks
 signoff:

@@ -25,6 +25,7 @@ front() {
         signoff run signoff/rxc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
     step front "header log inputs behind registers" make header-log-inputs-check
     step front "hold record tables and their bad cases" scripts/hold_record_cases.sh
+    step front "stage constraint check's cases" scripts/check_stage_constraints_cases.sh
 }
 
 placed_checks() {
@@ -60,9 +61,9 @@ echo "##### summary"
 cat build/ci/*.result
 total=$(cat build/ci/*.result | wc -l)
 failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
-# Fifteen steps in all; a lane that stopped early leaves fewer lines.
-if [ "$total" -ne 15 ]; then
-    echo "ci: $total of 15 steps reported"
+# Sixteen steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 16 ]; then
+    echo "ci: $total of 16 steps reported"
     failed=$((failed + 1))
 fi
 echo "ci: $((total - failed)) passed, $failed failed"

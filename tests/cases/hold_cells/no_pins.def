@@ -1,0 +1,16 @@
+VERSION 5.8 ;
+DESIGN rxc_top ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 4 ;
+    - hold101 HB1xp67_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
+    - input7 HB1xp67_ASAP7_75t_L + PLACED ( 2160 1080 ) N ;
+    - output12 BUFx4_ASAP7_75t_L + PLACED ( 3240 1080 ) N ;
+    - capture_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 4320 1080 ) N ;
+END COMPONENTS
+NETS 4 ;
+    - phy_rx_valid ( PIN phy_rx_valid ) ( input7 A ) + USE SIGNAL ;
+    - net7 ( input7 Y ) ( hold101 A ) + USE SIGNAL ;
+    - net8 ( hold101 Y ) ( capture_flop D ) + USE SIGNAL ;
+    - sw_data_valid ( PIN sw_data_valid ) ( output12 Y ) + USE SIGNAL ;
+END NETS
+END DESIGN
