@@ -28,6 +28,9 @@ step "sign-off command" signoff run signoff/rxc.toml -j 8
 step "IR drop and cell power over the workload's busiest window" signoff run signoff/rxc_busy.toml --only bench,placement,power,ir,goals -j 8 --out build/signoff-busy
 step "hand-off timing models against the routed block" make view-check THREADS=4
 step "setup, hold and input port hold on extracted wires" make routed-timing
+step "hold record of the stages, with the sign-off power table" make hold-record
+step "hold cells against release 2.1's target, none outside hold repair" make hold-cell-check CHECKS_DEF=build/layout/final.def
+step "the stages' constraints carry the sign-off budgets alone" make stage-constraints-check
 step "manufacturability rules" make rule-check
 step "clock groups on the routed block" make clock-report CLOCK_DEF=build/layout/final.def CLOCK_EXTRACT=1
 step "floorplan and scan targets" make floorplan-check CHECKS_DEF=build/layout/final.def
