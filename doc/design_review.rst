@@ -452,6 +452,114 @@ checked TLP with a bad digest is open. The clock gate of the window's older beat
 power: an always-enabled gate changes no port in any run, because every reader of the older beat
 acts on it only in a cycle in which the real gate also loads, so no bench can catch that fault.
 
+Release 2.1: hold repair by path class
+=====================================
+
+Release 2.1 changes only the hold repair of release 2.0's layout (specification, Clock tree and hold
+repair). The change was reviewed against the requirements and the specification on the layout of
+its third trial (run layout-14), with the sign-off command's slack and power on that layout,
+per-endpoint comparisons of the flow's timing with sign-off's, the hand-off timing models, and
+the stage databases and constraints. The review stopped with three serious findings and eight minor
+ones. Its fixes went into the fourth trial, which is release 2.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 37
+     - Hold buffers outside hold repair. The hold buffers were freed before a repair that also
+       repairs setup, which sized 535 output port buffers, 981 setup buffers, 224 scan enable
+       buffers and 144 input buffers down to HB1xp67. The hand-off models then let the chip load
+       535 outputs with 23.04 fF instead of 92.16 fF, and at that load five east outputs
+       (``sw_hdr[41]`` worst, −11.3 ps) would miss their 500 ps budget at SS (an estimate from
+       sign-off slack and the model's delay). Sign-off does not see it, because it loads every
+       output with 5 fF.
+     - serious
+     - Each step runs its setup repair first, frees the hold buffers for its hold repair alone
+       and bars them again. The routed repair keeps the dont-use list. The cells that a hold
+       repair resizes to a hold buffer are listed with the stage's results.
+     - ``make hold-cell-check``, which fails on a hold buffer outside hold repair or on one that
+       drives an output port, with its bad cases; run layout-14, trial 4 (0 driving an output
+       port, 47 resized by hold repair).
+   * - 38
+     - The 20 ps hold uncertainty at the 22 macro clock pins stayed after each repair, because
+       sourcing the constraints again does not clear a pin's uncertainty. It was written into every
+       later stage's constraints, and the routed repair worked to 16 ps at the macro inputs, not
+       the 6 ps of the plan.
+     - serious
+     - Each step clears it after its repair.
+     - ``make stage-constraints-check`` on the constraints of the tree, global route, route and
+       final stages, with its bad cases; run layout-14, trial 4.
+   * - 39
+     - The flow's commit named in the run record could not run the tree stage, because the make
+       include did not yet name the repair options script, and the third trial's tree and
+       global-route databases were copies of the second trial's, not a rebuild.
+     - serious
+     - The make include and its script are in one commit, and release 2.1's layout was built
+       by ``make layout`` from the committed flow. The record names that commit.
+     - ``make signoff`` from a clean clone (run release-2.1).
+   * - 40
+     - The flow-to-sign-off gap on input ports was quoted as 8.0 ps without its frame. It is
+       6.1 ps in the two-corner session in which the repair runs and 9.4 ps against a session
+       with the fast corner alone, whose port budgets count from another reference register.
+     - minor
+     - Text gives the repair's frame and the difference (specification, Hold repair). In the
+       repair's frame the ports keep 11.9 ps above the floor.
+     - Sign-off input port hold (README).
+   * - 41
+     - "They are LVT, so the SLVT share does not grow": the third trial's SLVT share was 6.04 %
+       against 3.71 % in release 2.0, from the setup repair's swaps, and 12 hold cells were SLVT
+       BUFx2.
+     - minor
+     - Text corrected. The share stays far under the 35 % cap.
+     - ``make area-vt-check`` and sign-off on release 2.1.
+   * - 42
+     - Release 2.0 held 668 hold buffers, not 542: 126 were input and setup buffers that its
+       routed repair had resized.
+     - minor
+     - Text corrected.
+     - ``make hold-cell-check`` on release 2.0's layout fails with these 126.
+   * - 43
+     - The text said that the 1,398 scan paths that miss hold before repair get one or two
+       hold cells each. In the third trial 2,796 scan endpoints carried a hold cell, because the
+       routed margin also repairs scan paths that met hold.
+     - minor
+     - Text corrected.
+     - Run layout-14.
+   * - 44
+     - The margins before routing rest on release 2.0's record alone. The second trial's own
+       record reads the global-route estimate 12.0 ps optimistic on the ports (95th percentile),
+       above the 10 ps taken, and the macro margin of 10 ps is under the quoted 10.6 ps.
+     - minor
+     - None. The repair after detailed routing sets every endpoint's hold on extracted wires, so
+       these margins only move cells between the steps. The record is taken again on each
+       release layout.
+     - ``make hold-record`` in ``make signoff``; sign-off slack.
+   * - 45
+     - One macro input, ``u_data_buffer.g_ram[7].u_ram.u_macro/raddr_in[1]``, saw 324.5 ps of
+       slew at SS in the third trial, past the end of the kit's tables (320 ps), and the macro
+       views carry no transition limit, so no check flags it. The cause is the routing of that
+       net, not the hold cells.
+     - minor
+     - None in this release; listed among the open items.
+     - Not covered.
+   * - 46
+     - The scan section said that paths from ``scan_in`` are blocked in functional mode, but the
+       SI pins' checks are timed there and sign-off reads their hold.
+     - minor
+     - Text corrected (specification, Modes and scan).
+     - Sign-off slack, both modes.
+   * - 47
+     - The integration notes gave release 2.0's port figures and said the ports were unchanged.
+     - minor
+     - Notes updated for release 2.1 (integration notes, Changes in release 2.1).
+     - ``make view-check`` on release 2.1.
+
 Status of the checks
 ====================
 

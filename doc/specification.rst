@@ -1311,7 +1311,8 @@ against data that changes at the clock edge, because shift paths are hold-critic
 adds no hold margin.
 
 In functional mode ``scan_out`` carries an output delay of 0.5 ns and ``scan_en`` an input delay
-of 0.5 ns. Paths from ``scan_in`` are blocked there, because ``scan_en`` is held at 0.
+of 0.5 ns. ``scan_in`` still reaches the SI pin of its chain's first flop there, and the SI pins'
+checks are timed in functional mode too, so the scan inputs must meet hold in both modes.
 
 Port budgets
 ------------
@@ -1448,8 +1449,25 @@ tree stage's database before repair is the same file in both flows). The tree do
 own for hold. Its skew bound keeps the launch and capture clocks of neighbouring flops close, and
 the hold record shows that this is enough for the start finder's delay stages: before any repair,
 only 134 of the 8,815 flop-to-flop endpoints with nothing but buffers and inverters between them
-miss hold at the fast corner (run hold-01). Putting each delay stage's launch and capture flops on
-one leaf buffer would save at most the cells of those 134 endpoints, and was not done.
+miss hold at the fast corner (run hold-01). In release 2.1 the flop-to-flop class holds 1,046 hold
+cells (0.25 mW), most of them from the margin after routing. Putting each delay stage's launch and
+capture flops on one leaf buffer could save part of those, and was not tried.
+
+The clock report on the routed block of release 2.1 (run layout-14, extracted parasitics) gives
+these figures. They rest on the typical-only macro views and are estimates.
+
+======  ==================  ========================  ========================
+Corner  Flops' mean (ps)    Port registers (ps)       Macro clock pins (ps)
+======  ==================  ========================  ========================
+slow    251.7               12.0                      6.9
+fast    149.5               9.0                       3.9
+======  ==================  ========================  ========================
+
+The port and macro columns are the largest distance from the flops' mean. Release 2.0's tree, the
+same tree before its routing, read 251.0 and 149.0 ps, with 10.4 and 8.8 ps at the port registers
+and 6.1 and 4.0 ps at the macros. Release 1.1's tree had a mean of 290.7 ps at SS and 168.1 ps at
+FF, with 16.7 and 14.7 ps at the port registers. The smaller block of release 2.0 has shorter trunks
+and fewer registers, so its tree is shallower.
 
 Hold repair
 -----------
@@ -1497,41 +1515,61 @@ flop to flop, other)
   on the global routes, the specification's 10 ps floor at every input port and the global-route
   estimate's 95th percentile of optimism on the port paths, rounded up.
 * Macro inputs: the repairs before routing aim 10 ps past the hold uncertainty at the macros'
-  inputs, the global-route estimate's 95th percentile of optimism there, by a hold uncertainty of
-  20 ps at the 22 macro clock pins (which sets the uncertainty of every check at their inputs).
+  inputs, about the global-route estimate's 95th percentile of optimism there (10.6 ps), by a hold
+  uncertainty of 20 ps at the 22 macro clock pins, which sets the uncertainty of every check at
+  their inputs. Each step clears it after its repair, because sourcing the constraints again does
+  not; ``make stage-constraints-check`` fails on any pin uncertainty or tightened input delay left in
+  the constraints that a stage writes.
 * Register paths: no margin before routing.
 * After detailed routing the block is extracted and every endpoint is repaired on the extracted
   wires to 6 ps, and the input ports to 18 ps (their budgets tightened by 12 ps on top of the 6 ps).
   These margins cover the gap between the flow's extraction and sign-off's, which the second trial
-  of the plan measured endpoint by endpoint near the limit: the flow read hold up to 5.2 ps more
-  than sign-off on register paths (99th percentile 2.2 ps) and up to 8.0 ps more on input port
-  paths (mean 4.4 ps), and a routed margin of 3 ps left 1.2 ps at sign-off (run layout-14). The
-  ports keep their 10 ps floor on the sign-off extraction.
+  of the plan measured endpoint by endpoint near the limit, in the two-corner session in which the
+  repair runs: the flow read hold up to 5.2 ps more than sign-off on register paths (99th
+  percentile 2.2 ps) and up to 6.1 ps more on input port paths, and a routed margin of 3 ps left
+  1.2 ps at sign-off (run layout-14). A session with the fast corner alone, such as the hold record's,
+  reads the ports about 3 ps higher again, because the port budgets then count from another
+  reference register. The ports keep their 10 ps floor on the sign-off extraction.
 * No repair adds cells at an endpoint that already meets its budget. Left to itself, the router's
   hold repair also buffers endpoints that meet their budget by a little, which added 2,168 cells on
   the global routes in the first trial (run layout-14).
 * The constraints that sign-off reads are not changed by any of this: each step puts the sign-off
   budgets back after its repair.
 
-Hold cells. Besides the platform's buffers, the repairs may use the kit's hold buffers HB1xp67,
-HB2xp67, HB3xp67 and HB4xp67 at LVT, which the platform's dont-use list bars along with every cell
-of fractional drive. At FF, with a 20 ps input slew and a 1 fF load, they give 15.5, 23.0, 30.2
-and 38.0 ps for 0.058, 0.073, 0.087 and 0.102 um2 (266 to 373 ps per um2), against BUFx2's
-14.5 ps for 0.073 um2 (199 ps per um2), and they leak a third to a quarter of BUFx2 (181 to 252 pW
-at TT against 671 pW). They are safe here for these reasons:
+On release 2.1's layout (run layout-14) hold repair put in 5,733 cells, 449 um2 and 1.37 mW of the
+workload's cell power: 3,202 after the tree, 582 on the global routes and 1,949 after detailed
+routing. By class, 2,734 sit on scan paths, 1,101 on input port paths, 1,046 on flop-to-flop paths,
+824 at macro inputs and 28 on the rest.
+
+Hold cells. The hold repairs before routing insert the kit's hold buffers HB1xp67, HB2xp67,
+HB3xp67 and HB4xp67 at LVT, which the platform's dont-use list bars along with every cell of
+fractional drive. At FF, with a 20 ps input slew and a 1 fF load, they give 15.5, 23.0, 30.2 and
+38.0 ps for 0.058, 0.073, 0.087 and 0.102 um2 (266 to 373 ps per um2), against BUFx2's 14.5 ps for
+0.073 um2 (199 ps per um2), and they leak a third to a quarter of BUFx2 (181 to 252 pW at TT
+against 671 pW). Each step frees them for its hold repair alone and bars them again before any
+other repair, and the repair after detailed routing, which also resizes for setup and slew, keeps
+the dont-use list and inserts the platform's buffers. Their weak drive must not reach general logic
+or the ports: while the setup repair after the tree could use them, it sized 535 output port
+buffers, 981 setup buffers, 224 scan enable buffers and 144 input buffers down to HB1xp67, and the
+hand-off models let the chip load 535 outputs with 23.04 fF instead of 92.16 fF (run layout-14).
+``make hold-cell-check`` fails on any hold buffer outside hold repair. They are safe as hold cells
+for these reasons:
 
 * The kit has their LEF, GDS and Liberty at SS, TT and FF, so the flow, the hand-off models and
   sign-off time them at both corners like any other cell.
-* They are LVT, so the SLVT share does not grow.
-* A hold cell drives one short net to one or a few loads, so the weak drive that keeps them out
-  of general logic costs little: the electrical check of sign-off judges their slew and load.
+* They are LVT. The SLVT share of the routed block is set by the setup repair's swaps, and sign-off
+  and ``make area-vt-check`` judge it.
+* A hold cell drives one short net to one or a few loads, so the weak drive costs little there, and
+  sign-off's electrical check judges their slew and load.
 * Their pins are reached like other cells': the router leaves no marker, and sign-off's drc and
-  lvs and the rule check run on the layout that holds them. Release 2.0's routed repair already
-  used 542 of them, because that step runs without the dont-use list, and it passed sign-off.
+  lvs and the rule check run on the layout that holds them. Release 2.0 already held 668 of them
+  (542 hold cells, and 126 input and setup buffers that its routed repair resized, because that step
+  ran without the dont-use list), and it passed sign-off.
 
 Scan order. The chains stay stitched by location as in release 2.0. With no margin on the scan
-paths, those that miss hold before repair (1,398, worst −15.5 ps) get one or two hold cells each,
-and a scan order that follows the clock arrivals could save part of those at most.
+paths before routing, those that miss hold before repair (1,398, worst −15.5 ps) get hold cells
+after the tree, and the routed margin adds cells where extracted hold is under 6 ps. A scan order
+that follows the clock arrivals could save part of those at most.
 
 Every input port must meet hold at the fast corner by at least 10 ps on the sign-off extraction,
 because the chip times the block from its Liberty model and a flat check at the top can read a
@@ -1539,20 +1577,6 @@ few picoseconds worse. A port path gets no reconvergence credit for the clock tr
 with the register that its budget counts from, so the 5 % early and late derate on about 150 ps of
 tree costs every input about 15 ps at FF, and the estimates read the port paths optimistic, as the
 record shows.
-
-The clock report on the routed block of release 2.0 (run layout-13, extracted parasitics) gives
-these figures. They rest on the typical-only macro views and are estimates.
-
-======  ==================  ========================  ========================
-Corner  Flops' mean (ps)    Port registers (ps)       Macro clock pins (ps)
-======  ==================  ========================  ========================
-slow    251.0               10.4                      6.1
-fast    149.0               8.8                       4.0
-======  ==================  ========================  ========================
-
-The port and macro columns are the largest distance from the flops' mean. Release 1.1's tree had
-a mean of 290.7 ps at SS and 168.1 ps at FF, with 16.7 and 14.7 ps at the port registers. The
-smaller block has shorter trunks and fewer registers, so its tree is shallower.
 
 Routing layers and cells
 ------------------------
