@@ -1539,7 +1539,9 @@ flop to flop, other)
 On release 2.1's layout (run layout-14) hold repair put in 5,733 cells, 449 um2 and 1.37 mW of the
 workload's cell power: 3,202 after the tree, 582 on the global routes and 1,949 after detailed
 routing. By class, 2,734 sit on scan paths, 1,101 on input port paths, 1,046 on flop-to-flop paths,
-824 at macro inputs and 28 on the rest.
+824 at macro inputs and 28 on the rest. The platform's buffers make up 2,633 of them, those of the
+repair after routing and those that the setup repair's own hold pass puts in while the hold buffers
+are barred.
 
 Hold cells. The hold repairs before routing insert the kit's hold buffers HB1xp67, HB2xp67,
 HB3xp67 and HB4xp67 at LVT, which the platform's dont-use list bars along with every cell of
@@ -1549,11 +1551,13 @@ fractional drive. At FF, with a 20 ps input slew and a 1 fF load, they give 15.5
 against 671 pW). Each step frees them for its hold repair alone and bars them again before any
 other repair, and the repair after detailed routing, which also resizes for setup and slew, keeps
 the dont-use list and inserts the platform's buffers. Their weak drive must not reach general logic
-or the ports: while the setup repair after the tree could use them, it sized 535 output port
-buffers, 981 setup buffers, 224 scan enable buffers and 144 input buffers down to HB1xp67, and the
-hand-off models let the chip load 535 outputs with 23.04 fF instead of 92.16 fF (run layout-14).
-``make hold-cell-check`` fails on any hold buffer outside hold repair. They are safe as hold cells
-for these reasons:
+or the ports: in the third trial, where the setup repair after the tree could use them, it sized
+535 output port buffers, 981 setup buffers, 224 scan enable buffers and 144 input buffers down to
+HB1xp67, and the hand-off models let the chip load 535 outputs with 23.04 fF instead of 92.16 fF
+(run layout-14). A hold repair may still resize a cell to a hold buffer to slow a path, and each
+step lists those cells with its results (47 in release 2.1, 46 of them input port buffers).
+``make hold-cell-check`` fails on any other hold buffer outside hold repair and on any that drives
+an output port. They are safe as hold cells for these reasons:
 
 * The kit has their LEF, GDS and Liberty at SS, TT and FF, so the flow, the hand-off models and
   sign-off time them at both corners like any other cell.

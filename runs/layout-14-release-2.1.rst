@@ -131,8 +131,9 @@ launch clock 33 ps later than its capture clock, as in release 2.0's worst paths
 Release 2.1's layout
 --------------------
 
-``make layout`` at commit 36ba9c2 rebuilt synthesis (the netlist of release 2.0, checksum
-``788b878f5005``) and the whole layout. Its routed DEF is trial 4's, byte for byte.
+``make layout`` with the flow of commit 36ba9c2 rebuilt synthesis (the netlist of release 2.0,
+checksum ``788b878f5005``) and the whole layout in the project's checkout. Its routed DEF is trial
+4's, byte for byte, and the release build from a clean clone rebuilt it again (run release-2.1).
 
 .. list-table:: The project's checks on the routed block of release 2.1
    :header-rows: 1

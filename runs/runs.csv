@@ -28,3 +28,9 @@ layout-12-m5-1.35,layout-11-west floorplan with the new M6/M7 straps; M5 every 1
 layout-12-m5-2.7,layout-11-west floorplan with the new M6/M7 straps; M5 every 2.7 um; sign-off slack/power/ir: setup +32.0 ps hold +14.4 ps IR 1.37 % cell power 62.0 mW,routed,0.0320,0.000,0.0144,51,0,54992
 signoff-06,commit 4b735d4 layout of run layout-13 (RTL 7ec3b74 flow a65cc8c); whole sign-off with --record and release 2.0 goals,signed off,0.0319,0.000,0.0146,73,0,54992
 release-2.0,commit ec7b242 from a clean clone: make signoff (16 of 16 steps; SIGNOFF PASS 29 with lock and record; busiest window 72.9 mW 1.37 %) then signoff run signoff/rxc.toml --release,signed off (release),0.0319,0.000,0.0146,73,0,54992
+hold-01,release 2.0's layout from commit ec7b242 and its tree stage before repair; make hold-record (hold cells by stage and class; slack before repair; estimates against extraction),hold record,0.0319,0.000,0.0146,73,0,54992
+layout-14-trial1,release 2.0's placement; no hold margin before routing on register paths; ports tightened 20 ps; hold buffers after the tree; routed margin 3 ps; 8629 hold cells,routed (trial),not read,0.000,0.0061,122,0,54992
+layout-14-trial2,trial 1 with no cells at endpoints that meet their budget; repair on global routes in the hook; macro margin 10 ps; 4266 hold cells; sign-off slack/power: setup +37.2 ps hold +1.2 ps cell power 57.01 mW,routed (trial),0.0372,0.000,0.0012,85,0,54992
+layout-14-trial3,trial 2 with routed margin 6 ps and exact extraction; 5380 hold cells; sign-off setup +37.4 ps hold +4.0 ps cell power 57.11 mW; review found hold buffers on 535 output ports,routed (trial),0.0374,0.000,0.0040,85,0,54992
+layout-14,trial 4 (commit 36ba9c2): hold buffers for hold repair alone; macro uncertainty cleared; 5733 hold cells; 91691 placed cells,routed,0.0192,0.000,0.0042,82,0,54992
+signoff-07,commit 00d7dff layout of run layout-14; whole sign-off with --record and release 2.1 goals,signed off,0.0192,0.000,0.0042,82,0,54992
