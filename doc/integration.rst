@@ -9,14 +9,130 @@ core on the east edge. Clocks, resets, scan and the management ring use the nort
 and registers are listed in the interface document (rxc interface), and the block's function is
 described in the specification (rxc flit-mode receive checker).
 
-These notes describe release 2.0. Its layout is run layout-13, and run signoff-06 is the sign-off
-command's full run on that layout, which passed with 28 checks. The hand-off views and the timing
-model check are ``make handoff`` and ``make view-check`` on the same layout. Every figure names
-its source. Some figures were read or computed for these notes from the files of run layout-13
-(the routed DEF, the pin order file and the flow's scan chain report) because no run record gives
-them, and they are marked "layout-13". Release 1.1's figures appear only where they are compared
-with release 2.0's. Figures that depend on the SRAM macros' timing or power are estimates, because
+These notes describe release 2.1. It is release 2.0 with its hold repair done again, so the
+sections after the two change lists keep release 2.0's figures wherever release 2.1 leaves them as
+they were (outline, pins, tracks, grid, abstract, resets, scan). Release 2.1's layout is run
+layout-14, and run signoff-07 is the sign-off command's full run on that layout. The hand-off views
+and the timing model check are ``make handoff`` and ``make view-check`` on the same layout. Release
+2.0's layout is run layout-13 and its sign-off run signoff-06. Every figure names its source. Some
+figures were read or computed for these notes from the files of run layout-13 (the routed DEF, the
+pin order file and the flow's scan chain report) because no run record gives them, and they are
+marked "layout-13". Figures that depend on the SRAM macros' timing or power are estimates, because
 the macros have typical views only (section Estimates).
+
+Changes in release 2.1
+======================
+
+Release 2.1 has release 2.0's RTL, netlist, outline, macro placement, pins, abstract, grid,
+placement and clock tree. Only the hold repair changed (specification, Clock tree and hold repair):
+the block now has 5,733 hold cells where release 2.0 had 23,730, and draws less power. A copy of
+release 2.1 takes the place of a release 2.0 copy in the chip's floorplan unchanged. The chip takes
+the new timing models, SPEF, netlist and GDS, and the new power figures.
+
+.. list-table:: Release 2.0 and release 2.1 as the chip sees them
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+     - Source of the release 2.1 figure
+   * - Die, core, pins, pin order file
+     - 189.648 × 301.050 um, 1,487 pins
+     - the same; ``rxc_pins.csv`` byte for byte release 2.0's
+     - ``make handoff``
+   * - LEF abstract, reserved tracks open on M6 and M7
+     - 1,176 and 741 of 1,176 and 741
+     - the same abstract byte for byte; 1,176 and 741 of 1,176 and 741
+     - ``make handoff`` (track check)
+   * - Supply grid and M9 supply pins
+     - grid of release 2.0
+     - unchanged
+     - flow, run layout-14
+   * - Placed cells, of them hold cells
+     - 109,709, 23,730
+     - 91,691, 5,733
+     - sign-off and ``make hold-cell-check``
+   * - ``core_clk`` insertion delay, flops' mean, SS and FF
+     - 251.0, 149.0 ps
+     - 251.7, 149.5 ps
+     - ``make clock-report`` (extracted)
+   * - Output ports' load limit in the models
+     - 92.16 fF on all 872
+     - 92.16 fF on all 872
+     - ``make handoff``
+   * - Hold at the input ports, FF, sign-off
+     - +17.2 ps or more
+     - +15.6 ps or more (``phy_rx_data[55]``)
+     - run signoff-07
+   * - Cell power, whole workload run (power less macro power)
+     - 61.8 mW
+     - 57.5 mW
+     - run signoff-07
+   * - Cell power over the workload's busiest window
+     - 72.9 mW
+     - 67.3 mW
+     - ``signoff/rxc_busy.toml``
+   * - Static IR drop, VDD and VSS
+     - 1.37 % and 1.34 %
+     - 1.36 % and 1.34 %
+     - run signoff-07
+
+The timing models change where the port paths now carry other hold cells. Every compared arc of the
+new models agrees with the routed block within 0.34 ps at both corners (``make view-check``). Hold
+buffers drive no output port, so each output keeps the load limit of release 2.0. The input ports'
+hold requirements in the models moved by a few picoseconds either way, and every input port meets
+hold at FF with the specification's 10 ps floor on the sign-off extraction. The table gives the arcs
+that the check picks in each release, as in section Timing models below. The west inputs carry fewer
+hold cells, so they need 2.5 ps more hold at the pin at FF and 14.8 ps more at SS, where the chip's
+insertion delay leaves far more room.
+
+.. list-table:: Port arcs of the routed block, slack in ps (``make view-check``)
+   :header-rows: 1
+   :widths: 28 10 15 15 16 16
+
+   * - Arc
+     - Check
+     - SS, 2.0
+     - SS, 2.1
+     - FF, 2.0
+     - FF, 2.1
+   * - west, worst by hold
+     - hold
+     - −137.57
+     - −152.35
+     - −102.01
+     - −104.50
+   * - west, median by setup
+     - setup
+     - 648.34
+     - 652.70
+     - 654.97
+     - 660.15
+   * - south output
+     - setup
+     - −57.42
+     - −54.87
+     - 104.96
+     - 106.93
+   * - east output
+     - setup
+     - −106.84
+     - −108.09
+     - 150.45
+     - 146.63
+   * - north ring input
+     - hold
+     - 27.03
+     - 25.73
+     - 5.26
+     - 7.06
+   * - north ring output
+     - setup
+     - 1,216.32
+     - 1,213.24
+     - 1,301.14
+     - 1,299.71
 
 Changes in release 2.0
 ======================
@@ -431,13 +547,14 @@ Insertion delay
 ---------------
 
 The clock report (``make clock-report`` with ``CLOCK_EXTRACT=1``) measured the ``core_clk``
-figures on the layout of run layout-13 with extracted parasitics. They are the mid-point of the
+figures on the layout of run layout-14 with extracted parasitics. They are the mid-point of the
 early and late arrival after the clock pin. The macro clock pins load the tree through their
 typical views, so the figures are estimates. The report covers ``core_clk`` only. The ``ring_clk``
 column is the sign-off command's mean arrival at the 95 ring port registers, which all lie within
-0.8 ps of it (run signoff-06).
+0.9 ps of it (run signoff-07). Release 2.1 has release 2.0's tree, so the figures moved by under
+1 ps from release 2.0's (251.0, 149.0, 78.6 and 44.7 ps).
 
-.. list-table:: Clock arrival after the clock pin (ps; layout-13 and signoff-06, estimates)
+.. list-table:: Clock arrival after the clock pin (ps; layout-14 and signoff-07, estimates)
    :header-rows: 1
    :widths: 10 22 26 20 22
 
@@ -447,33 +564,33 @@ column is the sign-off command's mean arrival at the 95 ring port registers, whi
      - Macro clock pins, furthest off the flops' mean
      - ``ring_clk`` port registers, mean
    * - SS
-     - 251.0
-     - 250.2, 10.4
-     - 6.1
-     - 78.6
+     - 251.7
+     - 250.8, 12.0
+     - 6.9
+     - 79.4
    * - FF
-     - 149.0
-     - 149.4, 8.8
-     - 4.0
-     - 44.7
+     - 149.5
+     - 149.7, 9.0
+     - 3.9
+     - 45.1
 
 The port budgets are counted from the mean clock arrival at the block's registers. The constraints
 take the port delays from the register clock pin nearest that mean, using ``at_mean_arrival`` from
 the sign-off tools' SDC procedures, and the chip's timer needs the same procedure to read them. The
 block keeps every port register and macro clock pin within 30 ps of the flops' mean (clock report),
-and the sign-off command's clocks check passes (run signoff-06). That check takes its own mean over
-the 2,431 ``core_clk`` port registers, 260.1 ps at SS and 164.2 ps at FF, and finds every one of
-them within 13.0 ps (SS) and 9.4 ps (FF) of it.
+and the sign-off command's clocks check passes (run signoff-07). That check takes its own mean over
+the 2,431 ``core_clk`` port registers, 261.3 ps at SS and 165.2 ps at FF, and finds every one of
+them within 14.2 ps (SS) and 9.8 ps (FF) of it.
 
 The chip's tree must therefore bring ``core_clk`` to each copy's pin earlier, by the block's
-insertion delay, than to the registers on the other side of the block's ports. That is 251.0 ps at
-SS and 149.0 ps at FF, 39.7 ps and 19.1 ps less than in release 1.1, and ``ring_clk`` is handled the
-same way. Any amount by which the chip's tree misses this counts against the chip's share of the
-port budgets. Of the functional inputs, the west inputs leave the least room for hold. Every input
-port meets hold at FF by 17.3 ps or more with a minimum input delay of 0 (``scan_in[2]``), and the
-west inputs by 19.7 ps or more (``phy_rx_data[262]``), on the extracted block
-(``make routed-timing`` on run layout-13). A flat check at the top that reads a few picoseconds
-worse than the block alone therefore still passes. If the block's registers see the clock later than
+insertion delay, than to the registers on the other side of the block's ports. That is 251.7 ps at
+SS and 149.5 ps at FF, and ``ring_clk`` is handled the same way. Any amount by which the chip's tree
+misses this counts against the chip's share of the port budgets. Of the functional inputs, the west
+inputs leave the least room for hold. Every input port meets hold at FF by 15.6 ps or more with a
+minimum input delay of 0 on the sign-off extraction (``phy_rx_data[55]``, run signoff-07), and by
+18.2 ps or more on the flow's (``make routed-timing`` on run layout-14). Release 2.0 had 17.2 and
+17.3 ps. A flat check at the top that reads a few picoseconds worse than the block alone therefore
+still passes. If the block's registers see the clock later than
 the PHY's registers, the PHY's minimum clock-to-output and wire delay must cover the difference. The
 Liberty views time every port against the clock pin and include the insertion delay, but the chip's
 tree builder must be given the figures above as the pin's insertion delay.
@@ -513,8 +630,8 @@ and 5 fF on every output.
 
 The budgets of the scan ports and of ``ring_node_id`` are in their own sections below. Every south
 and east port goes straight to or from a flop, and no combinational path runs from an input to an
-output. The sign-off run met setup with +31.9 ps at SS in functional mode and hold with +14.6 ps at
-FF, both on internal paths (run signoff-06).
+output. The sign-off run met setup with +19.2 ps at SS in functional mode and hold with +4.2 ps at
+FF, both on internal paths (run signoff-07; release 2.0: +31.9 and +14.6 ps).
 
 Resets and link bring-up
 ========================
@@ -655,10 +772,10 @@ shift budgets split the period evenly, with 5.0 ns for the chip and 5.0 ns for t
 The chip's half covers its scan routing, which can cross much of the die to the next block on the
 chain. The minimum delay of 0 means the block holds its first flop against data that changes at the
 clock edge. In shift mode the functional ports keep their functional budgets, and the sign-off run
-met shift setup with +4.71 ns at SS (run signoff-06). In functional mode ``scan_en`` is held at 0,
+met shift setup with +4.75 ns at SS (run signoff-07). In functional mode ``scan_en`` is held at 0,
 so ``scan_in`` carries no function there, but the timer still checks hold at the first flop of each
-chain (17.3 ps or more at FF, ``make routed-timing`` on run layout-13). The project's scan shift
-check passes on the layout of run layout-13 (``make scan-shift``), with 1,368 shift cycles through
+chain (20.4 ps or more at FF, ``make routed-timing`` on run layout-14). The project's scan shift
+check passes on the layout of run layout-14 (``make scan-shift``), with 1,368 shift cycles through
 all 17 chains and no mismatch.
 
 Ring node identifier
@@ -695,15 +812,27 @@ Power grid).
      - VDD
      - VSS
      - Limit
-   * - sign-off, workload activity over the whole run, 165.5 mW (run signoff-06)
+   * - sign-off, workload activity over the whole run, 161.2 mW (run signoff-07)
+     - 9.55 mV (1.36 %)
+     - 9.38 mV (1.34 %)
+     - 3 % (21 mV)
+   * - sign-off over the workload's full-rate window, 150 to 4,150 ns, 171.2 mW (run release-2.1)
+     - 9.58 mV (1.37 %)
+     - 9.42 mV (1.35 %)
+     - 3 % (21 mV)
+   * - project's own review, the timer's default activity (``make ir-review`` on run layout-14)
+     - 61.1 mV (8.72 %)
+     - 60.3 mV (8.61 %)
+     - none, used to find hot spots
+   * - release 2.0, sign-off, whole run, 165.5 mW (run signoff-06)
      - 9.56 mV (1.37 %)
      - 9.39 mV (1.34 %)
      - 3 % (21 mV)
-   * - sign-off over the workload's full-rate window, 150 to 4,150 ns, 176.8 mW (run release-2.0)
+   * - release 2.0, sign-off over the window, 176.8 mW (run release-2.0)
      - 9.59 mV (1.37 %)
      - 9.43 mV (1.35 %)
      - 3 % (21 mV)
-   * - project's own review, the timer's default activity (``make ir-review`` on run layout-13)
+   * - release 2.0, project's own review (``make ir-review`` on run layout-13)
      - 57.8 mV (8.26 %)
      - 60.1 mV (8.59 %)
      - none, used to find hot spots
@@ -724,18 +853,21 @@ The sign-off analysis runs at the typical corner with 3 mW in each macro (42 mW 
 cells' power from the workload run, and it feeds each rail at every one of the block's 31 M9 straps.
 The figure is only the block's own drop, and the drop in the chip's grid down to the M9 straps
 comes on top of it. The worst drop lies at the data buffer's register files, at (81.2, 108.9) um on
-VDD and (89.7, 142.1) um on VSS. Of the 165.5 mW, the macros take 103.7 mW and the cells 61.8 mW,
-against 75.7 mW of cell power in release 1.1 (run signoff-05).
+VDD and (89.7, 142.1) um on VSS. Of release 2.1's 161.2 mW, the macros take 103.7 mW and the cells
+57.5 mW, against 61.8 mW in release 2.0 (run signoff-06) and 75.7 mW in release 1.1 (run
+signoff-05). The hold cells take 1.37 mW of the 57.5 mW, against 5.72 mW in release 2.0.
 
 The window run (``signoff/rxc_busy.toml``) counts only the workload's full-rate stream, a valid
 512-bit beat in every cycle with random payload, and is the block's busiest sustained case
-(specification, Power grid). On the layout of release 2.0 it reads 176.8 mW, of which 72.9 mW in
-the cells, and 9.59 mV (1.37 %) of drop on VDD and 9.43 mV (1.35 %) on VSS (run release-2.0,
-estimate).
+(specification, Power grid). On the layout of release 2.1 it reads 171.2 mW, of which 67.3 mW in
+the cells, and 9.58 mV (1.37 %) of drop on VDD and 9.42 mV (1.35 %) on VSS (run release-2.1,
+estimate). Release 2.0 read 176.8 mW, 72.9 mW in the cells, and 1.37 % and 1.35 % (run
+release-2.0).
 
 The review rows are a probe with the timer's default activity, which is much busier than the
-workload. On release 2.0 it reads more than twice the drop of release 1.1, with the worst point in
-the west logic at about (54.4, 93.7) um, and its own power figure is 452 mW (396 mW on release 1.1).
+workload. On release 2.1 it reads 8.72 % and 8.61 % with its own power figure of 457 mW, against
+8.26 % and 8.59 % and 452 mW on release 2.0. On release 2.0 it read more than twice the drop of
+release 1.1 (396 mW), with the worst point in the west logic at about (54.4, 93.7) um.
 
 Reserved tracks
 ===============

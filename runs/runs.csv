@@ -34,3 +34,4 @@ layout-14-trial2,trial 1 with no cells at endpoints that meet their budget; repa
 layout-14-trial3,trial 2 with routed margin 6 ps and exact extraction; 5380 hold cells; sign-off setup +37.4 ps hold +4.0 ps cell power 57.11 mW; review found hold buffers on 535 output ports,routed (trial),0.0374,0.000,0.0040,85,0,54992
 layout-14,trial 4 (commit 36ba9c2): hold buffers for hold repair alone; macro uncertainty cleared; 5733 hold cells; 91691 placed cells,routed,0.0192,0.000,0.0042,82,0,54992
 signoff-07,commit 00d7dff layout of run layout-14; whole sign-off with --record and release 2.1 goals,signed off,0.0192,0.000,0.0042,82,0,54992
+release-2.1,commit 00d7dff from a clean clone: make signoff (19 of 19 steps; SIGNOFF PASS 29 with lock and record; busiest window 67.3 mW 1.37 %) then signoff run signoff/rxc.toml --release,signed off (release),0.0192,0.000,0.0042,82,0,54992
