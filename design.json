@@ -72,7 +72,8 @@
       "+test=ringreset",
       "+test=ring",
       "+test=ecrc",
-      "+test=guards"
+      "+test=guards",
+      "+test=meets"
     ]
   },
   "spec": "doc/specification.rst",

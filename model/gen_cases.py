@@ -13,12 +13,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rxc_flit as fmt
 from rxc_crc import ecrc_digest
 from rxc_flit import CLASS_P, CLASS_NP, CLASS_CPL, make_tlp
-from rxc_model import ADVERTISED, GenError, RELEASE_SURELY_APPLIED, GATE_RELEASE, RANK_FLIT
-from rxc_scenario import (Scenario, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
+from rxc_model import (ADVERTISED, GenError, RELEASE_SURELY_APPLIED, GATE_RELEASE, RANK_FLIT, RANK_QUEUE,
+                       RANK_FULL_DROP)
+from rxc_scenario import (Scenario, RING_PHASES, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
                           READY_RANDOM, READY_PERIODIC, READY_PATTERN, PORT_DATA, PORT_HEADER, PORT_MESSAGE,
                           FIGURE_RATE_START, FIGURE_RATE_STOP, FIGURE_DRAIN_START, FIGURE_DRAIN_STOP, FIGURE_LATENCY,
                           RING_BLOCKING, RING_ERROR_ALLOWED, RING_NO_RESPONSE, RING_RESPONSE_OPTIONAL, RING_TWICE,
-                          RING_AFTER_WRITE, RING_READ, RING_WRITE, OP_RING_TRAFFIC,
+                          RING_AFTER_WRITE, RING_LANDING, RING_READ, RING_WRITE, OP_RING_TRAFFIC,
                           OP_CREDIT_DEADLINE, OP_OWNED, OP_AHEAD)
 
 GENERATOR_COMMAND = "python3 model/gen_cases.py"
@@ -2749,6 +2750,245 @@ def drop_at_gate(scenario):
         settle_credits(scenario)
 
 
+# Meets run: header queue events and ECRC Check Enable writes that meet other requests in one cycle
+
+READ_OUT = "read-out"
+FULL_DROP = "full-drop"
+BOTH = "both"
+HEAD_LEAD = 24
+QUEUE_EXTRA_P = 72
+QUEUE_HEADS = 16
+
+# Core cycles from a ring write posted at the aligned phase to the first cycle in which its value applies. The
+# documents give no figure for it. It was measured on the RTL, and the header log probe of every case checks it.
+RING_WRITE_LANDING = 16
+PROBE_AHEAD = 3
+
+
+def run_meets(scenario):
+    start(scenario, control_value(max_payload=2, vc1=True, tc_map=0xF0), cap_control=MULTIPLE_HEADER_ENABLE)
+    scenario.write(0x114, 0)
+    scenario.set_ready(READY_DATA, READY_HIGH)
+
+    queue_meets(scenario)
+    enable_meets(scenario)
+    scenario.check_status()
+    scenario.end()
+
+
+def no_data_tlp(scenario, free):
+    """A TLP without data of a class and VC that the partner still holds credits for."""
+    rng = scenario.rng
+    tc_map = scenario.model.tc_map()
+    pairs = [pair for pair, (header, _) in sorted(free.items()) if header >= 1]
+    if not pairs:
+        raise GenError("the partner holds no credits for another TLP")
+    vc, tlp_class = rng.choices(pairs, weights=[free[pair][0] for pair in pairs])[0]
+    tlp_type = rng.choice([kind for kind in CLASS_TYPES[tlp_class][0] if kind not in fmt.CONFIG_TYPES])
+    tc = rng.choice([tc for tc in range(8) if (tc_map >> tc) & 1 == vc])
+    free[(vc, tlp_class)][0] -= 1
+    return make_tlp(rng, tlp_type, length=rng.randrange(1, 1024), tc=tc)
+
+
+def held_free(scenario):
+    return {(vc, tlp_class): list(scenario.model.credits_available(vc, tlp_class))
+            for vc in (0, 1) for tlp_class in (CLASS_P, CLASS_NP, CLASS_CPL)}
+
+
+def local_poisoned(rng):
+    """A posted write terminated at this port with one poisoned DW, so its read-out is a non-fatal error."""
+    return make_tlp(rng, 0x74, length=1, poisoned=True)
+
+
+def meet_case(scenario, staged, events, variant, free):
+    """One core cycle E in which one to four malformed TLPs from the parser meet the header queue's read-out, its
+    full-drop or both, and the DLPE of a flit with a reserved Flit Usage, behind a staging queue that holds staged
+    entries at the start of E. Beat 2 of a payload flit holds the malformed TLPs of E and beat 1 fills the staging
+    queue in E - 1. A full-drop comes a cycle after the write cycle with a drop, so the TLP whose descriptor the full
+    queue drops ends in beat 1. The staging queue takes four entries in E - 1 only from empty, so with a drop in
+    beat 1 the fourth staged entry is a full-drop in E - 1, from a dropped TLP in beat 0."""
+    rng = scenario.rng
+    model = scenario.model
+    drop = variant in (FULL_DROP, BOTH)
+    read_out = variant in (READ_OUT, BOTH)
+    beat_zero = []
+    beat_one = [make_tlp(rng, 0x02) for _ in range(staged)]
+    if drop:
+        if staged == 4:
+            beat_zero = [no_data_tlp(scenario, free)]
+            beat_one = beat_one[:3]
+        beat_one.append(no_data_tlp(scenario, free))
+    body = fill(beat_zero, 16) + fill(beat_one, 16) + fill([make_tlp(rng, 0x02) for _ in range(events)], 16) + [0] * 11
+
+    scenario.phase()
+    scenario.message_ready(1)
+    model.staging_trace = []
+    if read_out and not drop:
+        send_tlps(scenario, [local_poisoned(rng)])
+    elif model.queue_room:
+        packer = fmt.Packer()
+        packer.add(no_data_tlp(scenario, free))
+        for body_refill in packer.take():
+            scenario.send(scenario.payload_flit(body_refill))
+    scenario.wait(HEAD_LEAD)
+
+    # Beat 2 passes the verdict gate in cycle 11 and its parser events come in cycle 15, as does the DLPE of the
+    # reserved flit whose beat 3 is at the pins in cycle 11.
+    base = scenario.now
+    met = base + 2 + GATE_RELEASE + 4
+    scenario.send(scenario.payload_flit(body))
+    reserved = fmt.flit_bytes(fmt.random_body(rng), fmt.USAGE_RESERVED, scenario.sequence, rng=rng)
+    scenario.send(reserved, gap_mask=1, gap_length=(2 + GATE_RELEASE) - (4 + 3))
+    if read_out:
+        scenario.wait_until(met - 2)
+        scenario.header_pulse(1)
+    scenario.quiet()
+    scenario.message_ready(0)
+
+    ranks = list(range(events)) + [RANK_QUEUE] * read_out + [RANK_FULL_DROP] * drop + [RANK_FLIT]
+    entries = [entry for entry in model.staging_trace if RANK_FLIT in entry[2]]
+    assert len(entries) == 1 and entries[0][1:3] == (staged, ranks), \
+        "meet %d/%d/%s: staging %s" % (staged, events, variant, model.staging_trace)
+    if drop:
+        assert model.queue_room == int(read_out), model.queue_room
+
+    for offset in (0x104, 0x110, 0x138):
+        scenario.read(offset)
+    while model.log:
+        scenario.read(0x118)
+        scenario.read(0x11C)
+        scenario.read(0x120)
+        scenario.write(0x104, 1 << model.log[0][1])
+    scenario.clear_errors()
+    scenario.quiet()
+
+
+def queue_meets(scenario):
+    """The header queue's read-out and full-drop events, each and both, in the cycle of one to four parser events and
+    a DLPE, with the staging queue at 0, 2, 3 and 4 entries. sw_hdr_ready stays low, so that a descriptor leaves in
+    exactly the cycle two after a one-cycle ready. For the full-drop the partner fills the queue to its 256 entries
+    with credits that the core releases without owning them, the oldest 16 entries being poisoned for the cases with
+    both events, and the queue stays full from case to case."""
+    rng = scenario.rng
+    model = scenario.model
+    scenario.set_ready(READY_HEADER, READY_LOW)
+    model.hold_queue()
+    free = held_free(scenario)
+    for staged in (0, 2, 3, 4):
+        for events in (1, 2, 3, 4):
+            meet_case(scenario, staged, events, READ_OUT, free)
+
+    scenario.phase()
+    for vc in (0, 1):
+        scenario.release_all(vc, CLASS_P, QUEUE_EXTRA_P, 0)
+    scenario.quiet()
+    free = held_free(scenario)
+    tlps = [credited_tlp(scenario, free, None, poisoned=True, length=1) for _ in range(QUEUE_HEADS)]
+    tlps += [no_data_tlp(scenario, free) for _ in range(model.queue_room - QUEUE_HEADS)]
+    packer = fmt.Packer()
+    for tlp in tlps:
+        packer.add(tlp)
+    send_bodies(scenario, packer.take())
+    scenario.quiet()
+    assert model.queue_room == 0 and len(model.queue_held) == 256
+
+    for variant in (FULL_DROP, BOTH):
+        for staged in (0, 2, 3, 4):
+            for events in (1, 2, 3, 4):
+                meet_case(scenario, staged, events, variant, free)
+
+    scenario.phase()
+    scenario.release_headers()
+    scenario.quiet()
+    scenario.drain_messages()
+    scenario.check_status()
+    scenario.clear_errors()
+    scenario.return_consumed()
+    scenario.quiet()
+
+
+ENABLE_TLP_FIRST = 40
+ENABLE_TLP_LAST = fmt.TLP_DWORDS + 5
+
+
+def enable_case(scenario, enable, position, probe_gap=True):
+    """ECRC Check Enable set (enable 1) or cleared (0) by a write that lands position cycles after the start of a
+    checked posted write with a bad digest is served at its header slot. The TLP starts at DW 40 of one flit, in
+    beat 2, and ends in beat 0 of the next, so its beats pass the verdict gate in cycles 0 to 2, its descriptor is
+    written in cycle 6 and its ECRC result reaches the header queue in cycle 9. The same write clears Multiple
+    Header Recording Enable while the header queue shows a poisoned descriptor in the three cycles before the
+    landing and the three after it, so the header log's entry count shows where the write took effect. With
+    probe_gap false the read-outs run through the landing cycle itself instead."""
+    rng = scenario.rng
+    model = scenario.model
+    scenario.phase()
+    scenario.write(0x118, (ECRC_CHECK_ENABLE if not enable else 0) | MULTIPLE_HEADER_ENABLE)
+    scenario.set_ready(READY_HEADER, READY_LOW)
+    model.hold_queue()
+    send_tlps(scenario, [local_poisoned(rng) for _ in range(2 * PROBE_AHEAD)])
+    scenario.quiet()
+
+    size = ENABLE_TLP_LAST - ENABLE_TLP_FIRST + 1
+    tlp = make_tlp(rng, 0x74, length=size - 5, ts=1, digest=BAD)
+    stream = [0] * ENABLE_TLP_FIRST + tlp
+    bodies = [fill([stream[:fmt.TLP_DWORDS]]), fill([stream[fmt.TLP_DWORDS:]])]
+    start_beat = beat_number(ENABLE_TLP_FIRST)
+    last_beat = beat_number(ENABLE_TLP_LAST) - start_beat
+    served = start_beat + GATE_RELEASE
+
+    scenario.align()
+    post = max(0, position + served - RING_WRITE_LANDING)
+    post = -(-post // RING_PHASES) * RING_PHASES
+    send = post + RING_WRITE_LANDING - position - served
+    landing = post + RING_WRITE_LANDING
+    probe = landing - PROBE_AHEAD - 2
+    release = send + served + last_beat + 20
+    if probe_gap:
+        pulses = [(probe, 2), (probe + PROBE_AHEAD + 1, 2)]
+    else:
+        pulses = [(probe, 3)]
+    steps = sorted([(post, 0), (send, 1), (release, 4)] + pulses)
+    for time, step in steps:
+        scenario.wait_until(time)
+        if step == 0:
+            scenario.write_during(0x118, (ECRC_CHECK_ENABLE if enable else 0), RING_WRITE_LANDING)
+        elif step == 1:
+            send_bodies(scenario, bodies)
+        elif step == 2:
+            scenario.header_pulse(PROBE_AHEAD)
+        elif step == 3:
+            scenario.header_pulse(2 * PROBE_AHEAD)
+        else:
+            scenario.release_headers()
+    scenario.quiet()
+    checked = model.header_expected[-1][0] >> 4 & 1
+    assert checked == (enable if position <= 0 else 1 - enable), (enable, position, checked)
+
+    extra = ((position - PROBE_AHEAD) & 0xFF) | (last_beat << 8) | ((last_beat + 7) << 16) | (int(probe_gap) << 24)
+    scenario.ring_access(scenario.ring_header(RING_READ, 0x138), 0, model.read(0x138), RING_BLOCKING | RING_LANDING,
+                         extra)
+    for offset in (0x104, 0x110, 0x118):
+        scenario.read(offset)
+    scenario.drain_messages()
+
+    # Every probe entry is removed even where the log holds more than the model, so that the next case starts empty.
+    for _ in range(2 * PROBE_AHEAD):
+        scenario.write(0x104, 1 << 12)
+    scenario.clear_errors()
+    scenario.return_consumed()
+    scenario.quiet()
+
+
+def enable_meets(scenario):
+    """A write of ECRC Check Enable, set and cleared, landing in every cycle from the one before a checked TLP's start
+    is served to the one after its ECRC result, so in each of its beats at the verdict gate and in the cycle of its
+    verdict."""
+    for enable in (1, 0):
+        for position in range(-1, 11):
+            enable_case(scenario, enable, position)
+    enable_case(scenario, 1, 4, probe_gap=False)
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "small": (run_small, 15),
@@ -2761,6 +3001,7 @@ RUNS = {
     "ring": (run_ring, 81),
     "ecrc": (run_ecrc, 91),
     "guards": (run_guards, 101),
+    "meets": (run_meets, 111),
 }
 
 

@@ -61,6 +61,9 @@ PACKING_EVENT = 3
 HEADER_SLOTS = 4
 STAGING_ENTRIES = 4
 HEADER_QUEUE_ENTRIES = 256
+READY_LATENCY = 2
+# A held descriptor is sure to be in the reorder buffer with its ECRC result this many cycles after its write
+HELD_SETTLE = 8
 
 # Staging order inside one cycle: parser slots 0 to 3, then these
 RANK_QUEUE = 4
@@ -145,8 +148,10 @@ class Model:
         self.clock_epoch = 0
         self.pending_messages = set()
         self.queue_room = None
-        self.queue_held_errors = []
+        self.queue_held = []
+        self.queue_frees = []
         self.queue_dropped = 0
+        self.timed_config = []
         self.link_up = False
         self.kept_count = 0
         self.consumed_before = {(vc, tlp_class): [0, 0] for vc in (0, 1) for tlp_class in ADVERTISED}
@@ -163,6 +168,13 @@ class Model:
     def restart_clock(self):
         """The scenario counts cycles from a new origin: settle the log and forget cycle numbers."""
         self.settle_log()
+        if self.timed_config:
+            _, self.ecrc_enable, self.multi_header_enable = self.timed_config[-1]
+            self.timed_config = []
+        if self.queue_frees:
+            self.queue_room += len(self.queue_frees)
+            self.queue_frees = []
+        self.queue_held = [(error, float("-inf"), checked) for error, _, checked in self.queue_held]
         self._restart_timing()
         self.clock_epoch += 1
 
@@ -292,6 +304,8 @@ class Model:
                 starts[half] += 1
                 self.open_tlp = self._start_tlp(dword, flit, position, time)
                 self._serve_start(self.open_tlp)
+                if self.timed_config:
+                    self._decode_enable(self.open_tlp)
                 flit_tlps.append(self.open_tlp)
             tlp = self.open_tlp
             index = len(tlp.dwords)
@@ -358,6 +372,13 @@ class Model:
             beat["waiting"] = rank - room + 1
         else:
             tlp.plan = None
+
+    def _decode_enable(self, tlp):
+        """With a write of ECRC Check Enable landing at a known cycle, the TLP takes the value of the cycle in which
+        its start is served."""
+        if tlp.plan is None:
+            raise GenError("a start that the parser drops while ECRC Check Enable changes")
+        tlp.checked = tlp.fields["ts"] == 1 and bool(self._config_at(tlp.plan[0])[0])
 
     def _lane_time(self, tlp):
         """(cycle, lane) of a TLP's descriptor write or error report. It leaves on its own slot's lane when its
@@ -474,9 +495,12 @@ class Model:
                  | (data_dword << 25) | (int(tlp.routed) << 31))
         for index, dword in enumerate(self._header(tlp)):
             value |= dword << (32 + 32 * index)
-        if self.queue_room is not None:
+        held = self.queue_room is not None
+        if held:
             if tlp.optional:
                 raise GenError("a flit that breaks the packing rule while the header queue fills")
+            written = self._lane_time(tlp)[0]
+            self._take_frees(written)
             if self.queue_room == 0:
                 self._full_drop(tlp)
                 return
@@ -491,11 +515,9 @@ class Model:
             error = (UNC_ECRC, self._header(tlp), tlp.routed)
         elif poisoned:
             error = (UNC_POISONED, self._header(tlp), tlp.routed)
-        if error is None:
-            return
-        if self.queue_room is not None:
-            self.queue_held_errors.append(error)
-        else:
+        if held:
+            self.queue_held.append((error, written, tlp.checked))
+        elif error is not None:
             self.unc_error(*error, "queue")
 
     # Header queue held by the switch core
@@ -504,15 +526,55 @@ class Model:
         """sw_hdr_ready goes low while the header queue is empty: from here every descriptor stays, and the
         queue drops the ones that find all its entries taken."""
         self.queue_room = HEADER_QUEUE_ENTRIES
-        self.queue_held_errors = []
+        self.queue_held = []
+        self.queue_frees = []
 
     def release_queue(self):
         """sw_hdr_ready rises: the held descriptors leave in order, and their read-out errors come now."""
         self.queue_room = None
-        errors = self.queue_held_errors
-        self.queue_held_errors = []
-        for bit, header, routed in errors:
-            self.unc_error(bit, header, routed, "queue")
+        held = self.queue_held
+        self.queue_held = []
+        self.queue_frees = []
+        for error, _, _ in held:
+            if error is not None:
+                self.unc_error(*error, "queue")
+
+    def _read_out(self, shown):
+        """The oldest held descriptor is on sw_hdr in cycle shown. Its read-out error comes in that cycle, and its entry
+        counts as free for writes after that cycle."""
+        if not self.queue_held:
+            raise GenError("sw_hdr_ready rises while the header queue holds nothing")
+        error, written, _ = self.queue_held.pop(0)
+        if written + HELD_SETTLE > shown:
+            raise GenError("a descriptor leaves %d cycles after its write" % (shown - written))
+        self.queue_frees.append(shown)
+        if error is not None:
+            self.unc_error(*error, "queue", (shown, RANK_QUEUE))
+
+    def queue_pulse(self, cycle, count):
+        """sw_hdr_ready is 1 for count cycles from cycle on while the queue is held: the oldest descriptors leave one a
+        cycle, each two cycles after its ready."""
+        for index in range(count):
+            self._read_out(cycle + READY_LATENCY + index)
+
+    def release_queue_at(self, cycle):
+        """sw_hdr_ready rises in cycle and stays 1: every held descriptor leaves one a cycle from two cycles later,
+        with its read-out error in that cycle."""
+        shown = cycle + READY_LATENCY
+        while self.queue_held:
+            self._read_out(shown)
+            shown += 1
+        self.queue_room = None
+        self.queue_frees = []
+
+    def _take_frees(self, cycle):
+        """Entries freed by read-outs before a write's cycle count for it. A write in the very cycle of the read-out that
+        frees the only entry is left out, since the documents give no order for that pair."""
+        for free in [free for free in self.queue_frees if free < cycle]:
+            self.queue_frees.remove(free)
+            self.queue_room += 1
+        if self.queue_room == 0 and cycle in self.queue_frees:
+            raise GenError("a descriptor write in the cycle in which a read-out frees the full queue")
 
     def _full_drop(self, tlp):
         """The full queue drops the descriptor of a TLP that passed the credit check, so its credits stay
@@ -605,6 +667,20 @@ class Model:
                 raise GenError("header log order depends on the timing of %s" % sorted(sources))
         self.log_events.append((when, len(self.log_events), list(header), bit))
 
+    def write_at(self, cycle, offset, value):
+        """A write to the AER capabilities and control register whose value applies from cycle on. The ring
+        delivers it while traffic runs, so it lands inside a phase."""
+        assert offset & 0xFFC == REG_CAP_CONTROL
+        self.timed_config.append((cycle, (value >> 8) & 1, (value >> 10) & 1))
+
+    def _config_at(self, cycle):
+        """(ECRC Check Enable, Multiple Header Recording Enable) in a cycle of the current clock."""
+        values = (self.ecrc_enable, self.multi_header_enable)
+        for change, ecrc_enable, multi_header_enable in self.timed_config:
+            if change <= cycle:
+                values = (ecrc_enable, multi_header_enable)
+        return values
+
     def settle_log(self):
         """Enter the recorded events into the log. Events of known cycles pass the four-entry staging queue
         cycle by cycle, in staging order inside a cycle. The room of a cycle counts the entries held at its
@@ -618,7 +694,8 @@ class Model:
             group = list(group)
             if last_cycle is not None:
                 stage = max(0, stage - (cycle - last_cycle - 1))
-            if self.multi_header_enable:
+            multi_header_enable = self._config_at(cycle)[1]
+            if multi_header_enable:
                 room = min(STAGING_ENTRIES - stage, LOG_ENTRIES - len(self.log))
             else:
                 room = 0 if self.log else 1
@@ -626,13 +703,15 @@ class Model:
             for _, _, header, bit in taken:
                 self.log.append((header, bit))
             self.staging_trace.append((cycle, stage, [event[0][1] for event in group], len(taken)))
-            if len(taken) < len(group) and self.multi_header_enable:
+            if len(taken) < len(group) and multi_header_enable:
                 self.cor_error(COR_LOG_OVERFLOW, "log", (cycle + 1, 0))
             stage = stage + len(taken) - (1 if stage else 0)
             last_cycle = cycle
         for when, _, header, bit in events:
             if when is not None:
                 continue
+            if self.timed_config:
+                raise GenError("an event of unknown cycle while the header log's enable changes")
             if not self.multi_header_enable:
                 if not self.log:
                     self.log.append((header, bit))

@@ -25,6 +25,7 @@ OP_CREDIT_DEADLINE = 17
 OP_GAPLESS = 18
 OP_OWNED = 19
 OP_AHEAD = 20
+OP_ALIGN = 21
 
 READY_DATA = 1
 READY_HEADER = 2
@@ -55,12 +56,16 @@ RING_TWICE = 1 << 8
 RING_REMEMBER = 1 << 9
 RING_MULTIPLE = 1 << 10
 RING_AFTER_WRITE = 1 << 11
+RING_LANDING = 1 << 12
 
 RING_READ = 0
 RING_WRITE = 1
 
 NODE_ID = 9
 REQUESTER_ID = 3
+
+# The bench's ring clock returns to the same phase against the core clock every five core cycles.
+RING_PHASES = 5
 
 MAX_BEATS = 8192
 MAX_COMMANDS = 8192
@@ -286,6 +291,32 @@ class Scenario:
     def gapless(self, port, target):
         return self.command(OP_GAPLESS, port, target)
 
+    def header_pulse(self, count):
+        """sw_hdr_ready is 1 for count cycles from now while the header queue is held, and every one of them must bring a
+        descriptor two cycles later."""
+        assert self.header_cap is not None
+        self.model.queue_pulse(self.now, count)
+        self.header_cap += count
+        self.gapless(PORT_HEADER, self.header_cap)
+        self.command(OP_READY, READY_HEADER, READY_HIGH)
+        self.wait(count)
+        self.command(OP_READY, READY_HEADER, READY_LOW)
+
+    def release_headers(self):
+        """sw_hdr_ready rises now and stays 1, and the held descriptors leave one a cycle."""
+        self.model.release_queue_at(self.now)
+        self.header_cap = None
+        self.gapless(PORT_HEADER, len(self.model.header_expected))
+        self.command(OP_READY, READY_HEADER, READY_HIGH)
+
+    def align(self, residue=0):
+        """Wait for one phase of the ring clock against the core clock, and count cycles from there."""
+        self.command(OP_ALIGN, residue, RING_PHASES)
+        self.model.settle_releases()
+        self.now = 0
+        self.west_free = 0
+        self.model.restart_clock()
+
     # Ring
 
     def ring_header(self, kind, offset, destination=NODE_ID, source=REQUESTER_ID, tag=None):
@@ -319,6 +350,11 @@ class Scenario:
         if model:
             self.model.write(offset, value)
         self.ring_access(self.ring_header(RING_WRITE, offset), value, 0, flags)
+
+    def write_during(self, offset, value, landing):
+        """A ring write posted now, with the traffic running on; its value applies landing cycles later."""
+        self.model.write_at(self.now + landing, offset, value)
+        self.ring_access(self.ring_header(RING_WRITE, offset), value, 0, 0)
 
     def ring_wait(self):
         self.command(OP_RING_WAIT)

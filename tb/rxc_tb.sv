@@ -42,6 +42,7 @@ module rxc_tb;
   localparam logic [7:0] OP_GAPLESS = 8'd18;
   localparam logic [7:0] OP_OWNED = 8'd19;
   localparam logic [7:0] OP_AHEAD = 8'd20;
+  localparam logic [7:0] OP_ALIGN = 8'd21;
 
   // Clocks and resets
 
@@ -347,7 +348,7 @@ module rxc_tb;
 
   // Sequencer state
 
-  typedef enum int {RUN, QUIET_WAIT, QUIET_IDLE, RING_HOLD, DRAIN_HOLD, DONE} sequencer_state_t;
+  typedef enum int {RUN, QUIET_WAIT, QUIET_IDLE, RING_HOLD, DRAIN_HOLD, ALIGN_HOLD, DONE} sequencer_state_t;
   sequencer_state_t sequencer = RUN;
   int program_counter = 0;
   int wait_left = 0;
@@ -362,6 +363,12 @@ module rxc_tb;
   int flush_program_counter = 0;
   longint link_low_since = -1000;
   bit started = 1'b0;
+
+  // The ring clock repeats its phase to the core clock every five core cycles. A case that posts a ring
+  // access while traffic runs first waits for one phase, so that the access lands in the same core cycle
+  // every time.
+  int align_residue = 0;
+  int align_modulus = 1;
 
   // Ring engine requests from the sequencer
 
@@ -671,6 +678,12 @@ module rxc_tb;
                    ahead_max);
         end
       end
+      OP_ALIGN: begin
+        align_residue = int'(a0);
+        align_modulus = int'(a1);
+        sequencer = ALIGN_HOLD;
+        hold = 1'b1;
+      end
       OP_END: begin
         sequencer = DONE;
         hold = 1'b1;
@@ -721,6 +734,11 @@ module rxc_tb;
         end else if (quiet_timer > 4 * QUIET_TIMEOUT) begin
           fail("time-out waiting for the ring access");
           finish_run();
+        end
+      end
+      ALIGN_HOLD: begin
+        if (core_cycle % align_modulus == align_residue) begin
+          sequencer = RUN;
         end
       end
       DRAIN_HOLD: begin
@@ -1311,6 +1329,55 @@ module rxc_tb;
         && !(access_flags[6] && !access_header[30] && response_header[19:18] != 2'b01 && word === access_extra)) begin
       fail($sformatf("ring response data %h, expected %h (mask %h) for request %h", word, expected, mask, access_header));
     end
+    if (access_flags[12]) begin
+      report_landing(word);
+    end
+  endtask
+
+  // A header log status read after a write of ECRC Check Enable that lands while a TLP passes. The same
+  // write cleared Multiple Header Recording Enable while the header queue showed a poisoned descriptor in
+  // each of six cycles, so the entries held count the read-outs ahead of the change. The extra word gives,
+  // in cycles from the TLP's start at its header slot, the first read-out [7:0], the TLP's last beat at the
+  // gate [15:8] and its ECRC result at the header queue [23:16]. Bit 24 set means that the read-outs skip
+  // one cycle after the third, the cycle in which the write is meant to land.
+  task automatic report_landing(logic [31:0] word);
+    int offsets [7];
+    int first;
+    int count;
+    int earliest;
+    int latest;
+    int last_beat;
+    int result;
+    string place;
+    for (int index = 0; index < 6; index++) begin
+      offsets[index] = index + (access_extra[24] && index >= 3 ? 1 : 0);
+    end
+    offsets[6] = 1000;
+    first = int'($signed(access_extra[7:0]));
+    count = int'(word[5:0]);
+    last_beat = int'(access_extra[15:8]);
+    result = int'(access_extra[23:16]);
+    if (count > 6) begin
+      count = 6;
+    end
+    earliest = count == 0 ? -1000 : first + offsets[count - 1] + 1;
+    latest = first + offsets[count];
+    if (latest <= 0) begin
+      place = latest == 0 ? "at the latest with the TLP's start at its header slot" : "before the TLP's start";
+    end else if (earliest > 0 && latest <= last_beat) begin
+      place = "while the TLP's beats pass the verdict gate";
+    end else if (earliest > last_beat && latest < result) begin
+      place = "after the TLP's last beat and before its ECRC result";
+    end else if (earliest == result && latest == result) begin
+      place = "with the TLP's ECRC result at the header queue";
+    end else if (earliest > result) begin
+      place = "after the TLP's ECRC result";
+    end else begin
+      place = "across two of these steps";
+    end
+    $display("ECRC ENABLE LANDING phase %0d: %0d read-outs logged before the write took effect, so it applies from cycle %0d%s of the TLP (beats at the gate in cycles 0 to %0d, ECRC result in cycle %0d), %s",
+             phase_number, word[5:0], earliest, latest == earliest ? "" : $sformatf(" or %0d", latest), last_beat,
+             result, place);
   endtask
 
   always @(negedge ring_clk) begin
