@@ -16,6 +16,18 @@ $(BUILD)/stamps/sdc.sha: FORCE
 	@scripts/stamp.sh $@ constraints/*.sdc constraints/*.tcl
 FORCE:
 
+# SRAM macro views with a transition limit on every input: the last index of their input transition
+# tables (227 ps) less 10 ps, because sign-off's extraction reads these pins up to 9 ps slower than
+# the flow's (specification, Macro input slew). SDC sets no limit on a cell's pin, so the limit goes
+# into run-time copies of the views, which the flow and sign-off read.
+MACRO_INPUT_MARGIN_PS := 10
+MACRO_VIEWS := $(BUILD)/views/fakeregfile_128x64.lib $(BUILD)/views/fakeram7_64x256.lib
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+$(MACRO_VIEWS) &: FORCE
+	python3 scripts/macro_views.py --margin-ps $(MACRO_INPUT_MARGIN_PS) --out $(BUILD)/views \
+		$(CHECKS_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+
 include tools/synth.mk
 include tools/equiv.mk
 include tools/sim.mk
