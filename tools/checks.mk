@@ -7,6 +7,9 @@ CHECKS_SIM := poppy sim --timescale 1ns/1ps --seed 1
 
 .PHONY: scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases reset-sync-check reset-sync-check-cases
 
+# the RTL of the four-state reset check: release 2.1's unless a caller names release 2.2's copy
+CHECKS_RTL_FILES ?= $(RTL_FILES)
+
 # scan shift on the netlist of the layout
 scan-shift: scan-shift-cases
 	$(CHECKS_SIM) -nospecify -f $(CHECKS_DIR)/scan_chains.f $(CHECKS_DIR)/layout_cells.v $(MODEL_FILES) \
@@ -37,7 +40,7 @@ scan-shift-cases: checks-layout-netlist
 # known control outputs after reset, on the RTL and on the synthesized netlist
 reset-xcheck: checks-synth-models reset-xcheck-cases
 	@failed=0; \
-	$(CHECKS_SIM) $(MODEL_FILES) $(RTL_FILES) scripts/reset_xcheck_tb.sv --top reset_xcheck_tb \
+	$(CHECKS_SIM) $(MODEL_FILES) $(CHECKS_RTL_FILES) scripts/reset_xcheck_tb.sv --top reset_xcheck_tb \
 		> $(CHECKS_DIR)/reset_xcheck_rtl.log 2>&1 && grep -q "RESET XCHECK PASS" $(CHECKS_DIR)/reset_xcheck_rtl.log || failed=1; \
 	echo "RTL:"; grep -E "unknown in|checked|RESET XCHECK" $(CHECKS_DIR)/reset_xcheck_rtl.log; \
 	$(CHECKS_SIM) -nospecify $(CHECKS_DIR)/synth_cells.v $(MODEL_FILES) $(CHECKS_SYNTH_NETLIST) scripts/reset_xcheck_tb.sv \
@@ -91,7 +94,7 @@ reset-sync-check-cases:
 # corner, from scripts/compare_views.tcl. Both corners read the hand-off SPEF, because the platform
 # has one set of extraction rules.
 VIEW_HANDOFF ?= $(BUILD)/handoff
-VIEW_DEF ?= $(BUILD)/layout/final.def
+VIEW_DEF ?= $(ECO_DIR)/final.def
 VIEW_DIR := $(BUILD)/view_check
 VIEW_LIB_slow := SS
 VIEW_LIB_fast := FF

@@ -152,7 +152,8 @@ clock-report:
 		openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1; \
 		status=$$?; cat $(LAYOUT_DIR)/clock_report.rpt; exit $$status
 
-RULE_DEF ?= $(LAYOUT_DIR)/final.def
+# Reports of the release layout, which is the ECO's
+RULE_DEF ?= $(ECO_DIR)/final.def
 
 rule-check: rule-check-cases
 	python3 scripts/rule_check.py --def $(RULE_DEF) $(RULE_LEFS) --report $(LAYOUT_DIR)/rule_check.rpt
@@ -160,7 +161,7 @@ rule-check: rule-check-cases
 rule-check-cases:
 	scripts/rule_check_cases.sh
 
-IR_DEF ?= $(LAYOUT_DIR)/final.def
+IR_DEF ?= $(ECO_DIR)/final.def
 IR_REPORT = $(dir $(IR_DEF))ir_review
 
 ir-review:
@@ -172,7 +173,7 @@ ir-review:
 # corners, pin order, the constraints and the rule check report; laypnr writes the views, one session a
 # corner
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LAYOUT = $(BUILD)/layout
+HANDOFF_LAYOUT = $(ECO_DIR)
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LEFS := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64 fakeram7_64x256,$(HANDOFF_PLATFORM)/lef/$(lef).lef)
@@ -242,8 +243,8 @@ ROUTED_MODES ?= func shift
 routed-timing-run:
 	rm -rf $(ROUTED_TIMING_OUT) && mkdir -p $(ROUTED_TIMING_OUT)
 	for mode in $(ROUTED_MODES); do \
-		ROUTED_MODE=$$mode ROUTED_TIMING_REPORT=$(ROUTED_TIMING_OUT)/timing_$$mode.txt ROUTED_DB=$(LAYOUT_RESULTS)/6_final.odb \
-		ROUTED_SPEF=$(LAYOUT_RESULTS)/6_final.spef ROUTED_SLOW_LIBS="$(call handoff_libs,SS)" \
+		ROUTED_MODE=$$mode ROUTED_TIMING_REPORT=$(ROUTED_TIMING_OUT)/timing_$$mode.txt ROUTED_DB=$(ECO_RESULTS)/6_final.odb \
+		ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef ROUTED_SLOW_LIBS="$(call handoff_libs,SS)" \
 		ROUTED_FAST_LIBS="$(call handoff_libs,FF)" PORT_HOLD_FLOOR_PS=$(PORT_HOLD_FLOOR_PS) \
 		$(LAYOUT_TOOL) -exit -threads $(THREADS) flow/routed_timing.tcl > $(ROUTED_TIMING_OUT)/timing_$$mode.log 2>&1 \
 		|| { tail -20 $(ROUTED_TIMING_OUT)/timing_$$mode.log; exit 1; }; \
@@ -292,3 +293,28 @@ hold-record: hold-record-cases
 
 hold-record-cases:
 	scripts/hold_record_cases.sh
+
+# Slew at every SRAM macro input of a routed block (release 2.2's ECO by default) at the slow and
+# fast corners, on the flow's extraction and, where a sign-off run has left them, on sign-off's
+# parasitics; laypnr reads the routed database with the macro views that carry the input limit. The
+# summary judges nothing: sign-off's electrical check holds the pins to the views' limit.
+MACRO_SLEW_DIR := $(BUILD)/macro_slew
+MACRO_SLEW_RESULTS ?= $(ECO_RESULTS)
+MACRO_SLEW_SIGNOFF ?= $(BUILD)/signoff/rxc/parasitics
+MACRO_TABLE_END_PS := 227
+
+.PHONY: macro-slew
+
+macro-slew: $(MACRO_VIEWS)
+	rm -rf $(MACRO_SLEW_DIR) && mkdir -p $(MACRO_SLEW_DIR)
+	set -e; run() { SLEW_CORNER=$$2 SLEW_REPORT=$(MACRO_SLEW_DIR)/$$1_$$2.tsv SLEW_DB=$(MACRO_SLEW_RESULTS)/6_final.odb \
+		SLEW_SPEF=$$3 SLEW_LIBS="$(filter-out %/fakeregfile_128x64.lib %/fakeram7_64x256.lib,$(call handoff_libs,$$2)) $(MACRO_VIEWS)" \
+		$(LAYOUT_TOOL) -exit -threads 2 flow/macro_slew.tcl > $(MACRO_SLEW_DIR)/$$1_$$2.log 2>&1 \
+		|| { tail -20 $(MACRO_SLEW_DIR)/$$1_$$2.log; return 1; }; }; \
+	run flow SS $(MACRO_SLEW_RESULTS)/6_final.spef & p1=$$!; run flow FF $(MACRO_SLEW_RESULTS)/6_final.spef & p2=$$!; \
+	if [ -f $(MACRO_SLEW_SIGNOFF)/SS.spef ] && [ -f $(MACRO_SLEW_SIGNOFF)/FF.spef ]; then \
+		run signoff SS $(MACRO_SLEW_SIGNOFF)/SS.spef & p3=$$!; run signoff FF $(MACRO_SLEW_SIGNOFF)/FF.spef & p4=$$!; \
+		wait $$p3 && wait $$p4; else echo "macro slew: no sign-off parasitics in $(MACRO_SLEW_SIGNOFF), flow extraction only"; fi; \
+	wait $$p1 && wait $$p2
+	python3 scripts/macro_slew_summary.py --limit-ps $$(( $(MACRO_TABLE_END_PS) - $(MACRO_INPUT_MARGIN_PS) )) \
+		--table-end-ps $(MACRO_TABLE_END_PS) $(MACRO_SLEW_DIR)/*.tsv | tee $(MACRO_SLEW_DIR)/summary.txt

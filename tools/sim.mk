@@ -10,3 +10,36 @@ bench:
 	  poppy sim $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) --top rxc_tb +test=$$test +period_ns=1.0 --seed 1 > $(BENCH_DIR)/$$test.log 2>&1; \
 	  status=$$?; tail -1 $(BENCH_DIR)/$$test.log; [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Each planted fault patches a copy of release 2.2's RTL (release 2.1's with the ECO's patch) and must
+# add a failure to its bench run that the run on the clean copy does not show. A fault's .expect file
+# names the run, then a part of the new failure.
+BENCH_FAULT_DIR := $(BUILD)/bench_faults
+
+.PHONY: bench-faults
+bench-faults:
+	@mkdir -p $(BENCH_FAULT_DIR)
+	@count=0; missed=0; \
+	for patch in tests/cases/bench_faults/*.patch; do \
+	  name=$$(basename $$patch .patch); dir=$(BENCH_FAULT_DIR)/$$name; count=$$((count + 1)); \
+	  test=$$(sed -n 1p tests/cases/bench_faults/$$name.expect); expect=$$(sed -n 2p tests/cases/bench_faults/$$name.expect); \
+	  clean=$(BENCH_FAULT_DIR)/clean_$$test.fails; \
+	  if [ ! -f $$clean ]; then \
+	    rm -rf $(BENCH_FAULT_DIR)/clean; mkdir -p $(BENCH_FAULT_DIR)/clean; cp -r rtl $(BENCH_FAULT_DIR)/clean/rtl; \
+	    { patch -p1 -d $(BENCH_FAULT_DIR)/clean < eco/rtl.patch \
+	      && poppy sim $(MODEL_FILES) $(addprefix $(BENCH_FAULT_DIR)/clean/,$(RTL_FILES)) $(BENCH_FILES) --top rxc_tb \
+	        +test=$$test +period_ns=1.0 --seed 1; } > $(BENCH_FAULT_DIR)/clean_$$test.log 2>&1; \
+	    grep "^BENCH FAIL phase" $(BENCH_FAULT_DIR)/clean_$$test.log | sed 's/ cycle [0-9]*:/:/' > $$clean; \
+	  fi; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  { patch -p1 -d $$dir < eco/rtl.patch && patch -p1 -d $$dir < $$patch \
+	    && poppy sim $(MODEL_FILES) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) --top rxc_tb +test=$$test \
+	      +period_ns=1.0 --seed 1; } > $$dir/run.log 2>&1; status=$$?; \
+	  grep "^BENCH FAIL phase" $$dir/run.log | sed 's/ cycle [0-9]*:/:/' | grep -vxFf $$clean > $$dir/new.fails; \
+	  if [ $$status -ne 0 ] && grep -qF -- "$$expect" $$dir/new.fails && ! grep -q "^patch: \|FAILED" $$dir/run.log; then \
+	    echo "planted fault $$name: run $$test fails as expected: $$(grep -F -- "$$expect" $$dir/new.fails | head -1)"; \
+	  else \
+	    echo "planted fault $$name: exit $$status, expected a new failure of run $$test with: $$expect"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "bench faults: $$count run, $$missed not failing as expected"; [ $$count -gt 0 ] && [ $$missed -eq 0 ]
