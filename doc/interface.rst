@@ -475,8 +475,8 @@ Concurrent requests
    * - a mask, severity or control write and an error in one cycle
      - the error is handled with the values from before the write
    * - an ECRC Check Enable write while a TLP with a digest is open
-     - the TLP is checked or not by the value that stood when its start was decoded. The new value
-       applies to the TLPs whose starts are decoded from the cycle after the write on
+     - the TLP is checked or not by the value that stood when its start was served. The new value
+       applies to the TLPs whose starts are served from the cycle after the write on
        (specification, TLP checks).
    * - a header queue read and write on one bank
      - the write takes the bank. The read waits, and the reorder buffer fetches another of the

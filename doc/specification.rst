@@ -437,9 +437,10 @@ enabled is a Flow Control Protocol Error (FCPE, bit 13). A TLP with data and EP 
 A TLP with TS = 001 carries a digest. Its ECRC is CRC-32 with generator 0x04C11DB7 and an initial
 register of all ones, over every header, OHC and data DW in order, each DW bit 31 first. The
 digest DW, the last of the TLP, holds the bitwise NOT of the final register. ECRC is checked only
-with ECRC Check Enable set and only on TLPs that are not malformed. The enable is read when the
-TLP's start is decoded, so a change applies to the TLPs whose starts are decoded after it, and a
-TLP open across the change keeps the value it started with.
+with ECRC Check Enable set and only on TLPs that are not malformed. A TLP takes the enable as it
+stood in the cycle in which its start was served, so a change applies to the TLPs whose starts are
+served after it, and a TLP open across the change keeps the value it started with. The decode
+comes two cycles after the serve and reads the enable through two flops (release 2.2).
 
 The ECRC register is formed for every TLP, checked or not, and restarts at every TLP start
 (section ECRC terms). Only the TLPs that the parser marks as checked get a result, so a TLP that
@@ -792,6 +793,33 @@ order, so a result for a later descriptor also releases every checked descriptor
 The kit ships no usable simulation model for these macros, and the project has written models
 with the kit's pin names. Their Liberty views are typical only, so any figure that rests on them
 is an estimate.
+
+Macro input slew
+----------------
+
+Every table of the macro views that an input slew indexes (the setup and hold of every input,
+the clock-to-output and the energy tables) stops at 227 ps. A slew beyond it is extrapolated, so
+the macro's timing there is not characterized. The views set no transition limit on their
+inputs, and OpenSTA applies a library's ``default_max_transition`` to outputs only, so nothing
+judged these pins up to release 2.1. On release 2.1's layout the worst of the 2,758 macro inputs
+read 304.4 ps at SS on sign-off's extraction, and 47 pins on 19 nets were past the tables (run
+slew-01).
+
+The limit is 217 ps on every macro input, 10 ps inside the tables. The margin covers the gap
+between the flow's extraction and sign-off's at these pins: on release 2.1's layout sign-off read
+a macro input up to 7.8 ps slower at SS and 8.9 ps slower at FF than the flow did. SDC can set a
+transition limit on the design, a port or a clock but not on a cell's pin, so ``make macro-views``
+writes run-time copies of the two views with ``max_transition : 0.217`` on each input pin. The
+repairs of the ECO (section Release 2.2 ECO) and sign-off read these copies, and sign-off's
+electrical check holds every macro input to the limit at SS, TT and FF.
+
+The long nets were the cause on release 2.1. The data buffer's two address buses fan out from one
+buffer to the eight register files, which stand in a column, over 207 to 229 um of wire. The
+header queue's write data and address nets run 160 to 190 um from the write crossbar's gates, or
+from a BUFx3, to a bank's pins. The repair puts buffers on those nets near the pins and sizes
+their drivers, and leaves the clock pins' budgets as they are. ``make macro-slew`` lists the slew
+of every macro input at SS and FF, on the flow's extraction and on sign-off's, with each net's
+driver and length.
 
 Sizing
 ======
@@ -1798,6 +1826,51 @@ A rule check script on the routed block measures three quantities, and each must
 * trunk wire off M6 and M7 beyond pin access
 * padding violations
 * block shapes on reserved tracks
+
+Release 2.2 ECO
+===============
+
+Release 2.2 is release 2.1's routed block with a functional ECO. The bench run ``meets`` found two
+places where release 2.1's RTL applies a register change later than the interface allows, and the
+SRAM inputs needed a slew repair (section Macro input slew). Both changes go onto release 2.1's
+routed database, so that its placement, clock tree, routes, pins and outline stay, and the chip's
+floorplan takes release 2.2 in place of release 2.1 unchanged. Release 2.1's RTL and flow scripts
+stay as they are, and ``make layout`` still rebuilds its database exactly.
+
+The RTL change is the patch ``eco/rtl.patch``, which ``make eco-rtl`` applies to a copy of the RTL:
+
+* ECRC Check Enable reaches the parser's decode through two flops. The parser decodes a TLP's
+  start two cycles after its slot serves it, and the TLP checks read the enable as it stood when
+  the start was served (section TLP checks). Release 2.1 read the enable at the decode, so an
+  enable written in the first two cycles after the serve changed the checked flag of a TLP that
+  was already open.
+* The header log's room register keeps the room for Multiple Header Recording Enable set. With
+  the enable clear the room is 1 if the staging queue and the log RAM are both empty at the start
+  of the cycle, else 0, and that is formed in the cycle from the counts. Release 2.1 registered
+  the room with the enable of the cycle before, so a write that cleared or set the enable took
+  effect one cycle late, against the register rule that a change applies from the cycle after the
+  write (interface, Registers).
+
+The ECO stage (``make eco``) works on release 2.1's ``6_final.odb`` in one router session:
+
+#. Filler cells are taken out, the block is extracted, and every net whose worst macro input is
+   over 200 ps at either corner is repaired while every other net is held. The repair aims the
+   inputs of blocks at 60 % of their limit. Given the limit in every stage from placement on, the
+   flow placed 1,505 more cells than release 2.1 (run layout-15), so only the nets near the limit
+   are opened to it.
+#. The netlist edit of ``eco/functional.tcl``. Two scan flops hold the enable's history and join
+   the chain of the parser flop ahead of which they stand. The room flops' next state sees the
+   enable tied high, and six cells form the room in the cycle. Every cell and net it touches is
+   checked against release 2.1's before it is changed.
+#. The new cells are legalized with the padding of the manufacturability rules, the changed nets
+   are routed, and hold is repaired on extracted wires as after the flow's detailed routing.
+#. Fillers go back, and the flow's final report and GDS merge run in a flow variant of their own.
+
+Sign-off of release 2.2 is ``signoff/rxc.toml``. Its design is the patched RTL, ``files.synth`` is
+the patched RTL's synthesis, which the equivalence check compares with the routed netlist, and its
+``[frozen]`` table starts from release 2.1's routed DEF and keeps the ports, pins, pin order and
+outline. Its own target is the slew repair's cost: at most 1 % more placed cells than release
+2.1's 91,691, that is 92,607. Release 2.1's goals for cell power and die area stay.
 
 Replay protocol model
 =====================

@@ -21,9 +21,11 @@ step() {
 }
 
 front() {
+    step front "release 2.2's RTL (release 2.1's with the ECO's patch) and the macro views" make eco-rtl macro-views
     step front "sign-off lock, design, bench, coverage and mutants" \
         signoff run signoff/rxc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
-    step front "header log inputs behind registers" make header-log-inputs-check
+    step front "planted faults that the bench's new run must catch" make bench-faults
+    step front "header log inputs behind registers" make header-log-inputs-check HEADER_LOG_RTL=build/eco/rtl
     step front "hold record tables and their bad cases" scripts/hold_record_cases.sh
     step front "stage constraint check's cases" scripts/check_stage_constraints_cases.sh
 }
@@ -61,9 +63,9 @@ echo "##### summary"
 cat build/ci/*.result
 total=$(cat build/ci/*.result | wc -l)
 failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
-# Sixteen steps in all; a lane that stopped early leaves fewer lines.
-if [ "$total" -ne 16 ]; then
-    echo "ci: $total of 16 steps reported"
+# Eighteen steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 18 ]; then
+    echo "ci: $total of 18 steps reported"
     failed=$((failed + 1))
 fi
 echo "ci: $((total - failed)) passed, $failed failed"

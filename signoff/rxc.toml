@@ -1,14 +1,20 @@
-# Release 2.1: the routed block from the flow, with release 2.1's own targets as goals
+# Release 2.2: the functional ECO on release 2.1's routed block, with the RTL patch of eco/ and the
+# SRAM input repair, and release 2.1's own targets as goals
 include = "signoff/rxc_block.toml"
-
-[vars]
-synth_dir = "build/synth"
-layout_dir = "build/layout"
+name = "rxc"
+design = "build/eco/design.json"
 
 [files]
-synth = "$synth_dir/rxc_synth.v"
-def = "$layout_dir/final.def"
-gds = "$layout_dir/final.gds"
+synth = "build/eco/synth/rxc_synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# The ECO adds and rewires cells and reroutes their nets. The pins, their order and the outline are
+# release 2.1's, which the chip's floorplan holds.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a functional ECO and a slew repair on release 2.1's routed block keep its ports, pins and outline"
 
 # Cell power over the whole workload run: at most 59.5 mW, release 2.0's 61.8 mW less half of its hold
 # cells' 5.7 mW and 0.5 mW for the clock tree and resizing. The macros' share is the sign-off
@@ -23,7 +29,7 @@ max = 59.5
 figure = "die_area_um2"
 max = 57094
 
-# release 2.0's 109,709 placed cells less half of its 23,730 hold cells
+# Release 2.1's 91,691 placed cells and at most 1 % more for the ECO: 92,607.
 [[goal]]
 figure = "placed_cells"
-max = 97844
+max = 92607

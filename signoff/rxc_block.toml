@@ -1,7 +1,6 @@
 # The block: limits, modes, macros, port budgets and crossings. The layout it judges is named by
 # the configuration that includes it.
 include = "signoff/rxc.limits.toml"
-design = "design.json"
 patience = 3
 
 [[mode]]
@@ -12,13 +11,17 @@ sdc = ["constraints/rxc_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxc_shift.sdc"]
 
+# The macros' views are run-time copies of the kit's with a transition limit on every input
+# (specification, Macro input slew), so that the electrical check holds those pins to it.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+lib = { slow = "build/views/fakeram7_64x256.lib", typical = "build/views/fakeram7_64x256.lib", fast = "build/views/fakeram7_64x256.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
