@@ -33,6 +33,8 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 -include tools/layout.mk
+include tools/trial.mk
+include tools/eco.mk
 
 # replay protocol models (outside CI)
 model:
@@ -45,7 +47,7 @@ signoff-ci:
 # the README's block picture: macros named, cells shaded by unit
 .PHONY: readme-picture
 readme-picture:
-	python3 scripts/readme_picture.py --def $(BUILD)/layout/final.def --out runs/pictures/block.png \
+	python3 scripts/readme_picture.py --def $(ECO_DIR)/final.def --out runs/pictures/block.png \
 		$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
 		fakeregfile_128x64 fakeram7_64x256,--lef $(CHECKS_PLATFORM)/lef/$(lef).lef)
 
@@ -143,9 +145,11 @@ $(BUILD)/layout/placed.v: $(BUILD)/layout/placed.def
 	LAYOUT_DEF=$< NETLIST=$@ openroad -exit -no_init scripts/def_to_verilog.tcl > $(BUILD)/layout/placed_netlist.log 2>&1
 
 # No input port reaches the header log's inputs without a register (design review, mutant 16)
+# release 2.1's RTL unless a caller names release 2.2's copy
+HEADER_LOG_RTL ?= rtl
 header-log-inputs-check: header-log-inputs-cases
 	mkdir -p $(CHECKS_DIR)
-	scripts/header_log_inputs.sh rtl $(CHECKS_DIR)/header_log_inputs.log
+	scripts/header_log_inputs.sh $(HEADER_LOG_RTL) $(CHECKS_DIR)/header_log_inputs.log
 
 # Each bad case patches a copy of the RTL and must fail with its message.
 header-log-inputs-cases:
