@@ -215,6 +215,7 @@ handoff:
 		constraints/rxc_views.sdc $(HANDOFF_DIR)/
 	python3 scripts/rule_check.py --def $(HANDOFF_LAYOUT)/final.def $(RULE_LEFS) --report $(HANDOFF_DIR)/rule_check.rpt
 	ls -l $(HANDOFF_DIR)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) integration-trial TRIAL_VIEWS=$(HANDOFF_DIR)
 
 # Setup and hold of the routed block in both modes at the slow and fast corners on its extracted
 # wires, and hold at every input port at the fast corner against its floor (10 ps, so that the top can
