@@ -436,8 +436,14 @@ from the table.
 
 A rotation by 90 or 270 degrees would make the reserved M6 tracks vertical and put the M4 pins on
 horizontal edges, so rotated placements cannot be used. R0 is the only orientation that keeps both
-the reserved tracks and every pin on the chip's grids. No placement of a copy in any orientation has
-been routed or checked at chip level.
+the reserved tracks and every pin on the chip's grids.
+
+The integration trial of ``make handoff`` (run trial-01) placed two copies of the abstract in a
+small top, R0 over R0 at locations that are multiples of 0.768 um, and R0 under MX at y ≡ 0.038 um
+(mod 0.256 um). Every reserved M6 and M7 track of both copies lay on the chip's reserved set and
+carried its chip wire. An MX copy at a multiple of 0.064 um has its reserved tracks 0.026 um off
+the nearest chip track and 0.038 um off the nearest track of the chip's reserved set, and no route
+across it closed. MY and R180 placements have not been routed.
 
 Edges and abutment
 ------------------
@@ -449,7 +455,9 @@ chip can reach a pin only from outside the outline. The block therefore assumes 
 has a routing channel outside it, and two copies cannot abut at an edge that carries pins. The
 east part of the south edge, from x = 94.152 um (the end of the last pin) to the corner, 95.496 um
 long, is the only stretch without pins (layout-13). The specification gives no spacing between
-copies, and no layout with two copies side by side has been built or checked.
+copies. The integration trial left a channel of 12.3 um between the north edge of the south copy
+and the edge of the north copy that faces it, which is enough for each of the 220 pins facing each
+other across it in the mirrored pair to leave on its own M4 track. No pin net was routed in it.
 
 Pins
 ====
@@ -916,11 +924,17 @@ abstract, which covers each layer whole, fails that count with 0 of 1,176 and 0 
 layers are single obstructions, apart from M9, which holds only the supply pins. The track check
 judges the obstruction rectangles one at a time and reads none of the LEF58 rules.
 
-A trial route across the abstract of an earlier release in a small top level kept to a reserved M6
-track with no spacing fault when its routing guide was given by hand. The chip's global router,
-which plans over gcells, saw little M6 capacity over the block and needs guides or layer
-adjustments there. No such trial has been run on the abstract of release 2.0, and no chip-level
-route has been checked.
+``make handoff`` runs the integration trial on the abstract and GDS that it has just written (run
+trial-01). Two copies stand in a small top on the chip's track grid, stacked as R0 over R0 and as a
+mirrored pair, with one chip net on every reserved M6 track across each copy and one on every
+reserved M7 track through both, 2 × 1,176 and 741 nets. When each chip net has a routing guide one
+gcell wide along its own track, the router puts every net on its own reserved track across both
+copies, with no router marker, no overlap with a shape of the block's GDS on M6 or M7 and no
+spacing below the technology LEF's minimum or wide-metal spacing to one. On the global router's own
+plan, which reads gcell capacity over the abstract, some nets leave their tracks near the copies'
+edges: 29 M6 and 25 M7 nets in the stacked pair and 5 M6 and 1 M7 net in the mirrored pair, on
+release 2.1's views and on release 2.2's, whose abstract is the same. The chip must therefore give its nets across a copy guides along their
+tracks, or route them as pre-routes. No reserved track was found unusable.
 
 Hand-off views
 ==============
@@ -1010,6 +1024,7 @@ Open items
 * The static IR figures are the block's own share with the supply at every M9 strap. The chip's
   grid adds to them. The project's default-activity probe reads 8.26 % and 8.59 % on release 2.0,
   against 1.37 % and 1.35 % in the sign-off analysis over the workload's full-rate window.
-* No placement of two or more copies, and no chip-level route over the block, has been built or
-  checked, and no chip wire has been routed on the reserved tracks. Their count rests on the
-  technology LEF's rules, as the track check reads them.
+* No chip-level route over the block has been checked beyond the integration trial, which routes
+  no pin nets and checks the chip wires against the minimum and wide-metal spacing alone, not the
+  LEF58 rules. On the global router's own plan some chip nets leave their tracks (section Reserved
+  tracks).

@@ -25,6 +25,7 @@ front() {
     step front "sign-off lock, design, bench, coverage and mutants" \
         signoff run signoff/rxc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
     step front "planted faults that the bench's new run must catch" make bench-faults
+    step front "integration trial check's cases" scripts/check_integration_trial_cases.sh build/ci/trial_cases
     step front "header log inputs behind registers" make header-log-inputs-check HEADER_LOG_RTL=build/eco/rtl
     step front "hold record tables and their bad cases" scripts/hold_record_cases.sh
     step front "stage constraint check's cases" scripts/check_stage_constraints_cases.sh
@@ -63,9 +64,9 @@ echo "##### summary"
 cat build/ci/*.result
 total=$(cat build/ci/*.result | wc -l)
 failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
-# Eighteen steps in all; a lane that stopped early leaves fewer lines.
-if [ "$total" -ne 18 ]; then
-    echo "ci: $total of 18 steps reported"
+# Nineteen steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 19 ]; then
+    echo "ci: $total of 19 steps reported"
     failed=$((failed + 1))
 fi
 echo "ci: $((total - failed)) passed, $failed failed"
