@@ -87,11 +87,16 @@ if { [[eco_pin_net {u_registers.cfg_ecrc_en$_DFFE_PP_} QN] getName] ne [[eco_pin
   error "eco: _090015_ is not behind the ECRC Check Enable flop"
 }
 #
-# The two flops are scan flops and join the chain of the parser flop park_entry[14], ahead of it, on
-# its clock and scan enable. Their names escape the brackets as the database's register names do.
-set chain_flop {u_tlp_parser.u_back.park_entry[14]$_DFFE_PP_}
+# The two flops stand beside rebuffer8371 and the enable flop. They are scan flops on the free core
+# clock: they take the clock leaf of cor_status_q[1], the nearest flop on an ungated core_clk leaf
+# (6 um away), and join its chain ahead of it on its scan enable. Their names escape the brackets as
+# the database's register names do.
+set chain_flop {u_classifier.cor_status_q[1]$_DFF_P_}
 lassign [eco_location rebuffer8371] x y
 set parser_clock [[eco_pin_net $chain_flop CLK] getName]
+if { ![string match clknet_leaf_*_core_clk $parser_clock] } {
+  error "eco: $chain_flop is not on an ungated core_clk leaf"
+}
 set scan_enable [[eco_pin_net $chain_flop SE] getName]
 set scan_in [[eco_pin_net $chain_flop SI] getName]
 eco_cell {u_tlp_parser.u_back.ecrc_en_history\[0\]$_DFF_P_} SDFHx1_ASAP7_75t_L $x $y \

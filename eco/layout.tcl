@@ -64,6 +64,10 @@ global_route -end_incremental
 set ::all_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
 detailed_route {*}$::all_args
 
+# pins over their slew limits on the routed ECO before its routed repair, for the run record
+source $::env(RXC_ECO_EXTRACT_TCL)
+report_check_types -max_slew -violators
+
 # hold on extracted wires, as after the flow's detailed routing
 set ::env(RESULTS_DIR) $::env(ECO_RESULTS)
 source $::env(RXC_FLOW_DIR)/post_detail_route.tcl
