@@ -13,6 +13,8 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/$(ECO_DIR) \
 	FLOW_VARIANT=eco \
 	OPENROAD_EXE=$(LAYOUT_TOOL)
+# The ECO's results repeat exactly at a fixed thread count.
+ECO_THREADS := 4
 # macro inputs over this slew (ps) at either corner on the flow's extraction are repaired
 ECO_MACRO_SLEW_THRESHOLD_PS := 200
 ECO_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -49,7 +51,7 @@ eco-layout:
 		ECO_CHAIN_EDITS=$(ECO_DIR)/scan_chain_edits.tsv RXC_ECO_EXTRACT_TCL=$(CURDIR)/tools/eco_extract.tcl \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) RXC_FLOW_DIR=$(CURDIR)/flow RXC_SDC_FILE=$(CURDIR)/constraints/rxc_func.sdc \
 		RXC_ROUTED_HOLD_MARGIN=6 DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" \
-		$(LAYOUT_TOOL) -exit -threads $(THREADS) eco/layout.tcl > $(ECO_DIR)/eco_layout.log 2>&1 \
+		$(LAYOUT_TOOL) -exit -threads $(ECO_THREADS) eco/layout.tcl > $(ECO_DIR)/eco_layout.log 2>&1 \
 		|| { tail -30 $(ECO_DIR)/eco_layout.log; exit 1; }
 	grep -E '^(eco|hold eco|clock trunk):' $(ECO_DIR)/eco_layout.log
 	python3 scripts/eco_scan_chains.py --chains $(LAYOUT_RESULTS)/rxc_scan_chains.json \
