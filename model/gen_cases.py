@@ -2911,18 +2911,20 @@ ENABLE_TLP_FIRST = 40
 ENABLE_TLP_LAST = fmt.TLP_DWORDS + 5
 
 
-def enable_case(scenario, enable, position, probe_gap=True):
+def enable_case(scenario, enable, position, probe_gap=True, header_set=False):
     """ECRC Check Enable set (enable 1) or cleared (0) by a write that lands position cycles after the start of a
     checked posted write with a bad digest is served at its header slot. The TLP starts at DW 40 of one flit, in
     beat 2, and ends in beat 0 of the next, so its beats pass the verdict gate in cycles 0 to 2, its descriptor is
     written in cycle 6 and its ECRC result reaches the header queue in cycle 9. The same write clears Multiple
-    Header Recording Enable while the header queue shows a poisoned descriptor in the three cycles before the
-    landing and the three after it, so the header log's entry count shows where the write took effect. With
-    probe_gap false the read-outs run through the landing cycle itself instead."""
+    Header Recording Enable (or, with header_set, sets it) while the header queue shows a poisoned descriptor in the
+    three cycles before the landing and the three after it, so the header log's entry count shows where the write
+    took effect. With probe_gap false the read-outs run through the landing cycle itself instead."""
     rng = scenario.rng
     model = scenario.model
+    header_before = 0 if header_set else MULTIPLE_HEADER_ENABLE
+    header_after = MULTIPLE_HEADER_ENABLE if header_set else 0
     scenario.phase()
-    scenario.write(0x118, (ECRC_CHECK_ENABLE if not enable else 0) | MULTIPLE_HEADER_ENABLE)
+    scenario.write(0x118, (ECRC_CHECK_ENABLE if not enable else 0) | header_before)
     scenario.set_ready(READY_HEADER, READY_LOW)
     model.hold_queue()
     send_tlps(scenario, [local_poisoned(rng) for _ in range(2 * PROBE_AHEAD)])
@@ -2951,7 +2953,7 @@ def enable_case(scenario, enable, position, probe_gap=True):
     for time, step in steps:
         scenario.wait_until(time)
         if step == 0:
-            scenario.write_during(0x118, (ECRC_CHECK_ENABLE if enable else 0), RING_WRITE_LANDING)
+            scenario.write_during(0x118, (ECRC_CHECK_ENABLE if enable else 0) | header_after, RING_WRITE_LANDING)
         elif step == 1:
             send_bodies(scenario, bodies)
         elif step == 2:
@@ -2982,11 +2984,13 @@ def enable_case(scenario, enable, position, probe_gap=True):
 def enable_meets(scenario):
     """A write of ECRC Check Enable, set and cleared, landing in every cycle from the one before a checked TLP's start
     is served to the one after its ECRC result, so in each of its beats at the verdict gate and in the cycle of its
-    verdict."""
+    verdict. The writes that set ECRC Check Enable clear Multiple Header Recording Enable, and those that clear it set
+    Multiple Header Recording Enable, and one case of each has read-outs in the landing cycle itself."""
     for enable in (1, 0):
         for position in range(-1, 11):
-            enable_case(scenario, enable, position)
+            enable_case(scenario, enable, position, header_set=not enable)
     enable_case(scenario, 1, 4, probe_gap=False)
+    enable_case(scenario, 0, 4, probe_gap=False, header_set=True)
 
 
 RUNS = {
