@@ -98,8 +98,11 @@ placed-def:
 # floorplan and scan targets on the placed block, and the bad cases that the check must reject
 LAYOUT_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64 fakeram7_64x256,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
 
+# the placed block by default; make signoff names the release layout
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/placed.def
+
 floorplan-check: floorplan-check-cases
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
 		--outline $(LAYOUT_RESULTS)/rxc_outline.json $(LAYOUT_LEFS)
 
 floorplan-check-cases:

@@ -4,10 +4,11 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_TESTS ?= $(shell python3 -c "import json; print(' '.join(p.split()[0].split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
 
-bench:
+# The bench runs on release 2.2's RTL, which is release 2.1's with the ECO's patch.
+bench: eco-rtl
 	mkdir -p $(BENCH_DIR)
 	@for test in $(BENCH_TESTS); do \
-	  poppy sim $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) --top rxc_tb +test=$$test +period_ns=1.0 --seed 1 > $(BENCH_DIR)/$$test.log 2>&1; \
+	  poppy sim $(MODEL_FILES) $(ECO_RTL_FILES) $(BENCH_FILES) --top rxc_tb +test=$$test +period_ns=1.0 --seed 1 > $(BENCH_DIR)/$$test.log 2>&1; \
 	  status=$$?; tail -1 $(BENCH_DIR)/$$test.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
@@ -30,6 +31,8 @@ bench-faults:
 	      && poppy sim $(MODEL_FILES) $(addprefix $(BENCH_FAULT_DIR)/clean/,$(RTL_FILES)) $(BENCH_FILES) --top rxc_tb \
 	        +test=$$test +period_ns=1.0 --seed 1; } > $(BENCH_FAULT_DIR)/clean_$$test.log 2>&1; \
 	    grep "^BENCH FAIL phase" $(BENCH_FAULT_DIR)/clean_$$test.log | sed 's/ cycle [0-9]*:/:/' > $$clean; \
+	    grep -q "^BENCH PASS" $(BENCH_FAULT_DIR)/clean_$$test.log \
+	      || { echo "bench faults: run $$test fails on the clean copy of release 2.2's RTL"; missed=$$((missed + 1)); }; \
 	  fi; \
 	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	  { patch -p1 -d $$dir < eco/rtl.patch && patch -p1 -d $$dir < $$patch \
