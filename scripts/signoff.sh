@@ -40,7 +40,7 @@ step "hold cells against release 2.1's target, none outside hold repair" make ho
 step "the stages' constraints carry the sign-off budgets alone" make stage-constraints-check
 step "manufacturability rules" make rule-check
 step "clock groups on the routed block" make clock-report CLOCK_DEF=$eco_def CLOCK_EXTRACT=1
-step "floorplan and scan targets" make floorplan-check CHECKS_DEF=$eco_def
+step "floorplan and scan targets" make floorplan-check FLOORPLAN_DEF=$eco_def
 step "utilization, SLVT share and the cell area at RTL freeze" make area-vt-check CHECKS_DEF=$eco_def
 step "scan shift through every chain" make scan-shift CHECKS_DEF=$eco_def SCAN_CHAINS=$eco_chains
 step "control outputs known after reset" make reset-xcheck CHECKS_RTL_FILES="$eco_rtl_files" \
