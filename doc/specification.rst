@@ -805,13 +805,17 @@ judged these pins up to release 2.1. On release 2.1's layout the worst of the 2,
 read 304.4 ps at SS on sign-off's extraction, and 47 pins on 19 nets were past the tables (run
 slew-01).
 
-The limit is 217 ps on every macro input, 10 ps inside the tables. The margin covers the gap
-between the flow's extraction and sign-off's at these pins: on release 2.1's layout sign-off read
-a macro input up to 7.8 ps slower at SS and 8.9 ps slower at FF than the flow did. SDC can set a
-transition limit on the design, a port or a clock but not on a cell's pin, so ``make macro-views``
-writes run-time copies of the two views with ``max_transition : 0.217`` on each input pin. The
-repairs of the ECO (section Release 2.2 ECO) and sign-off read these copies, and sign-off's
-electrical check holds every macro input to the limit at SS, TT and FF.
+The limit is 217 ps on every macro input, 10 ps inside the tables. Sign-off judges the limit on
+its own extraction, and the margin keeps a pin inside the tables when another extraction reads it
+slower, as the chip's flat timing will: on release 2.1's layout the flow's extraction and
+sign-off's differed at a macro input by up to 14.5 ps, and sign-off's read up to 7.8 ps slower at
+SS and 8.9 ps slower at FF (run slew-01). The views are typical only, so the tables' end stands
+for SS and FF alike, and the limit there is an estimate. SDC can set a transition limit on the
+design, a port or a clock but not on a cell's pin, so ``make macro-views`` writes run-time copies of
+the two views with ``max_transition : 0.217`` on each input pin. The repairs of the ECO (section
+Release 2.2 ECO) and sign-off read these copies, and sign-off's electrical check holds every macro
+input to the limit at SS, TT and FF. The ECO repairs the nets over 200 ps on the flow's
+extraction, which leaves room for the 9 ps by which sign-off's can read slower.
 
 The long nets were the cause on release 2.1. The data buffer's two address buses fan out from one
 buffer to the eight register files, which stand in a column, over 207 to 229 um of wire. The
@@ -1857,20 +1861,29 @@ The ECO stage (``make eco``) works on release 2.1's ``6_final.odb`` in one route
    over 200 ps at either corner is repaired while every other net is held. The repair aims the
    inputs of blocks at 60 % of their limit. Given the limit in every stage from placement on, the
    flow placed 1,505 more cells than release 2.1 (run layout-15), so only the nets near the limit
-   are opened to it.
-#. The netlist edit of ``eco/functional.tcl``. Two scan flops hold the enable's history and join
-   the chain of the parser flop ahead of which they stand. The room flops' next state sees the
-   enable tied high, and six cells form the room in the cycle. Every cell and net it touches is
-   checked against release 2.1's before it is changed.
-#. The new cells are legalized with the padding of the manufacturability rules, the changed nets
-   are routed, and hold is repaired on extracted wires as after the flow's detailed routing.
+   are opened to it here.
+#. The netlist edit of ``eco/functional.tcl``. Two scan flops beside the enable flop hold the
+   enable's history. They take the clock leaf of ``u_classifier.cor_status_q[1]``, the nearest flop
+   on an ungated ``core_clk`` leaf, and join its scan chain ahead of it. The room flops' next state
+   sees the enable tied high, and seven gates form the room in the cycle. Every cell and net that
+   the edit touches is checked against release 2.1's before it is changed.
+#. The new cells are legalized with the padding of the manufacturability rules and the changed
+   nets are routed.
+#. The routed repair of the flow's detailed routing step runs on extracted wires, with the same
+   views. It repairs hold, and because its own extraction, which prices coupling, found three pins
+   over a limit, it also repaired every net over its aim: 429 buffers on 428 nets, and 7 more in a
+   second round, all of them in the fan-in of macro inputs that met the limit (run eco-02). The
+   ECO's placed cells stay within its target with them.
 #. Fillers go back, and the flow's final report and GDS merge run in a flow variant of their own.
 
 Sign-off of release 2.2 is ``signoff/rxc.toml``. Its design is the patched RTL, ``files.synth`` is
 the patched RTL's synthesis, which the equivalence check compares with the routed netlist, and its
-``[frozen]`` table starts from release 2.1's routed DEF and keeps the ports, pins, pin order and
-outline. Its own target is the slew repair's cost: at most 1 % more placed cells than release
-2.1's 91,691, that is 92,607. Release 2.1's goals for cell power and die area stay.
+``[frozen]`` table starts from release 2.1's routed DEF and keeps the ports, pins, pin order,
+outline and clock tree, the two new flops aside. Its own targets are the ECO's cost: at most 1 %
+more placed cells than release 2.1's 91,691, that is 92,607, no cell of release 2.1 removed, and at
+most the cells moved and nets rerouted that run eco-02 recorded. Release 2.1's goals for cell power
+and die area stay. The bench runs on the patched RTL (``make bench``), since release 2.1's RTL fails
+run ``meets``.
 
 Replay protocol model
 =====================

@@ -13,8 +13,9 @@ gds = "build/eco/final.gds"
 # release 2.1's, which the chip's floorplan holds.
 [frozen]
 start = "build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a functional ECO and a slew repair on release 2.1's routed block keep its ports, pins and outline"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_tlp_parser.u_back.ecrc_en_history[0]$_DFF_P_", "u_tlp_parser.u_back.ecrc_en_history[1]$_DFF_P_"]
+reason = "a functional ECO and a slew repair on release 2.1's routed block keep its ports, pins, outline and clock tree; the clock tree gains the ECO's two new flops as sinks"
 
 # Cell power over the whole workload run: at most 59.5 mW, release 2.0's 61.8 mW less half of its hold
 # cells' 5.7 mW and 0.5 mW for the clock tree and resizing. The macros' share is the sign-off
@@ -33,3 +34,17 @@ max = 57094
 [[goal]]
 figure = "placed_cells"
 max = 92607
+
+# The ECO removes no cell of release 2.1, and moves and reroutes no more than run eco-02 did
+# (legalization of its cells and of the routed repair's buffers).
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 84
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2586
