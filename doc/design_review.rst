@@ -212,9 +212,10 @@ they are estimates.
        cycles. Messages are taken at once, so the bench checks the cycle of each message, which
        shows the DLPE meeting the parser events and the cycle in which Header Log Overflow sets.
        An RTL copy that orders the DLPE ahead of the parser slots fails the run, and so does one
-       that counts the room after the cycle's log write. The header queue's read-out and
-       full-drop events have no cycle in the model yet, so their order against the others in one
-       cycle is not a case.
+       that counts the room after the cycle's log write. Since release 2.2 the model gives the
+       header queue's read-out its cycle, and run meets drives the read-out, the full-drop and
+       both against one to four parser events and a DLPE with the staging queue at 0, 2, 3 and 4
+       entries (48 cases); a copy that orders the read-out after the full-drop fails it.
    * - 19
      - Backlog after a packing violation. A good-CRC flit with 6 and 3 starts in half flit 1
        ends with a backlog of 3. The next flit, with 6 starts in beat 0, keeps the rule but loses
@@ -546,8 +547,11 @@ ones. Its fixes went into the fourth trial, which is release 2.1's layout.
        views carry no transition limit, so no check flags it. The cause is the routing of that
        net, not the hold cells.
      - minor
-     - None in this release; listed among the open items.
-     - Not covered.
+     - Closed in release 2.2. The macro views' tables end at 227 ps, not at the standard cells'
+       320 ps, and release 2.1's layout had 47 macro inputs past them at SS (run slew-01). The
+       views that the ECO's repair and sign-off read carry a 217 ps limit on every input
+       (specification, Macro input slew), and the ECO repaired the 103 nets over 200 ps.
+     - Sign-off electrical check at SS, TT and FF; ``make macro-slew``; runs slew-01 and eco-02.
    * - 46
      - The scan section said that paths from ``scan_in`` are blocked in functional mode, but the
        SI pins' checks are timed there and sign-off reads their hold.
@@ -559,6 +563,129 @@ ones. Its fixes went into the fourth trial, which is release 2.1's layout.
      - minor
      - Notes updated for release 2.1 (integration notes, Changes in release 2.1).
      - ``make view-check`` on release 2.1.
+
+Release 2.2: macro input slew, the ECO and the integration trial
+=================================================================
+
+Release 2.2 is a functional ECO on release 2.1's routed block with an SRAM input slew limit, a new
+bench run and an integration trial of the hand-off views (specification, Macro input slew and
+Release 2.2 ECO). The change was reviewed against the requirements and the specification by
+reading the change and the sign-off command's report on the ECO's layout, and by runs of the
+review's own in scratch copies: a planted fault in a copy of release 2.2's RTL, ``make bench`` as
+committed, the scan shift and hold cell checks on the ECO's layout, the floorplan check on the
+ECO's DEF, a timer session at the macro inputs, and a cell-by-cell comparison of the ECO's DEF with
+release 2.1's. It reported four serious findings and eleven minor ones. Rows 48 to 51 are the
+serious ones; the minor ones that changed a file or stay open follow. Row 45 is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 48
+     - Run meets could not catch Multiple Header Recording Enable set one cycle late. A copy of
+       release 2.2's RTL whose room takes a set one cycle late and a clear on time passed all
+       twelve runs, with the log of meets byte for byte the clean copy's: every timed write
+       cleared the enable.
+     - serious
+     - The writes that clear ECRC Check Enable now set Multiple Header Recording Enable, and one
+       more case has read-outs in the landing cycle of a set. The copy now fails phase 76, and
+       release 2.1's RTL fails phase 65 as well.
+     - Run meets; planted fault ``header_enable_set_late`` (``make bench-faults``).
+   * - 49
+     - ``make bench`` simulated release 2.1's RTL, so it failed run meets with 9 failures and
+       make exit 2 after the new run was added.
+     - serious
+     - ``make bench`` runs on the patched copy of release 2.2's RTL. The bench and its case files
+       are release 2.2's verification of its RTL, not a change of the frozen design, so they stay
+       in tb/ and tests/cases, and release 2.1's RTL and flow scripts stay as they are.
+     - ``make bench`` in a clean clone (run release-2.2).
+   * - 50
+     - The ``[frozen]`` table kept only the ports, pins, pin order and outline, while the
+       specification says the ECO keeps the placement, clock tree and routes. It passed with 604
+       cells added, 447 resized, 84 moved and 2,586 nets rerouted, and would have passed a moved
+       clock buffer.
+     - serious
+     - The table keeps the clock tree too, with the two new flops as its only exception, and goals
+       bound the ECO at no removed cell, 84 moved cells and 2,586 rerouted nets. With the clock
+       tree kept and no exception the check failed on the two new sinks.
+     - Sign-off frozen and goals (run signoff-08).
+   * - 51
+     - The ECO's routed repair, which reads the same macro views, put 429 buffers on 428 nets and
+       7 more in a second round, all on macro nets that met the limit, at the router's 60 % aim.
+       The specification said that only the nets near the limit were opened to the repair and that
+       the routed step repairs hold, and it counted six gates where the ECO adds seven.
+     - serious
+     - The specification now states what the routed repair adds and why (three pins over a limit
+       on its own extraction), with the cost: 436 of the ECO's 604 cells, within the 1 % target.
+       The layout stays, since holding the other nets through that repair would also bar its hold
+       buffers from them. Counts and the flop names corrected.
+     - Run eco-02 (the buffers in the macro inputs' fan-in, 182 before and 735 after).
+   * - 52
+     - The 10 ps margin was argued from the gap between the flow's extraction and sign-off's, but
+       sign-off judges the 217 ps limit on its own extraction, so that gap bears on the ECO's
+       200 ps threshold and not on the limit; and the limit at SS rests on a typical-only view.
+     - minor
+     - Text corrected: the margin keeps a pin inside the tables when another extraction, such as
+       the chip's, reads it slower, the threshold covers sign-off's gap, and the limit at SS is an
+       estimate (specification, Macro input slew).
+     - Sign-off electrical (every macro input at most 130.9 ps at SS).
+   * - 53
+     - ``make floorplan-check`` always read release 2.1's placed DEF, so the step of ``make
+       signoff`` that names the release layout judged release 2.1.
+     - minor
+     - The check takes the DEF to judge, and ``make signoff`` names the ECO's. On it all six items
+       pass, with chains of 163 to 1,114 flops.
+     - ``make floorplan-check FLOORPLAN_DEF=build/eco/final.def``.
+   * - 54
+     - Run eco-02 named chain 10 for the new flops, from an earlier version of the ECO; they are on
+       chain 14.
+     - minor
+     - Record corrected.
+     - ``make scan-shift`` on the ECO: 17 chains, 0 mismatches.
+   * - 55
+     - ``make bench-faults`` counted a fault as caught by new failure lines alone and never required
+       the clean copy to pass.
+     - minor
+     - The target now fails unless the clean copy prints BENCH PASS.
+     - ``make bench-faults``.
+   * - 56
+     - Run meets times each register write by a landing latency of 16 core cycles measured on the
+       RTL, since the interface gives no latency from a ring write to the cycle in which it
+       applies. Its line on the enable's landing is printed, not compared, and the planted fault
+       ``room_after_write`` fails by a time-out rather than by a compared value. No planted fault
+       moves the flit check's DLPE against the other events of one cycle in meets (run errors has
+       one).
+     - minor
+     - None; listed among the open items.
+     - Not covered beyond run meets and run errors.
+   * - 57
+     - The integration trial passes on the guided routes alone. On the global router's own plan 29
+       M6 and 25 M7 nets of the stacked pair leave their tracks. MY and R180 copies and pin nets are
+       not routed, only the minimum and wide-metal spacings are checked, and the trial cannot see
+       an abstract that leaves other tracks open (the track check of ``make handoff`` does).
+     - minor
+     - The global route's result is printed on every run and listed as open; the integration notes
+       tell the chip to guide its nets across a copy.
+     - ``make handoff`` (run trial-01).
+   * - 58
+     - The new flops' clock leaf is chosen by the name pattern of the ungated ``core_clk``
+       leaves.
+     - minor
+     - None needed: the sign-off command's equivalence and rtl checks prove the flops' clock.
+     - Sign-off equiv and rtl.
+
+The review found the RTL patch in line with the specification and the interface (a start is
+decoded exactly two cycles after it is served, through registers on the free clock), the gate-level
+edit proved equal to it (17,970 of 17,970 registers), the limit on all 2,758 macro inputs with every
+slew-indexed table of both views ending at 227 ps, the trial's offsets in line with the integration
+notes, and these figures against release 2.1 on the macro inputs in its own timer session: setup at
+SS +59.4 ps (``g_bank[0]/wd_in[216]``) against +88.2 ps, hold at FF +5.1 ps against +5.2 ps with
+the macros' 50 ps requirement included.
 
 Status of the checks
 ====================
