@@ -97,5 +97,21 @@ Sign-off's extraction reads a macro input up to 7.8 ps slower than the flow's at
 FF, and as much as 14.5 ps faster. That gap sets the 10 ps margin between the limit and the tables'
 end (specification, Macro input slew).
 
-Not measured: the slew at TT, which sign-off's electrical check also judges, and the macro inputs of
-any other layout than this build's.
+Which check judges the limit
+----------------------------
+
+The sign-off command's electrical check judges slew against Liberty's and the SDC's limits, so
+with the macro views of ``make macro-views`` it holds every macro input to 217 ps. To see that it
+does, the electrical check alone ran once on this layout with release 2.2's configuration of the
+block (a scratch configuration naming this layout's DEF, not committed). It failed::
+
+    fail slew/func/SS: 65 pins over; worst u_data_buffer.g_ram[6].u_ram.u_macro/waddr_in[5] 0.3044 ns (at most 0.217)
+    fail slew/func/TT: 24 pins over; worst u_data_buffer.g_ram[6].u_ram.u_macro/waddr_in[5] 0.2804 ns (at most 0.217)
+    fail slew/func/FF: 17 pins over; worst u_data_buffer.g_ram[6].u_ram.u_macro/waddr_in[5] 0.2674 ns (at most 0.217)
+
+and the same in shift mode. The sign-off command is therefore the check of the limit, and
+``make macro-slew`` is a report that judges nothing. Its 66 pins over 217 ps at SS against the
+command's 65 come from the parasitics of another sign-off run of the same layout.
+
+Not measured: the slew at TT in ``make macro-slew``, and the macro inputs of any other layout than
+this build's.
