@@ -37,16 +37,19 @@ include tools/trial.mk
 include tools/eco.mk
 
 # The kit's DRC deck on the windows that no sign-off drc run read, mostly those over the SRAM
-# macros, which the command's draws skip (run signoff-08, DRC draws). The 30 um latch-up rule reaches
-# past a window's halo, so it is counted and not judged on a clip; the placement check of sign-off
-# holds the taps. The bad case, a narrow M5 shape in an unread window, runs first.
+# macros, which the command's draws skip (run signoff-08, DRC draws). The deck judges more rules than
+# the command's, so 16 windows that the command read and passed calibrate it: the rules it reports
+# there count as stock. The 30 um latch-up rule reaches past a window's halo, so it is counted and not
+# judged on a clip; the placement check of sign-off holds the taps. The bad case, a narrow M5 shape
+# in an unread window, runs first.
 DRC_DECK := /opt/orfs/flow/platforms/asap7/drc/asap7.lydrc
 DRC_FOLDERS ?= $(BUILD)/signoff/rxc/drc $(sort $(wildcard $(BUILD)/signoff-drc-seed*/drc))
+DRC_BASELINE := 0,2 1,3 2,0 2,28 3,25 4,23 5,22 6,19 7,18 8,29 10,2 11,2 12,1 13,0 13,25 14,21
 .PHONY: drc-unread
 drc-unread:
 	DRC_DECK=$(DRC_DECK) scripts/drc_unread_windows_cases.sh $(ECO_DIR)/final.gds $(BUILD)/drc_unread/case $(DRC_FOLDERS)
 	$(PYTHON_EXE) scripts/drc_unread_windows.py --gds $(ECO_DIR)/final.gds --deck $(DRC_DECK) --out $(BUILD)/drc_unread/windows \
-		--jobs 3 --context-rule ACTIVE.LUP.1 $(DRC_FOLDERS)
+		--jobs 5 --context-rule ACTIVE.LUP.1 --baseline "$(DRC_BASELINE)" $(DRC_FOLDERS)
 
 # replay protocol models (outside CI)
 model:

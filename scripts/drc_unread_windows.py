@@ -45,15 +45,37 @@ def clip_window(layout, box, path):
     cell = target.create_cell(top.name)
     cell.copy_tree(layout.cell(clip))
     layout.delete_cell(clip)
+    # flat, so that the deck reports every marker in the top cell's coordinates
+    cell.flatten(True)
     target.write(path)
+
+
+def rule_names(root):
+    """The rule of each category. The kit's deck names M1.S.2 with blanks and LIG.LISD.S.7 with its
+    name twice and its description, so a blank name takes the description's first word and a name
+    that repeats itself keeps one copy."""
+    names = {}
+    for category in root.iter('category'):
+        name = category.findtext('name')
+        if name is None:
+            continue
+        rule = name.strip()
+        if not rule:
+            rule = (category.findtext('description') or '').split(' ')[0]
+        rule = rule.split(' ')[0]
+        doubled = re.match(r'^(.+?)\1$', rule)
+        names[name] = doubled.group(1) if doubled else rule
+    return names
 
 
 def markers(report, window):
     """(rule, x, y) of every marker of a KLayout report database whose centre lies in window."""
     tree = ElementTree.parse(report)
+    names = rule_names(tree.getroot())
     found = []
     for item in tree.getroot().iter('item'):
-        category = item.findtext('category', '').strip().strip("'")
+        category = item.findtext('category', '').strip("'")
+        category = names.get(category, category.strip())
         for value in item.iter('value'):
             numbers = [float(n) for n in re.findall(NUMBER, value.text or '')]
             if len(numbers) < 4:
@@ -71,6 +93,8 @@ def check_window(args, column, row, width, height):
     window = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
     clip_path = os.path.join(args.out, name + '.gds')
     report = os.path.join(args.out, name + '.lyrdb')
+    if args.reuse and os.path.exists(report):
+        return (column, row), markers(report, window)
     layout = db.Layout()
     layout.read(args.gds)
     clip_window(layout, window.enlarged(args.halo, args.halo).to_itype(layout.dbu), clip_path)
@@ -91,6 +115,12 @@ def main():
     parser.add_argument('--pitch', type=float, default=10.0)
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--windows', help='column,row list to check in place of the unread ones')
+    parser.add_argument('--baseline', default='',
+                        help='column,row list of windows that the sign-off runs read and passed: the rules that the '
+                             'deck reports on their clips count as stock too')
+    parser.add_argument('--reuse', action='store_true', help='judge the reports that an earlier run left')
+    parser.add_argument('--only-reported', action='store_true',
+                        help='with --reuse, check only the windows that have a report')
     parser.add_argument('--context-rule', action='append', default=[],
                         help='a rule whose reach passes the halo: counted and listed, not judged on a clip')
     parser.add_argument('folders', nargs='+', help='drc folders of sign-off runs')
@@ -112,12 +142,32 @@ def main():
         todo = [tuple(int(n) for n in item.split(',')) for item in args.windows.split()]
     else:
         todo = [(c, r) for c in range(columns) for r in range(rows) if (c, r) not in read]
+    if args.reuse and args.only_reported:
+        todo = [(c, r) for c, r in todo if os.path.exists(os.path.join(args.out, f'window_{c}_{r}.lyrdb'))]
     layout = db.Layout()
     layout.read(args.gds)
     die = layout.top_cell().dbbox()
     width, height = die.width() / columns, die.height() / rows
     print(f'drc unread windows: {len(read)} of {columns * rows} read by the sign-off runs, {len(todo)} to check; '
           f'{len(stock)} stock rules: {" ".join(sorted(stock))}')
+
+    # The kit's deck judges more than the command's: the rules it reports on clips of windows that the
+    # command read and passed are those of the stock cells and routes as the deck sees them.
+    baseline = [tuple(int(n) for n in item.split(',')) for item in args.baseline.split()]
+    if baseline:
+        seen = collections.Counter()
+        with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
+            for job in [pool.submit(check_window, args, c, r, width, height) for c, r in baseline]:
+                try:
+                    _, found = job.result()
+                except (RuntimeError, OSError) as error:
+                    print(f'drc unread windows: baseline {error}')
+                    return 1
+                seen.update(rule for rule, _x, _y in found)
+        added = sorted(set(seen) - stock)
+        print(f'drc unread windows: {len(baseline)} baseline windows read by the sign-off runs add '
+              f'{len(added)} rules: ' + ' '.join(f'{rule} ({seen[rule]})' for rule in added))
+        stock |= set(added)
 
     by_rule = collections.Counter()
     faults = []

@@ -19,8 +19,8 @@ PY
 $PYTHON_EXE scripts/drc_unread_windows.py --gds "$build/bad.gds" --deck "${DRC_DECK:?}" --out "$build/run" --jobs 1 \
     --windows "16,10" "$@" > "$build/run.log" 2>&1
 status=$?
-if [ "$status" -eq 1 ] && grep -q "^FAIL: M5\.W" "$build/run.log"; then
-    echo "stand-in drc bad case: fails as expected: $(grep -m1 '^FAIL:' "$build/run.log")"
+if [ "$status" -eq 1 ] && grep -q "^  M5\.W\.1 .*NOT STOCK" "$build/run.log"; then
+    echo "stand-in drc bad case: fails as expected: $(grep -m1 '^  M5\.W\.1 ' "$build/run.log" | xargs)"
 else
     echo "stand-in drc bad case: exit $status, expected a failure in an M5 width rule"
     cat "$build/run.log"
