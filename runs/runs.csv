@@ -37,5 +37,6 @@ signoff-07,commit 00d7dff layout of run layout-14; whole sign-off with --record 
 release-2.1,commit 00d7dff from a clean clone: make signoff (19 of 19 steps; SIGNOFF PASS 29 with lock and record; busiest window 67.3 mW 1.37 %) then signoff run signoff/rxc.toml --release,signed off (release),0.0192,0.000,0.0042,82,0,54992
 layout-15-trial1,macro input limit of 217 ps in every stage from placement (not committed); 93196 placed cells (+1505); worst macro input 105.7 ps at SS,routed (trial),0.0147,0.000,,,,54992
 layout-15-trial2,the limit from resizing on (not committed); resizing inserted 959 buffers in 913 nets; stopped in detailed routing,stopped,,,,,,54992
-eco-02,release 2.2 ECO on release 2.1's routed block: RTL patch for run meets' two faults; 103 macro nets over 200 ps repaired; 92295 placed cells (+604),routed (eco),,,,,0,54992
+eco-02,release 2.2 ECO on release 2.1's routed block: RTL patch for run meets' two faults; 103 macro nets over 200 ps repaired; 92295 placed cells (+604),routed (eco),0.0192,0.000,0.0040,,0,54992
 trial-01,integration trial on the hand-off views: guided routes put all 2352 M6 and 741 M7 chip nets on their reserved tracks with no marker; global router's plan leaves 29 M6 and 25 M7 off track (stacked),routed (trial top),,,,,0,
+signoff-08,release 2.2 layout (run eco-02) with the flow of commit 6f884dc; whole sign-off with --record; SIGNOFF PASS 29; slowest macro input 130.9 ps at SS,signed off,0.0192,0.000,0.0040,,0,54992
