@@ -9,16 +9,95 @@ core on the east edge. Clocks, resets, scan and the management ring use the nort
 and registers are listed in the interface document (rxc interface), and the block's function is
 described in the specification (rxc flit-mode receive checker).
 
-These notes describe release 2.1. It is release 2.0 with its hold repair done again, so the
-sections after the two change lists keep release 2.0's figures wherever release 2.1 leaves them as
-they were (outline, pins, tracks, grid, abstract, resets, scan). Release 2.1's layout is run
-layout-14, and run signoff-07 is the sign-off command's full run on that layout. The hand-off views
-and the timing model check are ``make handoff`` and ``make view-check`` on the same layout. Release
-2.0's layout is run layout-13 and its sign-off run signoff-06. Every figure names its source. Some
+These notes describe release 2.2. It is release 2.1's routed block with a functional ECO, and
+release 2.1 is release 2.0 with its hold repair done again, so the sections after the change lists
+keep release 2.0's figures wherever the later releases leave them as they were (outline, pins,
+tracks, grid, abstract, resets). Release 2.2's layout is run eco-02, and run signoff-08 is the
+sign-off command's full run on that layout. The hand-off views, the integration trial and the
+timing model check are ``make handoff`` and ``make view-check`` on the same layout. Release 2.1's
+layout is run layout-14 with its sign-off run signoff-07, and release 2.0's layout is run layout-13
+with its sign-off run signoff-06. Every figure names its source. Some
 figures were read or computed for these notes from the files of run layout-13 (the routed DEF, the
 pin order file and the flow's scan chain report) because no run record gives them, and they are
 marked "layout-13". Figures that depend on the SRAM macros' timing or power are estimates, because
 the macros have typical views only (section Estimates).
+
+Changes in release 2.2
+======================
+
+Release 2.2 keeps release 2.1's outline, pins, abstract, grid, placement, clock tree and routes
+but for the ECO's cells and their neighbours (specification, Release 2.2 ECO). A copy of release 2.2
+takes the place of a release 2.1 copy in the chip's floorplan unchanged. The chip takes new timing
+models, SPEF, netlist and GDS.
+
+* Function. ECRC Check Enable now counts for a TLP as it stood when its start was served, and a
+  change of Multiple Header Recording Enable applies from the cycle after the write, both as the
+  interface states them. Release 2.1 applied each up to two cycles and one cycle later. No port,
+  register or budget changed.
+* SRAM inputs. Every macro input now keeps within 217 ps of slew, 10 ps inside the macro views'
+  tables, which sign-off's electrical check judges. Release 2.1 had 47 inputs past the tables at
+  SS. The macros' own timing in the chip's flat analysis is characterized only within the tables.
+* Scan. Two scan flops join chain 14 (scan_in[14] to scan_out[14]), which grows from 1,112 to 1,114
+  flops. The other chains are unchanged. The tester's pattern set must be written again for the
+  new chain.
+* Reserved tracks. The integration trial of ``make handoff`` routed a chip net on every reserved
+  track across two copies (section Reserved tracks).
+
+.. list-table:: Release 2.1 and release 2.2 as the chip sees them
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+     - Source of the release 2.2 figure
+   * - Die, core, pins, pin order file
+     - 189.648 × 301.050 um, 1,487 pins
+     - the same; ``rxc_pins.csv`` byte for byte release 2.1's
+     - ``make handoff``
+   * - LEF abstract, reserved tracks open on M6 and M7
+     - 1,176 and 741 of 1,176 and 741
+     - the same abstract byte for byte; 1,176 and 741
+     - ``make handoff`` (track check)
+   * - Placed cells, registers
+     - 91,691, 17,968
+     - 92,295, 17,970
+     - sign-off
+   * - Slowest SRAM input, SS, sign-off's extraction
+     - 304.4 ps
+     - 130.9 ps
+     - ``make macro-slew``
+   * - ``core_clk`` insertion delay, flops' mean, SS and FF
+     - 251.7, 149.5 ps
+     - 251.9, 149.6 ps
+     - ``make clock-report`` (extracted)
+   * - Hold at the input ports, FF
+     - +18.2 ps or more (``make routed-timing``)
+     - +18.5 ps or more (``phy_rx_data[340]``)
+     - ``make routed-timing``
+   * - Setup at SS, hold at FF (func)
+     - +19.2, +4.2 ps
+     - +19.2, +4.0 ps
+     - run signoff-08
+   * - Cell power, whole workload run (power less macro power)
+     - 57.5 mW
+     - 57.6 mW
+     - run signoff-08
+   * - Cell power over the workload's busiest window
+     - 67.3 mW
+     - 67.4 mW
+     - ``signoff/rxc_busy.toml``
+   * - Static IR drop, VDD
+     - 1.36 %
+     - 1.36 %
+     - run signoff-08
+
+The timing models change only where the ECO's cells sit on port paths, and every compared arc of
+the new models agrees with the routed block within 0.34 ps at both corners (``make view-check`` in
+run release-2.2). Every input port meets hold at FF with 18.5 ps or more on the flow's extraction
+against the specification's 10 ps floor, every output keeps its load limit of 92.16 fF, and the
+port budgets are unchanged. The chip's flat timing should read the SRAM inputs within the 227 ps of
+their views' tables; the block leaves at least 96 ps of that at SS on sign-off's extraction.
 
 Changes in release 2.1
 ======================
@@ -939,15 +1018,15 @@ tracks, or route them as pre-routes. No reserved track was found unusable.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed layout in ``build/layout/final.def``. The layout
-must exist already, either from ``make layout`` or from ``make signoff``, which runs synthesis, the
-layout and the hand-off in turn. The target first runs the track check's own cases, then clears
+``make handoff`` builds the views from the release layout in ``build/eco/final.def``, the ECO's.
+The layout must exist already, either from ``make layout`` and ``make eco`` or from ``make signoff``,
+which runs synthesis, the layout, the ECO and the hand-off in turn. The target first runs the track check's own cases, then clears
 ``build/handoff`` and runs the router twice, one run per corner. A timing model written with two
 corners loaded would take its delays from both. Each run reads the corner's cell libraries, the
 macros' typical views, the routed DEF and ``rxc_views.sdc``, and extracts parasitics. The slow run
 also writes the abstract, the reserved track count (section Reserved tracks) and the tool's own
-abstract for the count to fail on. The target then copies the GDS and the constraints and runs the
-rule check. The tools that run each step are named in the project's tool notes (Tools).
+abstract for the count to fail on. The target then copies the GDS and the constraints, runs the
+rule check, and runs the integration trial on the views it has written (section Reserved tracks). The tools that run each step are named in the project's tool notes (Tools).
 
 ``make view-check`` times twelve port arcs at each corner both on the routed block with its SPEF and
 on the Liberty model in a wrapper, under the same budgets. On the layout of run layout-13 the two
