@@ -106,8 +106,8 @@ step: setup +19.17 ps, hold +4.04 ps, 57.59 mW of cell power, 77,479 synthesized
 The landing checks
 ------------------
 
-``.ci/run`` in a clean clone of commit f431cf2 with an empty HOME ran 19 steps in 10.4 minutes, all
-passing: the patched RTL and the macro views, the sign-off command's lock, design, bench, coverage
+``.ci/run`` in a clean clone of commit d0e2de6 with an empty HOME ran 19 steps in 7.3 minutes, all
+passing (and in 10.4 minutes at commit f431cf2, beside the release build): the patched RTL and the macro views, the sign-off command's lock, design, bench, coverage
 and mutants, the planted faults, the trial check's cases, the header log trace on release 2.2's RTL,
 the hold record and stage constraint cases, and the flow through placement with its checks and the
 equivalence of the placed netlist with release 2.1's RTL, whole and unit by unit.

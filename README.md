@@ -62,7 +62,7 @@ The specification's targets:
 | Coverage | 90 % lines and branches | 100 % lines, 99.3 % branches | 100 %, 99.3 % | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | Timing models | within 5 ps of the routed block on the compared arcs | within 0.34 ps at both corners | within 0.34 ps | `make view-check` |
-| Landing checks | about 20 minutes | 10.4 minutes in a clean clone of commit f431cf2, 19 steps passing | 7.7 minutes | `.ci/run` with an empty HOME |
+| Landing checks | about 20 minutes | 7.3 minutes in a clean clone of commit d0e2de6, 19 steps passing | 7.7 minutes | `.ci/run` with an empty HOME |
 
 What the ECO gave away: setup at SS is unchanged at +19.2 ps, hold at FF is 0.15 ps lower, and the
 worst setup at a macro input at SS fell from +88.2 ps to +59.4 ps (`g_bank[0]/wd_in[216]`), since
