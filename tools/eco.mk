@@ -23,12 +23,16 @@ eco_libs = $(filter-out %/fakeregfile_128x64.lib %/fakeram7_64x256.lib,$(call ha
 
 .PHONY: eco-rtl eco-synth eco eco-layout eco-finish
 
-# the patched RTL and a design file that names it, for the sign-off of the ECO
+# the patched RTL and a design file that names it, for the sign-off of the ECO, and one with the core
+# clock of the 1.1 GHz speed grade (signoff/rxc_fast.toml)
+FAST_CORE_PERIOD_NS := 0.909
 eco-rtl:
 	rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_RTL_DIR)
 	patch -p1 -d $(ECO_DIR) < eco/rtl.patch
 	python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --out $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --out $(ECO_DIR)/design_fast.json \
+		--clock core_clk=$(FAST_CORE_PERIOD_NS)
 
 eco-synth: eco-rtl
 	mkdir -p $(ECO_SYNTH_DIR)
