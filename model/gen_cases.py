@@ -14,8 +14,8 @@ import rxc_flit as fmt
 from rxc_crc import ecrc_digest
 from rxc_flit import CLASS_P, CLASS_NP, CLASS_CPL, make_tlp
 from rxc_model import (ADVERTISED, GenError, RELEASE_SURELY_APPLIED, GATE_RELEASE, RANK_FLIT, RANK_QUEUE,
-                       RANK_FULL_DROP)
-from rxc_scenario import (Scenario, RING_PHASES, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
+                       RANK_FULL_DROP, UNC_POISONED)
+from rxc_scenario import (Scenario, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
                           READY_RANDOM, READY_PERIODIC, READY_PATTERN, PORT_DATA, PORT_HEADER, PORT_MESSAGE,
                           FIGURE_RATE_START, FIGURE_RATE_STOP, FIGURE_DRAIN_START, FIGURE_DRAIN_STOP, FIGURE_LATENCY,
                           RING_BLOCKING, RING_ERROR_ALLOWED, RING_NO_RESPONSE, RING_RESPONSE_OPTIONAL, RING_TWICE,
@@ -2759,9 +2759,10 @@ HEAD_LEAD = 24
 QUEUE_EXTRA_P = 72
 QUEUE_HEADS = 16
 
-# Core cycles from a ring write posted at the aligned phase to the first cycle in which its value applies. The
-# documents give no figure for it. It was measured on the RTL, and the header log probe of every case checks it.
-RING_WRITE_LANDING = 16
+# Core cycles from the alignment of a timed ring write to the cycle from which it applies. It must exceed the
+# longest delay from a post to its landing plus a ring period, which comes to about 25 cycles with the core clock
+# at 0.8 ns and the ring clock at 2.5 ns, and leave room for the TLP ahead of the latest landing.
+WRITE_LANDING = 32
 PROBE_AHEAD = 3
 
 
@@ -2868,7 +2869,8 @@ def queue_meets(scenario):
     a DLPE, with the staging queue at 0, 2, 3 and 4 entries. sw_hdr_ready stays low, so that a descriptor leaves in
     exactly the cycle two after a one-cycle ready. For the full-drop the partner fills the queue to its 256 entries
     with credits that the core releases without owning them, the oldest 16 entries being poisoned for the cases with
-    both events, and the queue stays full from case to case."""
+    both events, and the queue stays full from case to case. These cases are timed by the core clock alone, so no
+    ring phase enters them."""
     rng = scenario.rng
     model = scenario.model
     scenario.set_ready(READY_HEADER, READY_LOW)
@@ -2938,23 +2940,19 @@ def enable_case(scenario, enable, position, probe_gap=True, header_set=False):
     last_beat = beat_number(ENABLE_TLP_LAST) - start_beat
     served = start_beat + GATE_RELEASE
 
-    scenario.align()
-    post = max(0, position + served - RING_WRITE_LANDING)
-    post = -(-post // RING_PHASES) * RING_PHASES
-    send = post + RING_WRITE_LANDING - position - served
-    landing = post + RING_WRITE_LANDING
+    landing = WRITE_LANDING
+    assert landing >= position + served
+    send = landing - position - served
     probe = landing - PROBE_AHEAD - 2
     release = send + served + last_beat + 20
     if probe_gap:
         pulses = [(probe, 2), (probe + PROBE_AHEAD + 1, 2)]
     else:
         pulses = [(probe, 3)]
-    steps = sorted([(post, 0), (send, 1), (release, 4)] + pulses)
-    for time, step in steps:
+    scenario.timed_write(0x118, (ECRC_CHECK_ENABLE if enable else 0) | header_after, landing)
+    for time, step in sorted([(send, 1), (release, 4)] + pulses):
         scenario.wait_until(time)
-        if step == 0:
-            scenario.write_during(0x118, (ECRC_CHECK_ENABLE if enable else 0) | header_after, RING_WRITE_LANDING)
-        elif step == 1:
+        if step == 1:
             send_bodies(scenario, bodies)
         elif step == 2:
             scenario.header_pulse(PROBE_AHEAD)
@@ -2966,9 +2964,12 @@ def enable_case(scenario, enable, position, probe_gap=True, header_set=False):
     checked = model.header_expected[-1][0] >> 4 & 1
     assert checked == (enable if position <= 0 else 1 - enable), (enable, position, checked)
 
-    extra = ((position - PROBE_AHEAD) & 0xFF) | (last_beat << 8) | ((last_beat + 7) << 16) | (int(probe_gap) << 24)
-    scenario.ring_access(scenario.ring_header(RING_READ, 0x138), 0, model.read(0x138), RING_BLOCKING | RING_LANDING,
-                         extra)
+    status = model.read(0x138)
+    others = len([entry for entry in model.log if entry[1] != UNC_POISONED])
+    assert others <= 1, model.log
+    extra = ((position & 0xFF) | (last_beat << 8) | ((last_beat + 7) << 16) | (int(probe_gap) << 24) | (enable << 25)
+             | (PROBE_AHEAD << 26) | (int(header_set) << 30) | (others << 31))
+    scenario.ring_access(scenario.ring_header(RING_READ, 0x138), 0, status, RING_BLOCKING | RING_LANDING, extra)
     for offset in (0x104, 0x110, 0x118):
         scenario.read(offset)
     scenario.drain_messages()

@@ -57,15 +57,13 @@ RING_REMEMBER = 1 << 9
 RING_MULTIPLE = 1 << 10
 RING_AFTER_WRITE = 1 << 11
 RING_LANDING = 1 << 12
+RING_TIMED = 1 << 13
 
 RING_READ = 0
 RING_WRITE = 1
 
 NODE_ID = 9
 REQUESTER_ID = 3
-
-# The bench's ring clock returns to the same phase against the core clock every five core cycles.
-RING_PHASES = 5
 
 MAX_BEATS = 8192
 MAX_COMMANDS = 8192
@@ -309,13 +307,18 @@ class Scenario:
         self.gapless(PORT_HEADER, len(self.model.header_expected))
         self.command(OP_READY, READY_HEADER, READY_HIGH)
 
-    def align(self, residue=0):
-        """Wait for one phase of the ring clock against the core clock, and count cycles from there."""
-        self.command(OP_ALIGN, residue, RING_PHASES)
+    def timed_write(self, offset, value, landing):
+        """A ring write that applies landing cycles from now, with the traffic running on. The bench holds until
+        a core cycle from which a post, then or some cycles later, is predicted to apply exactly landing cycles
+        ahead at the running clock periods. Cycles count from there, and the write is posted in the predicted
+        cycle while the commands after it run on."""
+        self.command(OP_ALIGN, landing)
         self.model.settle_releases()
         self.now = 0
         self.west_free = 0
         self.model.restart_clock()
+        self.model.write_at(landing, offset, value)
+        self.command(OP_RING_ACCESS, self.ring_header(RING_WRITE, offset), value, 0, RING_TIMED, 0)
 
     # Ring
 
@@ -350,11 +353,6 @@ class Scenario:
         if model:
             self.model.write(offset, value)
         self.ring_access(self.ring_header(RING_WRITE, offset), value, 0, flags)
-
-    def write_during(self, offset, value, landing):
-        """A ring write posted now, with the traffic running on; its value applies landing cycles later."""
-        self.model.write_at(self.now + landing, offset, value)
-        self.ring_access(self.ring_header(RING_WRITE, offset), value, 0, 0)
 
     def ring_wait(self):
         self.command(OP_RING_WAIT)

@@ -12,7 +12,9 @@ module rxc_tb;
   localparam int MAX_MESSAGES = 256;
   localparam int QUEUE_DEPTH = 64;
   localparam int QUIET_TIMEOUT = 8000;
-  localparam longint WATCHDOG_CYCLES = 60000;
+  // The watchdog counts time: the ring accesses, which set the length of a run, take the same time at any
+  // core period.
+  localparam real WATCHDOG_NS = 60000.0;
   localparam int RING_TIMEOUT = 1500;
   localparam int RING_SILENCE = 120;
   localparam longint DRAIN_LATENCY = 48;
@@ -43,10 +45,12 @@ module rxc_tb;
   localparam logic [7:0] OP_OWNED = 8'd19;
   localparam logic [7:0] OP_AHEAD = 8'd20;
   localparam logic [7:0] OP_ALIGN = 8'd21;
+  localparam int ALIGN_TIMEOUT = 64;
 
   // Clocks and resets
 
   real period_ns = 1.0;
+  real ring_period_ns = 2.5;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -90,11 +94,67 @@ module rxc_tb;
 
   // The ring clock starts off phase so that its edges never meet the core edges at 1 ns.
   initial begin
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
+      ring_period_ns = 2.5;
+    end
     #0.37;
     forever begin
-      #1.25;
+      #(ring_period_ns / 2.0);
       ring_clk = ~ring_clk;
     end
+  end
+
+  // Edge grids in ps
+  // The timescale rounds each half period to 1 ps, either way for a half such as 0.4545 ns, so the ring
+  // write predictions use the periods as measured here, and every later edge must stay on its grid.
+  localparam int CORE_RISE = 0;
+  localparam int CORE_FALL = 1;
+  localparam int RING_RISE = 2;
+  localparam int RING_FALL = 3;
+
+  longint edge_first [4] = '{0, 0, 0, 0};
+  longint edge_period [4] = '{0, 0, 0, 0};
+  longint edge_count [4] = '{0, 0, 0, 0};
+  string edge_names [4] = '{"core_clk rising", "core_clk falling", "ring_clk rising", "ring_clk falling"};
+
+  // $realtime comes in whole time units in Verilator, so the time is read in a module whose unit is 1 ps.
+  rxc_tb_time clock_time ();
+
+  function automatic longint now_ps();
+    return clock_time.now_ps();
+  endfunction
+
+  task automatic note_edge(int kind);
+    longint time_ps;
+    longint expected;
+    time_ps = now_ps();
+    if (edge_count[kind] == 0) begin
+      edge_first[kind] = time_ps;
+    end else if (edge_count[kind] == 1) begin
+      edge_period[kind] = time_ps - edge_first[kind];
+    end else begin
+      expected = edge_first[kind] + edge_count[kind] * edge_period[kind];
+      if (time_ps != expected) begin
+        fail($sformatf("%s edge at %0d ps, off its grid (%0d ps)", edge_names[kind], time_ps, expected));
+      end
+    end
+    edge_count[kind]++;
+  endtask
+
+  always @(posedge core_clk) begin
+    note_edge(CORE_RISE);
+  end
+
+  always @(negedge core_clk) begin
+    note_edge(CORE_FALL);
+  end
+
+  always @(posedge ring_clk) begin
+    note_edge(RING_RISE);
+  end
+
+  always @(negedge ring_clk) begin
+    note_edge(RING_FALL);
   end
 
   // Device under test
@@ -241,6 +301,44 @@ module rxc_tb;
   bit latency_printed = 1'b0;
   longint latency_max = 0;
 
+  // Alignments of the timed ECRC Check Enable writes, keyed by write value, read-out gap and landing cycle
+  // from the TLP's start: the ones the case files declare and the cases the header log showed at each
+  bit alignment_declared [int];
+  int alignment_cases [int];
+
+  function automatic int alignment_key(bit enable, bit gapped, int landing);
+    return (int'(enable) << 20) | (int'(gapped) << 16) | ((landing + 2048) & 16'hFFFF);
+  endfunction
+
+  function automatic string alignment_name(int key);
+    int landing;
+    landing = (key & 16'hFFFF) - 2048;
+    return $sformatf("ECRC Check Enable %s, read-outs %s, landing %s", key[20] ? "set" : "cleared",
+                     key[16] ? "gapped" : "through it", landing < -1000 ? "before the read-outs"
+                     : landing > 1000 ? "after the read-outs" : $sformatf("in cycle %0d of the TLP", landing));
+  endfunction
+
+  task automatic report_alignments();
+    int keys [int];
+    foreach (alignment_declared[key]) begin
+      keys[key] = 1;
+    end
+    foreach (alignment_cases[key]) begin
+      keys[key] = 1;
+    end
+    foreach (keys[key]) begin
+      int count;
+      count = alignment_cases.exists(key) ? alignment_cases[key] : 0;
+      $display("ALIGNMENT %s: %0d case%s%s", alignment_name(key), count, count == 1 ? "" : "s",
+               alignment_declared.exists(key) ? "" : " (not declared)");
+    end
+    foreach (alignment_declared[key]) begin
+      if (!alignment_cases.exists(key)) begin
+        fail($sformatf("no case reached the declared alignment: %s", alignment_name(key)));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     if (finished) begin
       return;
@@ -256,6 +354,7 @@ module rxc_tb;
       $display("FIGURE hdr_drain_pct %0.1f", drain_eligible == 0 ? 0.0 : 100.0 * drain_moved / drain_eligible);
     end
     $display("FIGURE cycles %0d", core_cycle);
+    report_alignments();
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -364,11 +463,15 @@ module rxc_tb;
   longint link_low_since = -1000;
   bit started = 1'b0;
 
-  // The ring clock repeats its phase to the core clock every five core cycles. A case that posts a ring
-  // access while traffic runs first waits for one phase, so that the access lands in the same core cycle
-  // every time.
-  int align_residue = 0;
-  int align_modulus = 1;
+  // Timed ring write. The sequencer holds at the alignment until a core cycle from which some post,
+  // now or later, is predicted to apply the write exactly the given distance ahead, and runs on from
+  // there while the write waits for its post cycle.
+  longint align_distance = 0;
+  int align_timer = 0;
+  longint timed_post_cycle = -1;
+  bit timed_pending = 1'b0;
+  longint landing_target = -1;
+  longint landing_seen = -1;
 
   // Ring engine requests from the sequencer
 
@@ -423,7 +526,7 @@ module rxc_tb;
     if (header_index != quiet_header) return 1'b0;
     if (credit_base < quiet_credit) return 1'b0;
     if (message_index != quiet_message) return 1'b0;
-    if (ring_post || ring_busy) return 1'b0;
+    if (ring_post || ring_busy || timed_pending) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -597,7 +700,7 @@ module rxc_tb;
         end
       end
       OP_RING_ACCESS: begin
-        if (ring_post) begin
+        if (ring_post || timed_pending) begin
           fail("case files post a ring access while another one waits");
         end
         ring_post_header = a0;
@@ -605,7 +708,15 @@ module rxc_tb;
         ring_post_expected = a2;
         ring_post_flags = a3;
         ring_post_extra = a4;
-        ring_post = 1'b1;
+        if (!a3[13]) begin
+          ring_post = 1'b1;
+        end else if (timed_post_cycle < core_cycle) begin
+          fail("case files time a ring write without an alignment just ahead of it");
+          timed_post_cycle = -1;
+        end else begin
+          timed_pending = 1'b1;
+          post_timed_write();
+        end
         if (a3[0]) begin
           sequencer = RING_HOLD;
           quiet_timer = 0;
@@ -679,8 +790,15 @@ module rxc_tb;
         end
       end
       OP_ALIGN: begin
-        align_residue = int'(a0);
-        align_modulus = int'(a1);
+        logic [191:0] next_entry;
+        logic [31:0] next_flags;
+        next_entry = command_memory[program_counter + 1];
+        next_flags = argument(next_entry, 3);
+        if (op_of(next_entry) != OP_RING_ACCESS || !next_flags[13] || wait_of(next_entry) != 0) begin
+          fail("case files align no timed ring write");
+        end
+        align_distance = longint'(a0);
+        align_timer = 0;
         sequencer = ALIGN_HOLD;
         hold = 1'b1;
       end
@@ -696,9 +814,18 @@ module rxc_tb;
     endcase
   endtask
 
+  task automatic post_timed_write();
+    if (timed_pending && core_cycle == timed_post_cycle) begin
+      ring_post = 1'b1;
+      timed_pending = 1'b0;
+      timed_post_cycle = -1;
+    end
+  endtask
+
   task automatic run_sequencer();
     bit hold;
     int budget;
+    post_timed_write();
     case (sequencer)
       QUIET_WAIT: begin
         // Optional entries are given up only once the outputs had time to show them.
@@ -714,7 +841,23 @@ module rxc_tb;
           fail($sformatf("time-out waiting for quiet: data %0d/%0d headers %0d/%0d credits %0d/%0d messages %0d/%0d west %0d acknak %0d ackd %0d ring %0d",
                          data_index, quiet_data, header_index, quiet_header, credit_base, quiet_credit,
                          message_index, quiet_message, send_tail - send_head, acknak_count, ackd_count, ring_busy));
-          finish_run();
+          // Where only east or credit items are missing, the run goes on from the marks, so that the register
+          // reads after this point compare what the block holds and can name the lost item.
+          if (send_head == send_tail && west_send < 0 && acknak_count == 0 && ackd_count == 0 && !ring_post
+              && !ring_busy && !timed_pending && data_beat == 0 && data_index <= quiet_data
+              && header_index <= quiet_header && message_index <= quiet_message) begin
+            data_index = quiet_data;
+            header_index = quiet_header;
+            message_index = quiet_message;
+            for (int index = credit_base; index < quiet_credit; index++) begin
+              credit_done[index] = 1'b1;
+            end
+            advance_credit_base();
+            sequencer = QUIET_IDLE;
+            quiet_timer = 0;
+          end else begin
+            finish_run();
+          end
         end
       end
       QUIET_IDLE: begin
@@ -729,7 +872,7 @@ module rxc_tb;
       end
       RING_HOLD: begin
         quiet_timer++;
-        if (!ring_post && !ring_busy) begin
+        if (!ring_post && !ring_busy && !timed_pending) begin
           sequencer = RUN;
         end else if (quiet_timer > 4 * QUIET_TIMEOUT) begin
           fail("time-out waiting for the ring access");
@@ -737,8 +880,17 @@ module rxc_tb;
         end
       end
       ALIGN_HOLD: begin
-        if (core_cycle % align_modulus == align_residue) begin
+        longint post;
+        post = find_post(core_cycle + align_distance);
+        align_timer++;
+        if (post >= 0) begin
+          landing_target = core_cycle + align_distance;
+          landing_seen = -1;
+          timed_post_cycle = post;
           sequencer = RUN;
+        end else if (align_timer > ALIGN_TIMEOUT) begin
+          fail($sformatf("no post cycle applies a ring write exactly %0d cycles ahead", align_distance));
+          finish_run();
         end
       end
       DRAIN_HOLD: begin
@@ -1158,7 +1310,7 @@ module rxc_tb;
   always @(negedge core_clk) begin
     if (!finished) begin
       core_cycle++;
-      if (core_cycle > WATCHDOG_CYCLES) begin
+      if (real'(core_cycle) * period_ns > WATCHDOG_NS) begin
         fail("watchdog: the run did not finish");
         finish_run();
       end
@@ -1334,33 +1486,51 @@ module rxc_tb;
     end
   endtask
 
-  // A header log status read after a write of ECRC Check Enable that lands while a TLP passes. The same
-  // write cleared Multiple Header Recording Enable while the header queue showed a poisoned descriptor in
-  // each of six cycles, so the entries held count the read-outs ahead of the change. The extra word gives,
-  // in cycles from the TLP's start at its header slot, the first read-out [7:0], the TLP's last beat at the
-  // gate [15:8] and its ECRC result at the header queue [23:16]. Bit 24 set means that the read-outs skip
-  // one cycle after the third, the cycle in which the write is meant to land.
+  // A header log status read after a timed write of ECRC Check Enable that lands while a TLP passes. The
+  // same write cleared Multiple Header Recording Enable while the header queue showed a poisoned descriptor
+  // in each of six cycles, so the entries held count the read-outs ahead of the change. With bit 30 set the
+  // write set that enable instead, and the log, empty at the start, holds the first read-out and those from
+  // the change on. Bit 31 counts one more entry, the TLP's ECRC error where it is logged. The extra word
+  // also gives, in cycles from the TLP's start at its header slot, the landing [7:0], the TLP's last beat at
+  // the gate [15:8] and its ECRC result at the header queue [23:16]. The read-outs start [29:26] cycles
+  // ahead of the landing, and with bit 24 set they skip one cycle after the third, the cycle in which the
+  // write is meant to land. Bit 25 is the written ECRC Check Enable.
   task automatic report_landing(logic [31:0] word);
     int offsets [7];
+    int position;
     int first;
     int count;
+    bit open_below;
     int earliest;
     int latest;
     int last_beat;
     int result;
+    longint tlp_start;
+    longint low;
+    longint high;
     string place;
+    string seen;
+    string seen_cycles;
+    int key;
     for (int index = 0; index < 6; index++) begin
       offsets[index] = index + (access_extra[24] && index >= 3 ? 1 : 0);
     end
     offsets[6] = 1000;
-    first = int'($signed(access_extra[7:0]));
-    count = int'(word[5:0]);
+    position = int'($signed(access_extra[7:0]));
+    first = position - int'(access_extra[29:26]);
+    count = int'(word[5:0]) - int'(access_extra[31]);
+    if (access_extra[30]) begin
+      count = 7 - count;
+    end
     last_beat = int'(access_extra[15:8]);
     result = int'(access_extra[23:16]);
     if (count > 6) begin
       count = 6;
+    end else if (count < 0) begin
+      count = 0;
     end
-    earliest = count == 0 ? -1000 : first + offsets[count - 1] + 1;
+    open_below = count == 0 || (access_extra[30] && count == 1);
+    earliest = open_below ? -1000 : first + offsets[count - 1] + 1;
     latest = first + offsets[count];
     if (latest <= 0) begin
       place = latest == 0 ? "at the latest with the TLP's start at its header slot" : "before the TLP's start";
@@ -1376,8 +1546,113 @@ module rxc_tb;
       place = "across two of these steps";
     end
     $display("ECRC ENABLE LANDING phase %0d: %0d read-outs logged before the write took effect, so it applies from cycle %0d%s of the TLP (beats at the gate in cycles 0 to %0d, ECRC result in cycle %0d), %s",
-             phase_number, word[5:0], earliest, latest == earliest ? "" : $sformatf(" or %0d", latest), last_beat,
+             phase_number, count, earliest, latest == earliest ? "" : $sformatf(" or %0d", latest), last_beat,
              result, place);
+
+    // Cycles as counted by the bench, against the window of the write's ring phase. Edge K+4 is the core
+    // edge at which a synchronizer that resolves at once hands the write to the configuration flops.
+    if (landing_seen < 0) begin
+      fail("landing read without a timed ring write ahead of it");
+      return;
+    end
+    tlp_start = landing_target - position;
+    low = tlp_start + earliest;
+    high = tlp_start + latest;
+    if (open_below) begin
+      seen = $sformatf("edge K+%0d or earlier", high - landing_seen + 4);
+      seen_cycles = $sformatf("cycle %0d or earlier", high);
+    end else if (count == 6) begin
+      seen = $sformatf("edge K+%0d or later", low - landing_seen + 4);
+      seen_cycles = $sformatf("cycle %0d or later", low);
+    end else if (low == high) begin
+      seen = $sformatf("edge K+%0d", low - landing_seen + 4);
+      seen_cycles = $sformatf("cycle %0d", low);
+    end else begin
+      seen = $sformatf("edge K+%0d or K+%0d", low - landing_seen + 4, high - landing_seen + 4);
+      seen_cycles = $sformatf("cycle %0d or %0d", low, high);
+    end
+    if (open_below || count == 6 || low < landing_seen || high > landing_seen + 1) begin
+      fail($sformatf("ECRC Check Enable write applies from core %s, outside the interface's window of edges K+4 and K+5 for its ring phase (%s)",
+                     seen, seen_cycles));
+    end
+    if (open_below || count == 6 || low > landing_seen || high < landing_seen) begin
+      fail($sformatf("ECRC Check Enable write applies from core %s, not from edge K+4, where the simulator's synchronizer takes the toggle (%s, not %0d)",
+                     seen, seen_cycles, landing_seen));
+    end
+    if (open_below) begin
+      earliest = -3000;
+    end else if (count == 6) begin
+      earliest = 3000;
+    end
+    key = alignment_key(access_extra[25], access_extra[24], earliest);
+    alignment_cases[key] = alignment_cases.exists(key) ? alignment_cases[key] + 1 : 1;
+  endtask
+
+  // Ring write landing
+  // The node samples the data word of a request at ring edge t_L and flips its request toggle three ring
+  // cycles later. A core edge exactly at the toggle's edge still samples the old value, so the synchronizer
+  // takes the toggle at the first core edge after it (always the first in a zero-delay simulation). The
+  // request is captured two edges later and the configuration flops take the write at the edge after that,
+  // core edge K + 4 after t_L. The write applies from the cycle whose falling edge follows that edge.
+
+  function automatic longint floor_div(longint value, longint divisor);
+    return value >= 0 ? value / divisor : -((divisor - 1 - value) / divisor);
+  endfunction
+
+  // First edge of a grid strictly after a time
+  function automatic longint edge_after(int kind, longint time_ps);
+    return edge_first[kind] + (floor_div(time_ps - edge_first[kind], edge_period[kind]) + 1) * edge_period[kind];
+  endfunction
+
+  function automatic longint write_landing(longint sample_ps);
+    longint landing_edge;
+    landing_edge = edge_after(CORE_RISE, sample_ps + 3 * edge_period[RING_RISE]) + 3 * edge_period[CORE_RISE];
+    return floor_div(landing_edge - edge_first[CORE_FALL], edge_period[CORE_FALL]) + 2;
+  endfunction
+
+  // Landing of a timed write posted at the falling edge of core cycle post_cycle, or -1 where none can be
+  // given. The engine takes a post at its next falling edge only when it is idle with no packet open and no
+  // probe due. A falling ring edge at the post's own edge gives none, because the core and ring processes
+  // then race on ring_post.
+  function automatic longint predict_landing(longint post_cycle);
+    longint post_ps;
+    longint header_ps;
+    if (edge_count[CORE_RISE] < 2 || edge_count[CORE_FALL] < 2 || edge_count[RING_RISE] < 2
+        || edge_count[RING_FALL] < 2) begin
+      return -1;
+    end
+    if (ring_state != RING_IDLE || ring_post || ring_busy || packet_open || probe_edge != 0 || ring_release_post
+        || traffic_post || traffic_left > 0 || access_edge != 0 || !ring_rst_n) begin
+      return -1;
+    end
+    post_ps = edge_first[CORE_FALL] + (post_cycle - 1) * edge_period[CORE_FALL];
+    header_ps = edge_after(RING_FALL, post_ps);
+    if (header_ps - edge_period[RING_FALL] == post_ps) begin
+      return -1;
+    end
+    return write_landing(edge_after(RING_RISE, header_ps + edge_period[RING_FALL]));
+  endfunction
+
+  function automatic longint find_post(longint target);
+    longint landing;
+    for (longint post = core_cycle; post <= target; post++) begin
+      landing = predict_landing(post);
+      if (landing == target) begin
+        return post;
+      end
+      if (landing > target) begin
+        break;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The data word of a timed write goes out now and is sampled at the next rising ring edge.
+  task automatic check_timed_slot();
+    landing_seen = write_landing(edge_after(RING_RISE, now_ps()));
+    if (landing_seen != landing_target) begin
+      fail($sformatf("timed ring write applies from cycle %0d, aligned to cycle %0d", landing_seen, landing_target));
+    end
   endtask
 
   always @(negedge ring_clk) begin
@@ -1466,6 +1741,9 @@ module rxc_tb;
             end
             RING_SEND_DATA: begin
               ring_drive_word(access_header[30] ? access_data : 32'd0, 1'b0);
+              if (access_flags[13]) begin
+                check_timed_slot();
+              end
               ring_state = access_flags[8] ? RING_SEND_AGAIN : RING_WAIT_RESPONSE;
             end
             RING_SEND_AGAIN: begin
@@ -1552,6 +1830,15 @@ module rxc_tb;
     $readmemh({directory, "messages.hex"}, message_expected);
     wait_left = wait_of(command_memory[0]);
     load_limits(0);
+    for (int index = 0; index < MAX_COMMANDS && op_of(command_memory[index]) != OP_END; index++) begin
+      logic [31:0] flags;
+      logic [31:0] extra;
+      flags = argument(command_memory[index], 3);
+      extra = argument(command_memory[index], 4);
+      if (op_of(command_memory[index]) == OP_RING_ACCESS && flags[12]) begin
+        alignment_declared[alignment_key(extra[25], extra[24], int'($signed(extra[7:0])))] = 1'b1;
+      end
+    end
 
     repeat (10) @(negedge core_clk);
     ring_rst_n = 1'b1;
@@ -1559,7 +1846,19 @@ module rxc_tb;
     core_rise_edge = core_edges;
     ring_rise_edge = ring_edges;
     repeat (6) @(negedge core_clk);
+    $display("CLOCKS core_clk period %0d ps, ring_clk period %0d ps", edge_period[CORE_RISE], edge_period[RING_RISE]);
     started = 1'b1;
   end
+
+endmodule
+
+// Simulation time in ps for the testbench
+module rxc_tb_time;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  function automatic longint now_ps();
+    return longint'($time);
+  endfunction
 
 endmodule
