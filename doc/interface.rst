@@ -10,7 +10,8 @@ sections.
 Conventions
 ===========
 
-Core clock cycles are 1 ns, and edges are counted on rising edges of ``core_clk``. Byte *k* of a
+Core clock cycles are 1 ns (909 ps in the 1.1 GHz speed grade), and edges are counted on rising
+edges of ``core_clk``. Byte *k* of a
 beat is ``phy_rx_data[8k+7:8k]``, and the same holds for ``sw_data``. DW *j* of a beat is bytes
 4 *j* to 4 *j* + 3. As a 32-bit value its first byte is the most significant, as in PCIe, so DW
 *j* of beat ``d`` is ``{d[32j+7:32j], d[32j+15:32j+8], d[32j+23:32j+16], d[32j+31:32j+24]}``.
@@ -312,12 +313,75 @@ and it is 0 otherwise.
   on (four reset synchronizer edges, then the input flop). A packet whose header arrives at the
   first to fourth edge is lost together with its data word. It is neither passed on nor answered.
 
+When an access takes effect
+---------------------------
+
+A request crosses into the core domain through a toggle and a two-flop synchronizer, so the core
+cycle in which it acts depends on the two clock periods and on their phase. Let *t*\ :sub:`L` be
+the rising ``ring_clk`` edge that samples the request's data word, its last word, and count the
+rising ``core_clk`` edges after *t*\ :sub:`L`, so that core cycle *n* is the cycle that begins with
+the *n*-th of them. The ring node flips the request toggle at the ring edge *t*\ :sub:`L` + 3
+*T*\ :sub:`ring`. Let *K* be the number of core edges in the interval (*t*\ :sub:`L`, *t*\ :sub:`L`
++ 3 *T*\ :sub:`ring`\ ], where a core edge that falls exactly on the toggle's edge does not see
+it. The first synchronizer flop takes the toggle at core edge *K* + 1, or at *K* + 2 when that edge
+falls inside the flop's setup and hold window. Two edges later the request is captured, and the
+access is carried out in the next core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Access
+     - Takes effect
+     - Cycle *n* after *t*\ :sub:`L`
+   * - write
+     - the register holds the new value from cycle *n* on
+     - *K* + 4, or *K* + 5
+   * - read
+     - returns the registers as they stand in cycle *n*
+     - *K* + 3, or *K* + 4
+
+*K* is ⌊3 *T*\ :sub:`ring` / *T*\ :sub:`core`\ ⌋ or ⌈3 *T*\ :sub:`ring` / *T*\ :sub:`core`\ ⌉,
+whichever the phase gives, so without knowledge of the phase a write applies from a cycle *n* with
+⌊3 *T*\ :sub:`ring` / *T*\ :sub:`core`\ ⌋ + 4 ≤ *n* ≤ ⌈3 *T*\ :sub:`ring` / *T*\ :sub:`core`\ ⌉ + 5,
+and a read samples one cycle earlier. A simulation without delays always resolves the synchronizer
+at the first edge, so there the write applies from cycle *K* + 4 exactly, and a model that knows
+both clocks' edges can predict it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Core period
+     - Ring period
+     - 3 *T*\ :sub:`ring` / *T*\ :sub:`core`
+     - Write applies from cycle
+   * - 1.0 ns
+     - 2.5 ns
+     - 7.5
+     - 11 to 13
+   * - 0.95 ns
+     - 2.5 ns
+     - 7.89
+     - 11 to 13
+   * - 0.909 ns
+     - 2.5 ns
+     - 8.25
+     - 12 to 14
+
+Every register of the block takes the written value at core edge *n* (the status bits it clears,
+masks, severity and the enables of the Device Control and AER Capabilities and Control
+registers). A write that removes the header log's head acts one cycle later, in cycle *n* + 1.
+The rule holds while no reset is in progress, and the node accepts a request only once the previous
+one has been answered, so the crossing is always idle when a request arrives.
+
 Registers
 =========
 
 Registers are 32 bits wide and addressed by byte offset, DW aligned. Reserved and unimplemented
 bits read 0 and ignore writes. Reads of unimplemented offsets return 0, and writes to them and to
-read-only registers are ignored. A configuration change applies from the cycle after the write.
+read-only registers are ignored. A configuration change applies from the cycle after the write,
+which is the cycle given in the section When an access takes effect.
 
 .. list-table::
    :header-rows: 1

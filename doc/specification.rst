@@ -1197,6 +1197,20 @@ The crossing is a request and acknowledge handshake with toggle signals through 
 synchronizers (``rxc_sync``). Each half is reset by either domain's reset, each synchronized into
 its own domain.
 
+The crossing's latency follows from its registers. The ring half takes the data word into its input
+flop at ring edge *t*\ :sub:`L`, loads the request data register at the next edge, holds the request
+for two more ring cycles and flips the request toggle at *t*\ :sub:`L` + 3 *T*\ :sub:`ring`. The core
+half passes the toggle through its two synchronizer flops, captures the request at the next edge
+and carries out the access in the cycle after that. A write strobe is active in that cycle, so
+every register takes the new value at the edge that ends it, and a read's response register samples
+the read data at the same edge. Counted from *t*\ :sub:`L`, a write therefore applies from core
+cycle *K* + 4 and a read returns the state of cycle *K* + 3, where *K* is the number of core edges
+up to the toggle's edge (interface, When an access takes effect). A synchronizer that resolves late
+adds one core cycle. At 1.0 ns and a 2.5 ns ring a write applies from cycle 11 to 13, and at the
+1.1 GHz grade's 909 ps from cycle 12 to 14. The core half then holds the response for five cycles
+before it flips the acknowledge toggle, so the response register is stable for two ring cycles
+before the ring half can see the toggle.
+
 Clocks, resets and modes
 ========================
 
@@ -1212,6 +1226,9 @@ core   ``core_clk``  1.0 ns                      30 ps, 10 ps         all logic 
 ring   ``ring_clk``  2.5 ns, asynchronous to     75 ps, 10 ps         ring node and its half of the
                      core                                             crossings
 =====  ============  ==========================  ===================  ============================
+
+The 1.1 GHz speed grade runs the core clock at 909 ps and leaves every other clock, uncertainty and
+port budget as above (signoff/rxc_fast.toml, with its functional constraints in constraints/fast).
 
 The two clocks meet only in the crossings, through ``rxc_sync`` and the reset synchronizers.
 
