@@ -59,6 +59,30 @@ model:
 signoff-ci:
 	signoff run signoff/rxc.toml --only lock,design,bench
 
+# Baseline of the 1.1 GHz grade on release 2.2's routed block: every failing endpoint's worst path at
+# SS on sign-off's extraction, hold at FF and each port group's slack, read from the sign-off
+# command's own run of the grade's timing (signoff run signoff/rxc_fast.toml --only timing, with
+# --out $(SPEED_SIGNOFF)), then grouped by unit and by path class.
+SPEED_DIR := $(BUILD)/speed
+SPEED_SIGNOFF ?= $(BUILD)/signoff-fast-timing
+SPEED_WORST_PATHS := 20
+speed_libs = $(foreach vt,L SL R,$(addprefix $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib)) $(MACRO_VIEWS)
+.PHONY: speed-baseline
+speed-baseline:
+	@for input in $(MACRO_VIEWS) $(SPEED_SIGNOFF)/layout/final.odb $(SPEED_SIGNOFF)/parasitics/SS.spef $(SPEED_SIGNOFF)/parasitics/FF.spef; do \
+	  [ -f $$input ] || { echo "speed baseline: no $$input"; exit 1; }; done
+	rm -rf $(SPEED_DIR) && mkdir -p $(SPEED_DIR)
+	run() { PATHS_CORNER=$$1 PATHS_LIBS="$$2" PATHS_SPEF=$(SPEED_SIGNOFF)/parasitics/$$3.spef \
+		PATHS_DB=$(SPEED_SIGNOFF)/layout/final.odb PATHS_SDC=constraints/fast/rxc_func.sdc PATHS_OUT=$(SPEED_DIR) \
+		PATHS_WORST=$(SPEED_WORST_PATHS) openroad -exit -no_init -threads 2 scripts/timing_paths.tcl \
+		> $(SPEED_DIR)/timing_paths_$$1.log 2>&1 || { tail -20 $(SPEED_DIR)/timing_paths_$$1.log; return 1; }; }; \
+	run slow "$(call speed_libs,SS)" SS & slow=$$!; run fast "$(call speed_libs,FF)" FF & fast=$$!; \
+	wait $$slow && wait $$fast
+	python3 scripts/speed_baseline.py --paths $(SPEED_DIR) --period-ps 909 > $(SPEED_DIR)/baseline.rst
+	cat $(SPEED_DIR)/baseline.rst
+
 # the README's block picture: macros named, cells shaded by unit
 .PHONY: readme-picture
 readme-picture:

@@ -17,9 +17,13 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ROUTED_SPEF)
 }
 
-# constraints against the built tree
+# constraints against the built tree, from another folder for a speed grade
+set sdc_dir constraints
+if { [info exists ::env(ROUTED_SDC_DIR)] } {
+  set sdc_dir $::env(ROUTED_SDC_DIR)
+}
 set ::clock_tree_built 1
-source constraints/rxc_$mode.sdc
+source $sdc_dir/rxc_$mode.sdc
 set_propagated_clock [all_clocks]
 
 set report [open $report_file w]

@@ -15,6 +15,7 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--clock', action='append', default=[], metavar='PORT=NS',
                         help='a clock port with its period and target in ns, for a speed grade')
+    parser.add_argument('--sdc', action='append', help='the functional constraints of a speed grade')
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -35,6 +36,11 @@ def main():
             sys.exit(f'eco design: no clock {port} for {setting}')
         clocks[0]['period_ns'] = float(value)
         clocks[0]['target_ns'] = float(value)
+    if args.sdc:
+        for name in args.sdc:
+            if not Path(name).is_file():
+                sys.exit(f'eco design: no {name}')
+        design['flow']['sdc'] = args.sdc
     Path(args.out).write_text(json.dumps(design, indent=2) + '\n')
 
 
