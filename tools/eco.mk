@@ -32,7 +32,7 @@ eco-rtl:
 	patch -p1 -d $(ECO_DIR) < eco/rtl.patch
 	python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --out $(ECO_DIR)/design.json
 	python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --out $(ECO_DIR)/design_fast.json \
-		--clock core_clk=$(FAST_CORE_PERIOD_NS)
+		--clock core_clk=$(FAST_CORE_PERIOD_NS) --sdc constraints/fast/rxc_func.sdc
 
 eco-synth: eco-rtl
 	mkdir -p $(ECO_SYNTH_DIR)

@@ -8,7 +8,7 @@ LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/rxc/base
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs/asap7/rxc/base
 # Hooks of the clock tree and later stages, and the hand-off script, leave the placed block as it is.
 LAYOUT_LATE_HOOKS := flow/pre_cts.tcl flow/post_cts.tcl flow/hold_budgets.tcl flow/hold_record.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/trunk_nets.tcl flow/pre_route.tcl \
-	flow/stage_timing.tcl flow/post_global_route.tcl flow/post_detail_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl \
+	flow/stage_timing.tcl flow/routed_timing.tcl flow/post_global_route.tcl flow/post_detail_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl \
 	flow/handoff.tcl
 LAYOUT_FILES := flow/config.mk $(filter-out $(LAYOUT_LATE_HOOKS),$(wildcard flow/*.tcl)) constraints/rxc_func.sdc
 
@@ -241,6 +241,13 @@ routed-timing-case:
 	else echo "routed timing case: no report of the failure"; exit 1; fi
 
 ROUTED_MODES ?= func shift
+ROUTED_SDC_DIR ?= constraints
+
+# the 1.1 GHz grade's functional mode on the same routed block; its shift mode is the block's own
+.PHONY: routed-timing-fast
+routed-timing-fast:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) routed-timing-run ROUTED_TIMING_OUT=$(ROUTED_TIMING_DIR)_fast \
+		ROUTED_SDC_DIR=constraints/fast ROUTED_MODES=func
 
 .PHONY: routed-timing-run
 
@@ -250,7 +257,7 @@ routed-timing-run:
 		ROUTED_MODE=$$mode ROUTED_TIMING_REPORT=$(ROUTED_TIMING_OUT)/timing_$$mode.txt ROUTED_DB=$(ECO_RESULTS)/6_final.odb \
 		ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef ROUTED_SLOW_LIBS="$(call handoff_libs,SS)" \
 		ROUTED_FAST_LIBS="$(call handoff_libs,FF)" PORT_HOLD_FLOOR_PS=$(PORT_HOLD_FLOOR_PS) \
-		$(LAYOUT_TOOL) -exit -threads $(THREADS) flow/routed_timing.tcl > $(ROUTED_TIMING_OUT)/timing_$$mode.log 2>&1 \
+		ROUTED_SDC_DIR=$(ROUTED_SDC_DIR) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/routed_timing.tcl > $(ROUTED_TIMING_OUT)/timing_$$mode.log 2>&1 \
 		|| { tail -20 $(ROUTED_TIMING_OUT)/timing_$$mode.log; exit 1; }; \
 		cat $(ROUTED_TIMING_OUT)/timing_$$mode.txt; \
 	done
@@ -258,7 +265,8 @@ routed-timing-run:
 # Hold record of the saved stages at the fast corner: each endpoint's hold slack with its path class,
 # before any repair (the built tree, on the placement estimate), after the tree, at global route and
 # on the routed block (placement and global-route estimates against extraction), and every hold cell
-# with the stage that inserted it and its class; laypnr reads the stage databases. HOLD_POWER names
+# with the stage that inserted it and its class; laypnr reads the stage databases. The routed block is
+# release 2.2's ECO, and the stages before it are those of release 2.1's layout, on which it runs. HOLD_POWER names
 # the sign-off command's per-instance power table of the routed block, for the hold cells' power.
 HOLD_RECORD_DIR := $(LAYOUT_DIR)/hold_record
 HOLD_POWER ?= $(BUILD)/signoff/rxc/power/instances.tsv
@@ -267,19 +275,19 @@ HOLD_POWER ?= $(BUILD)/signoff/rxc/power/instances.tsv
 
 hold-record: hold-record-cases
 	rm -rf $(HOLD_RECORD_DIR) && mkdir -p $(HOLD_RECORD_DIR)
-	set -e; run() { HOLD_DB=$(LAYOUT_RESULTS)/$$1 HOLD_MODE=$$2 HOLD_PARASITICS=$$3 HOLD_STAGE=$$4 \
+	set -e; run() { HOLD_DB=$$1 HOLD_MODE=$$2 HOLD_PARASITICS=$$3 HOLD_STAGE=$$4 \
 		HOLD_OUT=$(HOLD_RECORD_DIR)/$$4_$$2_$$5 HOLD_LIBS="$(call handoff_libs,FF)" PLATFORM_DIR=$(HANDOFF_PLATFORM) \
 		$(LAYOUT_TOOL) -exit -threads 2 flow/hold_record.tcl > $(HOLD_RECORD_DIR)/$$4_$$2_$$5.log 2>&1 \
 		|| { tail -20 $(HOLD_RECORD_DIR)/$$4_$$2_$$5.log; return 1; }; grep '^hold record' $(HOLD_RECORD_DIR)/$$4_$$2_$$5.log; }; \
-	run 4_1_cts_pre_repair.odb func placement pre_repair placement & p1=$$!; \
-	run 4_1_cts_pre_repair.odb shift placement pre_repair_shift placement & p2=$$!; \
-	run 4_cts.odb func placement cts placement & p3=$$!; \
-	run 5_1_grt.odb func placement grt placement & p4=$$!; \
+	run $(LAYOUT_RESULTS)/4_1_cts_pre_repair.odb func placement pre_repair placement & p1=$$!; \
+	run $(LAYOUT_RESULTS)/4_1_cts_pre_repair.odb shift placement pre_repair_shift placement & p2=$$!; \
+	run $(LAYOUT_RESULTS)/4_cts.odb func placement cts placement & p3=$$!; \
+	run $(LAYOUT_RESULTS)/5_1_grt.odb func placement grt placement & p4=$$!; \
 	wait $$p1 && wait $$p2 && wait $$p3 && wait $$p4; \
-	run 6_final.odb func $(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef final extracted & p1=$$!; \
-	run 6_final.odb shift $(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef final_shift extracted & p2=$$!; \
-	run 6_final.odb func placement final placement & p3=$$!; \
-	run 6_final.odb func global_route final global_route & p4=$$!; \
+	run $(ECO_RESULTS)/6_final.odb func $(CURDIR)/$(ECO_RESULTS)/6_final.spef final extracted & p1=$$!; \
+	run $(ECO_RESULTS)/6_final.odb shift $(CURDIR)/$(ECO_RESULTS)/6_final.spef final_shift extracted & p2=$$!; \
+	run $(ECO_RESULTS)/6_final.odb func placement final placement & p3=$$!; \
+	run $(ECO_RESULTS)/6_final.odb func global_route final global_route & p4=$$!; \
 	wait $$p1 && wait $$p2 && wait $$p3 && wait $$p4
 	cd $(HOLD_RECORD_DIR) && python3 $(CURDIR)/scripts/hold_record.py \
 		--cells "after the tree=cts_func_placement_hold_cells.tsv" \
