@@ -40,3 +40,4 @@ layout-15-trial2,the limit from resizing on (not committed); resizing inserted 9
 eco-02,release 2.2 ECO on release 2.1's routed block: RTL patch for run meets' two faults; 103 macro nets over 200 ps repaired; 92295 placed cells (+604),routed (eco),0.0192,0.000,0.0040,,0,54992
 trial-01,integration trial on the hand-off views: guided routes put all 2352 M6 and 741 M7 chip nets on their reserved tracks with no marker; global router's plan leaves 29 M6 and 25 M7 off track (stacked),routed (trial top),,,,,0,
 signoff-08,release 2.2 layout (run eco-02) with the flow of commit 6f884dc; whole sign-off with --record; SIGNOFF PASS 29; slowest macro input 130.9 ps at SS,signed off,0.0192,0.000,0.0040,,0,54992
+speed-01,release 2.2 layout (run eco-02) timed at the 1.1 GHz grade (909 ps; signoff/rxc_fast.toml); 548 endpoints miss at SS; cell power 63.0 mW; drop 1.45 %,timed at 909 ps (sign-off fails setup at SS),-0.0718,-11.983,0.0040,,,54992
