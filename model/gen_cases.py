@@ -14,7 +14,7 @@ import rxc_flit as fmt
 from rxc_crc import ecrc_digest
 from rxc_flit import CLASS_P, CLASS_NP, CLASS_CPL, make_tlp
 from rxc_model import (ADVERTISED, GenError, RELEASE_SURELY_APPLIED, GATE_RELEASE, RANK_FLIT, RANK_QUEUE,
-                       RANK_FULL_DROP, UNC_POISONED)
+                       RANK_FULL_DROP, READY_LATENCY, UNC_POISONED)
 from rxc_scenario import (Scenario, OP_LINK, READY_DATA, READY_HEADER, READY_MESSAGE, READY_LOW, READY_HIGH,
                           READY_RANDOM, READY_PERIODIC, READY_PATTERN, PORT_DATA, PORT_HEADER, PORT_MESSAGE,
                           FIGURE_RATE_START, FIGURE_RATE_STOP, FIGURE_DRAIN_START, FIGURE_DRAIN_STOP, FIGURE_LATENCY,
@@ -2764,6 +2764,7 @@ QUEUE_HEADS = 16
 # at 0.8 ns and the ring clock at 2.5 ns, and leave room for the TLP ahead of the latest landing.
 WRITE_LANDING = 32
 PROBE_AHEAD = 3
+EDGE_POSITIONS = (-1, 1, 9)
 
 
 def run_meets(scenario):
@@ -2773,6 +2774,8 @@ def run_meets(scenario):
 
     queue_meets(scenario)
     enable_meets(scenario)
+    register_meets(scenario)
+    enable_edges(scenario)
     scenario.check_status()
     scenario.end()
 
@@ -2913,14 +2916,15 @@ ENABLE_TLP_FIRST = 40
 ENABLE_TLP_LAST = fmt.TLP_DWORDS + 5
 
 
-def enable_case(scenario, enable, position, probe_gap=True, header_set=False):
+def enable_case(scenario, enable, position, probe_gap=True, header_set=False, status=True):
     """ECRC Check Enable set (enable 1) or cleared (0) by a write that lands position cycles after the start of a
     checked posted write with a bad digest is served at its header slot. The TLP starts at DW 40 of one flit, in
     beat 2, and ends in beat 0 of the next, so its beats pass the verdict gate in cycles 0 to 2, its descriptor is
     written in cycle 6 and its ECRC result reaches the header queue in cycle 9. The same write clears Multiple
     Header Recording Enable (or, with header_set, sets it) while the header queue shows a poisoned descriptor in the
     three cycles before the landing and the three after it, so the header log's entry count shows where the write
-    took effect. With probe_gap false the read-outs run through the landing cycle itself instead."""
+    took effect. With probe_gap false the read-outs run through the landing cycle itself instead. With status false
+    the status registers are not read back after the header log status."""
     rng = scenario.rng
     model = scenario.model
     header_before = 0 if header_set else MULTIPLE_HEADER_ENABLE
@@ -2964,18 +2968,23 @@ def enable_case(scenario, enable, position, probe_gap=True, header_set=False):
     checked = model.header_expected[-1][0] >> 4 & 1
     assert checked == (enable if position <= 0 else 1 - enable), (enable, position, checked)
 
-    status = model.read(0x138)
+    # The TLP's ECRC error is logged where the TLP was checked and Multiple Header Recording Enable ends set, because
+    # the log already holds a read-out by then.
+    log_status = model.read(0x138)
     others = len([entry for entry in model.log if entry[1] != UNC_POISONED])
-    assert others <= 1, model.log
+    ecrc_logged = int(header_set)
+    assert others == (checked & ecrc_logged), (model.log, checked)
     extra = ((position & 0xFF) | (last_beat << 8) | ((last_beat + 7) << 16) | (int(probe_gap) << 24) | (enable << 25)
-             | (PROBE_AHEAD << 26) | (int(header_set) << 30) | (others << 31))
-    scenario.ring_access(scenario.ring_header(RING_READ, 0x138), 0, status, RING_BLOCKING | RING_LANDING, extra)
-    for offset in (0x104, 0x110, 0x118):
+             | (PROBE_AHEAD << 26) | (int(header_set) << 30) | (ecrc_logged << 31))
+    scenario.ring_access(scenario.ring_header(RING_READ, 0x138), 0, log_status, RING_BLOCKING | RING_LANDING, extra)
+    for offset in (0x104, 0x110, 0x118) if status else ():
         scenario.read(offset)
     scenario.drain_messages()
 
     # Every probe entry is removed even where the log holds more than the model, so that the next case starts empty.
-    for _ in range(2 * PROBE_AHEAD):
+    # Without the status reads only the model's entries are removed, to keep the run short.
+    removals = 2 * PROBE_AHEAD if status else len([entry for entry in model.log if entry[1] == UNC_POISONED])
+    for _ in range(removals):
         scenario.write(0x104, 1 << 12)
     scenario.clear_errors()
     scenario.return_consumed()
@@ -2992,6 +3001,84 @@ def enable_meets(scenario):
             enable_case(scenario, enable, position, header_set=not enable)
     enable_case(scenario, 1, 4, probe_gap=False)
     enable_case(scenario, 0, 4, probe_gap=False, header_set=True)
+
+
+def enable_edges(scenario):
+    """Read-outs through the landing cycle, so that the header log gives the landing exactly, for a landing before the
+    TLP's start, in one of its beats at the verdict gate and in the cycle of its ECRC result. The status registers
+    are left to the gapped cases, to keep the run short."""
+    for position in EDGE_POSITIONS:
+        enable_case(scenario, 1, position, probe_gap=False, status=False)
+        enable_case(scenario, 0, position, probe_gap=False, header_set=True, status=False)
+
+
+def read_case(scenario, offset):
+    """A timed read of the Uncorrectable Error Status samples the registers in cycle s, one before the landing, while
+    a poisoned read-out sets its bit in cycle s + offset. The bit shows from the cycle after the read-out, so only
+    the read-out in cycle s - 1 is seen."""
+    scenario.phase()
+    read = scenario.timed_read(0x104, WRITE_LANDING)
+    scenario.wait_until(WRITE_LANDING - 1 + offset - READY_LATENCY)
+    scenario.header_pulse(1)
+    scenario.settle_timed_read(read)
+    scenario.quiet()
+    scenario.read(0x104)
+    scenario.write(0x104, 1 << UNC_POISONED)
+
+
+def mask_case(scenario, offset):
+    """A timed Uncorrectable Error Mask write of the poisoned bit lands in cycle n, and a poisoned read-out comes in
+    cycle n + offset. The read-out in cycle n - 1, the write's own cycle, is handled with the old mask."""
+    scenario.phase()
+    scenario.timed_write(0x108, 1 << UNC_POISONED, WRITE_LANDING)
+    scenario.wait_until(WRITE_LANDING + offset - READY_LATENCY)
+    scenario.header_pulse(1)
+    scenario.quiet()
+    scenario.read(0x104)
+    scenario.write(0x108, 0)
+    if scenario.model.log:
+        scenario.write(0x104, 1 << UNC_POISONED)
+
+
+def removal_case(scenario, offset):
+    """With Multiple Header Recording Enable clear the log holds one poisoned read-out, and a timed status write
+    that removes it lands in cycle n. The removal acts in cycle n + 1, and a second read-out in cycle n + offset is
+    logged only where it finds the log empty, so only from cycle n + 1 on."""
+    scenario.phase()
+    scenario.header_pulse(1)
+    scenario.quiet()
+    scenario.timed_write(0x104, 1 << UNC_POISONED, WRITE_LANDING)
+    scenario.wait_until(WRITE_LANDING + offset - READY_LATENCY)
+    scenario.header_pulse(1)
+    scenario.quiet()
+    scenario.read(0x138)
+    scenario.write(0x104, 1 << UNC_POISONED)
+
+
+def register_meets(scenario):
+    """Timed ring accesses against poisoned read-outs of the held header queue in the cycle an access acts, the one
+    before and the one after: a status read against the set of its bit, an Uncorrectable Error Mask write against
+    the error it masks, and a status write that removes the header log's head against a new entry."""
+    rng = scenario.rng
+    model = scenario.model
+    scenario.phase()
+    scenario.write(0x118, 0)
+    scenario.set_ready(READY_HEADER, READY_LOW)
+    model.hold_queue()
+    send_tlps(scenario, [local_poisoned(rng) for _ in range(12)])
+    scenario.quiet()
+    for offset in (-1, 0, 1):
+        read_case(scenario, offset)
+    for offset in (-1, 0, 1):
+        mask_case(scenario, offset)
+    for offset in (-1, 0, 1):
+        removal_case(scenario, offset)
+    scenario.phase()
+    scenario.release_headers()
+    scenario.drain_messages()
+    scenario.clear_errors()
+    scenario.return_consumed()
+    scenario.quiet()
 
 
 RUNS = {

@@ -152,6 +152,9 @@ class Model:
         self.queue_frees = []
         self.queue_dropped = 0
         self.timed_config = []
+        self.timed_masks = []
+        self.timed_removals = []
+        self.timed_sets = []
         self.link_up = False
         self.kept_count = 0
         self.consumed_before = {(vc, tlp_class): [0, 0] for vc in (0, 1) for tlp_class in ADVERTISED}
@@ -171,6 +174,16 @@ class Model:
         if self.timed_config:
             _, self.ecrc_enable, self.multi_header_enable = self.timed_config[-1]
             self.timed_config = []
+        for _, offset, value in self.timed_masks:
+            if offset == REG_UNC_MASK:
+                self.unc_mask = value & UNC_IMPLEMENTED
+            else:
+                self.cor_mask = value & COR_IMPLEMENTED
+        self.timed_masks = []
+        for _, value in self.timed_removals:
+            self._remove_head(value)
+        self.timed_removals = []
+        self.timed_sets = []
         if self.queue_frees:
             self.queue_room += len(self.queue_frees)
             self.queue_frees = []
@@ -621,8 +634,9 @@ class Model:
     def cor_error(self, bit, source, when=None):
         self._event(source)
         self.error_counts["cor%d" % bit] = self.error_counts.get("cor%d" % bit, 0) + 1
-        if (self.cor_mask >> bit) & 1:
+        if (self._mask_at(REG_COR_MASK, when) >> bit) & 1:
             return
+        self._timed_set(REG_COR_STATUS, bit, when)
         self.cor_status |= 1 << bit
         if self.control & 1:
             self._message(MSG_COR, source, when)
@@ -633,7 +647,9 @@ class Model:
         self._event(source)
         self.error_counts["unc%d" % bit] = self.error_counts.get("unc%d" % bit, 0) + 1
         severe = (self.unc_severity >> bit) & 1
-        masked = (self.unc_mask >> bit) & 1
+        masked = (self._mask_at(REG_UNC_MASK, when) >> bit) & 1
+        if not masked:
+            self._timed_set(REG_UNC_STATUS, bit, when)
         if bit in (UNC_POISONED, UNC_ECRC) and routed and not severe:
             if not masked:
                 self.unc_status |= 1 << bit
@@ -657,6 +673,25 @@ class Model:
     def _event(self, source):
         self.phase_events.append(source)
 
+    def _mask_at(self, offset, when):
+        """A mask as it stands in the cycle of an event. An event in the cycle of a timed mask write, the one before
+        its landing, is handled with the old value."""
+        value = self.unc_mask if offset == REG_UNC_MASK else self.cor_mask
+        for change, written, new in self.timed_masks:
+            if written != offset:
+                continue
+            if when is None:
+                raise GenError("an error of unknown cycle while a mask changes")
+            if change <= when[0]:
+                value = new
+        return value
+
+    def _timed_set(self, offset, bit, when):
+        """A status bit that an event of a known cycle sets shows from the next cycle on."""
+        status = self.unc_status if offset == REG_UNC_STATUS else self.cor_status
+        if when is not None and not (status >> bit) & 1:
+            self.timed_sets.append((when[0] + 1, offset, bit))
+
     def _record(self, header, bit, source, when):
         if header is None:
             header = [0] * 7
@@ -668,10 +703,33 @@ class Model:
         self.log_events.append((when, len(self.log_events), list(header), bit))
 
     def write_at(self, cycle, offset, value):
-        """A write to the AER capabilities and control register whose value applies from cycle on. The ring
-        delivers it while traffic runs, so it lands inside a phase."""
-        assert offset & 0xFFC == REG_CAP_CONTROL
-        self.timed_config.append((cycle, (value >> 8) & 1, (value >> 10) & 1))
+        """A write whose value applies from cycle on. The ring delivers it while traffic runs, so it lands inside a
+        phase. A status write clears its bits from that cycle, and hardware sets in the cycle before it or later end
+        set, so the bits are cleared here, ahead of the events of the phase. The head removal of a status write acts
+        a cycle later, so entries from cycle + 1 on find the head gone."""
+        offset &= 0xFFC
+        if offset == REG_CAP_CONTROL:
+            self.timed_config.append((cycle, (value >> 8) & 1, (value >> 10) & 1))
+        elif offset in (REG_UNC_MASK, REG_COR_MASK):
+            self.timed_masks.append((cycle, offset, value))
+        elif offset == REG_UNC_STATUS:
+            self.settle_log()
+            self.unc_status &= ~(value & UNC_IMPLEMENTED)
+            self.timed_removals.append((cycle + 1, value))
+        else:
+            raise GenError("no timed write to offset %03x" % offset)
+
+    def _remove_head(self, value):
+        if self.log and (value >> self.log[0][1]) & 1:
+            self.log.pop(0)
+
+    def read_at(self, cycle, offset):
+        """A status register as it stands in cycle, before the sets of events in that cycle or later."""
+        value = self.read(offset)
+        for shown, register, bit in self.timed_sets:
+            if register == offset & 0xFFC and shown > cycle:
+                value &= ~(1 << bit)
+        return value
 
     def _config_at(self, cycle):
         """(ECRC Check Enable, Multiple Header Recording Enable) in a cycle of the current clock."""
@@ -692,6 +750,8 @@ class Model:
         last_cycle = None
         for cycle, group in itertools.groupby(timed, key=lambda event: event[0][0]):
             group = list(group)
+            while self.timed_removals and self.timed_removals[0][0] <= cycle:
+                self._remove_head(self.timed_removals.pop(0)[1])
             if last_cycle is not None:
                 stage = max(0, stage - (cycle - last_cycle - 1))
             multi_header_enable = self._config_at(cycle)[1]
@@ -710,8 +770,8 @@ class Model:
         for when, _, header, bit in events:
             if when is not None:
                 continue
-            if self.timed_config:
-                raise GenError("an event of unknown cycle while the header log's enable changes")
+            if self.timed_config or self.timed_removals:
+                raise GenError("an event of unknown cycle while the header log's enable or head changes")
             if not self.multi_header_enable:
                 if not self.log:
                     self.log.append((header, bit))
@@ -818,8 +878,7 @@ class Model:
         if offset == REG_CONTROL:
             self.control = value & CONTROL_WRITABLE
         elif offset == REG_UNC_STATUS:
-            if self.log and (value >> self.log[0][1]) & 1:
-                self.log.pop(0)
+            self._remove_head(value)
             self.unc_status &= ~(value & UNC_IMPLEMENTED)
         elif offset == REG_UNC_MASK:
             self.unc_mask = value & UNC_IMPLEMENTED

@@ -320,6 +320,21 @@ class Scenario:
         self.model.write_at(landing, offset, value)
         self.command(OP_RING_ACCESS, self.ring_header(RING_WRITE, offset), value, 0, RING_TIMED, 0)
 
+    def timed_read(self, offset, landing):
+        """A ring read aligned as a timed write of the same landing, so it samples the registers as they stand in
+        cycle landing - 1. The events of that cycle are not known yet, so settle_timed_read gives the expected value
+        once they are."""
+        self.command(OP_ALIGN, landing)
+        self.model.settle_releases()
+        self.now = 0
+        self.west_free = 0
+        self.model.restart_clock()
+        return self.command(OP_RING_ACCESS, self.ring_header(RING_READ, offset), 0, 0, RING_TIMED, 0), offset, landing
+
+    def settle_timed_read(self, read):
+        index, offset, landing = read
+        self.patch(index, 2, self.model.read_at(landing - 1, offset))
+
     # Ring
 
     def ring_header(self, kind, offset, destination=NODE_ID, source=REQUESTER_ID, tag=None):

@@ -12,8 +12,9 @@ module rxc_tb;
   localparam int MAX_MESSAGES = 256;
   localparam int QUEUE_DEPTH = 64;
   localparam int QUIET_TIMEOUT = 8000;
-  // The watchdog counts time: the ring accesses, which set the length of a run, take the same time at any
-  // core period.
+  // The watchdog fires only once a run is past both limits. The core-timed parts of a run take a fixed number
+  // of core cycles and its ring accesses a fixed time, so either limit alone fails a run at a slow clock.
+  localparam longint WATCHDOG_CYCLES = 60000;
   localparam real WATCHDOG_NS = 60000.0;
   localparam int RING_TIMEOUT = 1500;
   localparam int RING_SILENCE = 120;
@@ -82,31 +83,46 @@ module rxc_tb;
     return ring_edges - ring_fall_edge >= 3 && (!ring_rst_n || ring_edges - ring_rise_edge <= 4);
   endfunction
 
+  // Each period is a low and a high half in whole ps, the low one the longer where the period is an odd
+  // number of ps (455 and 454 ps at 0.909 ns). Two halves of period / 2 would both round to 455 ps, and
+  // the clock would run at 910 ps.
+  function automatic longint period_ps(real period);
+    return longint'(period * 1000.0);
+  endfunction
+
   initial begin
+    longint low_ps;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
+    low_ps = (period_ps(period_ns) + 1) / 2;
     forever begin
-      #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      #(real'(low_ps) / 1000.0);
+      core_clk = 1'b1;
+      #(real'(period_ps(period_ns) - low_ps) / 1000.0);
+      core_clk = 1'b0;
     end
   end
 
   // The ring clock starts off phase so that its edges never meet the core edges at 1 ns.
   initial begin
+    longint low_ps;
     if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
       ring_period_ns = 2.5;
     end
+    low_ps = (period_ps(ring_period_ns) + 1) / 2;
     #0.37;
     forever begin
-      #(ring_period_ns / 2.0);
-      ring_clk = ~ring_clk;
+      #(real'(low_ps) / 1000.0);
+      ring_clk = 1'b1;
+      #(real'(period_ps(ring_period_ns) - low_ps) / 1000.0);
+      ring_clk = 1'b0;
     end
   end
 
   // Edge grids in ps
-  // The timescale rounds each half period to 1 ps, either way for a half such as 0.4545 ns, so the ring
-  // write predictions use the periods as measured here, and every later edge must stay on its grid.
+  // The ring write predictions use the periods as measured here, and every later edge must stay on its
+  // grid.
   localparam int CORE_RISE = 0;
   localparam int CORE_FALL = 1;
   localparam int RING_RISE = 2;
@@ -140,6 +156,11 @@ module rxc_tb;
     end
     edge_count[kind]++;
   endtask
+
+  function automatic longint edge_high(int rise, int fall);
+    return edge_first[fall] > edge_first[rise] ? edge_first[fall] - edge_first[rise]
+           : edge_first[fall] + edge_period[fall] - edge_first[rise];
+  endfunction
 
   always @(posedge core_clk) begin
     note_edge(CORE_RISE);
@@ -414,6 +435,9 @@ module rxc_tb;
   int message_index = 0;
   int message_limit = 0;
 
+  // Last descriptor seen, for the landing report
+  logic [255:0] last_descriptor = '0;
+
   // Ready history: the block may assert a valid only two cycles after the matching ready was 1
 
   logic [1:0] data_ready_history = 2'b00;
@@ -447,7 +471,8 @@ module rxc_tb;
 
   // Sequencer state
 
-  typedef enum int {RUN, QUIET_WAIT, QUIET_IDLE, RING_HOLD, DRAIN_HOLD, ALIGN_HOLD, DONE} sequencer_state_t;
+  typedef enum int {RUN, QUIET_WAIT, QUIET_IDLE, RING_HOLD, DRAIN_HOLD, ALIGN_HOLD, ALIGN_RESUME,
+                    DONE} sequencer_state_t;
   sequencer_state_t sequencer = RUN;
   int program_counter = 0;
   int wait_left = 0;
@@ -463,11 +488,15 @@ module rxc_tb;
   longint link_low_since = -1000;
   bit started = 1'b0;
 
-  // Timed ring write. The sequencer holds at the alignment until a core cycle from which some post,
+  // Timed ring write, or a read aligned the same way. The sequencer holds at the alignment until a core
+  // cycle from which some post,
   // now or later, is predicted to apply the write exactly the given distance ahead, and runs on from
-  // there while the write waits for its post cycle.
+  // there while the write waits for its post cycle. Where even a post at once lands further ahead than
+  // that (a fast core clock against the ring clock), the write is posted at once and the sequencer
+  // resumes the given distance ahead of its landing.
   longint align_distance = 0;
   int align_timer = 0;
+  longint align_resume = -1;
   longint timed_post_cycle = -1;
   bit timed_pending = 1'b0;
   longint landing_target = -1;
@@ -881,16 +910,33 @@ module rxc_tb;
       end
       ALIGN_HOLD: begin
         longint post;
+        longint landing_now;
         post = find_post(core_cycle + align_distance);
+        landing_now = predict_landing(core_cycle);
         align_timer++;
         if (post >= 0) begin
           landing_target = core_cycle + align_distance;
           landing_seen = -1;
           timed_post_cycle = post;
           sequencer = RUN;
+        end else if (landing_now > core_cycle + align_distance) begin
+          bit held;
+          landing_target = landing_now;
+          landing_seen = -1;
+          timed_post_cycle = core_cycle;
+          align_resume = landing_now - align_distance;
+          execute(command_memory[program_counter], held);
+          program_counter++;
+          wait_left = wait_of(command_memory[program_counter]);
+          sequencer = ALIGN_RESUME;
         end else if (align_timer > ALIGN_TIMEOUT) begin
           fail($sformatf("no post cycle applies a ring write exactly %0d cycles ahead", align_distance));
           finish_run();
+        end
+      end
+      ALIGN_RESUME: begin
+        if (core_cycle >= align_resume) begin
+          sequencer = RUN;
         end
       end
       DRAIN_HOLD: begin
@@ -1251,6 +1297,7 @@ module rxc_tb;
     if (sw_hdr !== header_expected[header_index][255:0]) begin
       fail($sformatf("descriptor %0d is %h, expected %h", header_index, sw_hdr, header_expected[header_index][255:0]));
     end
+    last_descriptor = sw_hdr;
     if (owned_active) begin
       int index;
       index = 3 * int'(sw_hdr[2]) + int'(sw_hdr[1:0]);
@@ -1310,7 +1357,7 @@ module rxc_tb;
   always @(negedge core_clk) begin
     if (!finished) begin
       core_cycle++;
-      if (real'(core_cycle) * period_ns > WATCHDOG_NS) begin
+      if (core_cycle > WATCHDOG_CYCLES && real'(core_cycle) * period_ns > WATCHDOG_NS) begin
         fail("watchdog: the run did not finish");
         finish_run();
       end
@@ -1490,7 +1537,9 @@ module rxc_tb;
   // same write cleared Multiple Header Recording Enable while the header queue showed a poisoned descriptor
   // in each of six cycles, so the entries held count the read-outs ahead of the change. With bit 30 set the
   // write set that enable instead, and the log, empty at the start, holds the first read-out and those from
-  // the change on. Bit 31 counts one more entry, the TLP's ECRC error where it is logged. The extra word
+  // the change on. With bit 31 set a checked TLP's ECRC error is logged too. Whether the TLP was checked is
+  // taken from the ECRC verdict of its descriptor, the last one on sw_hdr before this read, and not from the
+  // expected landing, because a late or early landing moves both the verdict and the count. The extra word
   // also gives, in cycles from the TLP's start at its header slot, the landing [7:0], the TLP's last beat at
   // the gate [15:8] and its ECRC result at the header queue [23:16]. The read-outs start [29:26] cycles
   // ahead of the landing, and with bit 24 set they skip one cycle after the third, the cycle in which the
@@ -1501,6 +1550,8 @@ module rxc_tb;
     int first;
     int count;
     bit open_below;
+    bit open_above;
+    bit checked;
     int earliest;
     int latest;
     int last_beat;
@@ -1518,7 +1569,7 @@ module rxc_tb;
     offsets[6] = 1000;
     position = int'($signed(access_extra[7:0]));
     first = position - int'(access_extra[29:26]);
-    count = int'(word[5:0]) - int'(access_extra[31]);
+    count = int'(word[5:0]) - int'(access_extra[31] && last_descriptor[4]);
     if (access_extra[30]) begin
       count = 7 - count;
     end
@@ -1529,9 +1580,28 @@ module rxc_tb;
     end else if (count < 0) begin
       count = 0;
     end
-    open_below = count == 0 || (access_extra[30] && count == 1);
+    // One read-out is logged either way where none or one came before the change: the first error enters
+    // an empty log with the enable clear.
+    open_below = count <= 1;
+    open_above = count == 6;
     earliest = open_below ? -1000 : first + offsets[count - 1] + 1;
     latest = first + offsets[count];
+
+    // The TLP is checked by the value that stands when its start is served in cycle 0, so its verdict
+    // says on which side of that cycle the write applied.
+    checked = last_descriptor[4];
+    if (checked == access_extra[25] && latest > 0) begin
+      latest = 0;
+      open_above = 1'b0;
+    end else if (checked != access_extra[25] && earliest < 1) begin
+      earliest = 1;
+      open_below = 1'b0;
+    end
+    if (earliest > latest) begin
+      fail($sformatf("the header log (%0d entries) and the TLP's ECRC verdict (%0d) give no common landing cycle",
+                     word[5:0], checked));
+      return;
+    end
     if (latest <= 0) begin
       place = latest == 0 ? "at the latest with the TLP's start at its header slot" : "before the TLP's start";
     end else if (earliest > 0 && latest <= last_beat) begin
@@ -1550,7 +1620,8 @@ module rxc_tb;
              result, place);
 
     // Cycles as counted by the bench, against the window of the write's ring phase. Edge K+4 is the core
-    // edge at which a synchronizer that resolves at once hands the write to the configuration flops.
+    // edge at which a synchronizer that resolves at once hands the write to the configuration flops; a
+    // toggle that meets the flop's hold or setup window moves it to K+3 or K+5, which only silicon does.
     if (landing_seen < 0) begin
       fail("landing read without a timed ring write ahead of it");
       return;
@@ -1561,7 +1632,7 @@ module rxc_tb;
     if (open_below) begin
       seen = $sformatf("edge K+%0d or earlier", high - landing_seen + 4);
       seen_cycles = $sformatf("cycle %0d or earlier", high);
-    end else if (count == 6) begin
+    end else if (open_above) begin
       seen = $sformatf("edge K+%0d or later", low - landing_seen + 4);
       seen_cycles = $sformatf("cycle %0d or later", low);
     end else if (low == high) begin
@@ -1571,17 +1642,17 @@ module rxc_tb;
       seen = $sformatf("edge K+%0d or K+%0d", low - landing_seen + 4, high - landing_seen + 4);
       seen_cycles = $sformatf("cycle %0d or %0d", low, high);
     end
-    if (open_below || count == 6 || low < landing_seen || high > landing_seen + 1) begin
-      fail($sformatf("ECRC Check Enable write applies from core %s, outside the interface's window of edges K+4 and K+5 for its ring phase (%s)",
+    if (open_below || open_above || low < landing_seen - 1 || high > landing_seen + 1) begin
+      fail($sformatf("ECRC Check Enable write applies from core %s, outside the interface's window of edges K+3 to K+5 for its ring phase (%s)",
                      seen, seen_cycles));
     end
-    if (open_below || count == 6 || low > landing_seen || high < landing_seen) begin
+    if (open_below || open_above || low > landing_seen || high < landing_seen) begin
       fail($sformatf("ECRC Check Enable write applies from core %s, not from edge K+4, where the simulator's synchronizer takes the toggle (%s, not %0d)",
                      seen, seen_cycles, landing_seen));
     end
     if (open_below) begin
       earliest = -3000;
-    end else if (count == 6) begin
+    end else if (open_above) begin
       earliest = 3000;
     end
     key = alignment_key(access_extra[25], access_extra[24], earliest);
@@ -1846,7 +1917,8 @@ module rxc_tb;
     core_rise_edge = core_edges;
     ring_rise_edge = ring_edges;
     repeat (6) @(negedge core_clk);
-    $display("CLOCKS core_clk period %0d ps, ring_clk period %0d ps", edge_period[CORE_RISE], edge_period[RING_RISE]);
+    $display("CLOCKS core_clk period %0d ps (high %0d ps), ring_clk period %0d ps (high %0d ps)", edge_period[CORE_RISE],
+             edge_high(CORE_RISE, CORE_FALL), edge_period[RING_RISE], edge_high(RING_RISE, RING_FALL));
     started = 1'b1;
   end
 
