@@ -27,6 +27,7 @@ front() {
     step front "sign-off lock, design and bench of the 1.1 GHz grade (core clock at 0.909 ns)" \
         signoff run signoff/rxc_fast.toml --only lock,design,bench --out build/signoff-ci-fast -j 4
     step front "planted faults that run meets must catch, at 1.0 and 0.909 ns" make bench-faults
+    step front "bench checks failing on their bad cases" make bench-check-cases
     step front "integration trial check's cases" scripts/check_integration_trial_cases.sh build/ci/trial_cases
     step front "header log inputs behind registers" make header-log-inputs-check HEADER_LOG_RTL=build/eco/rtl
     step front "hold record tables and their bad cases" scripts/hold_record_cases.sh
@@ -66,9 +67,9 @@ echo "##### summary"
 cat build/ci/*.result
 total=$(cat build/ci/*.result | wc -l)
 failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
-# Twenty steps in all; a lane that stopped early leaves fewer lines.
-if [ "$total" -ne 20 ]; then
-    echo "ci: $total of 20 steps reported"
+# Twenty-one steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 21 ]; then
+    echo "ci: $total of 21 steps reported"
     failed=$((failed + 1))
 fi
 echo "ci: $((total - failed)) passed, $failed failed"

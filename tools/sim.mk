@@ -69,3 +69,40 @@ bench-faults:
 	  done; \
 	done; \
 	echo "bench faults: $$count run at $(BENCH_PERIODS) ns, $$missed not failing as expected"; [ $$count -gt 0 ] && [ $$missed -eq 0 ]
+
+# Each bad case patches a copy of the bench or of a run's case files, and the bench must fail on it with the
+# line that its .expect file names (the run in the first line, a part of the failure line in the second).
+# The cases run on release 2.2's RTL at 1.0 ns, each from its own folder, which holds the patched tb/ and
+# tests/cases/ copies. The unpatched copies of each run named must pass there first.
+BENCH_CHECK_DIR := $(BUILD)/bench_checks
+BENCH_CHECK_CASES ?= tests/cases/bench_checks
+BENCH_CHECK_SIM = poppy sim $(abspath $(MODEL_FILES)) $(abspath $(addprefix $(BENCH_CHECK_DIR)/clean/,$(RTL_FILES))) \
+	tb/rxc_tb.sv --top rxc_tb +period_ns=1.0 --seed 1
+
+.PHONY: bench-check-cases
+bench-check-cases:
+	@mkdir -p $(BENCH_CHECK_DIR)
+	@rm -rf $(BENCH_CHECK_DIR)/clean; mkdir -p $(BENCH_CHECK_DIR)/clean; cp -r rtl $(BENCH_CHECK_DIR)/clean/rtl; \
+	patch -p1 -s -d $(BENCH_CHECK_DIR)/clean < eco/rtl.patch || { echo "bench checks: the ECO's patch does not apply"; exit 1; }; \
+	count=0; missed=0; \
+	for test in $$(head -q -n 1 $(BENCH_CHECK_CASES)/*.expect | sort -u); do \
+	  dir=$(BENCH_CHECK_DIR)/clean_$$test; rm -rf $$dir; mkdir -p $$dir/tb $$dir/tests/cases; \
+	  cp tb/rxc_tb.sv $$dir/tb/; cp -r tests/cases/$$test $$dir/tests/cases/; \
+	  ( cd $$dir && $(BENCH_CHECK_SIM) +test=$$test ) > $$dir/run.log 2>&1 && grep -q "^BENCH PASS" $$dir/run.log \
+	    || { echo "bench checks: run $$test fails at 1.0 ns without a patch"; missed=$$((missed + 1)); }; \
+	done; \
+	for patch in $(BENCH_CHECK_CASES)/*.patch; do \
+	  name=$$(basename $$patch .patch); dir=$(BENCH_CHECK_DIR)/$$name; count=$$((count + 1)); \
+	  test=$$(sed -n 1p $(BENCH_CHECK_CASES)/$$name.expect); expect=$$(sed -n 2p $(BENCH_CHECK_CASES)/$$name.expect); \
+	  rm -rf $$dir; mkdir -p $$dir/tb $$dir/tests/cases; cp tb/rxc_tb.sv $$dir/tb/; cp -r tests/cases/$$test $$dir/tests/cases/; \
+	  if [ -z "$$test" ] || [ -z "$$expect" ] || ! patch -p1 -s -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "bench check case $$name: no run or failure line named, or the patch does not apply"; missed=$$((missed + 1)); continue; \
+	  fi; \
+	  ( cd $$dir && $(BENCH_CHECK_SIM) +test=$$test ) > $$dir/run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep "^BENCH FAIL" $$dir/run.log | grep -qF -- "$$expect"; then \
+	    echo "bench check case $$name: run $$test fails as expected: $$(grep "^BENCH FAIL" $$dir/run.log | grep -F -- "$$expect" | head -1)"; \
+	  else \
+	    echo "bench check case $$name: exit $$status, expected run $$test to fail with: $$expect"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "bench check cases: $$count run, $$missed not failing as expected"; [ $$count -gt 0 ] && [ $$missed -eq 0 ]
