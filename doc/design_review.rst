@@ -454,7 +454,7 @@ power: an always-enabled gate changes no port in any run, because every reader o
 acts on it only in a cycle in which the real gate also loads, so no bench can catch that fault.
 
 Release 2.1: hold repair by path class
-=====================================
+======================================
 
 Release 2.1 changes only the hold repair of release 2.0's layout (specification, Clock tree and hold
 repair). The change was reviewed against the requirements and the specification on the layout of
@@ -687,12 +687,149 @@ notes, and these figures against release 2.1 on the macro inputs in its own time
 SS +59.4 ps (``g_bank[0]/wd_in[216]``) against +88.2 ps, hold at FF +5.1 ps against +5.2 ps with
 the macros' 50 ps requirement included.
 
+The bench at any core period
+============================
+
+The change for the 1.1 GHz grade states in the interface when a ring access takes effect, makes run
+meets align its timed writes from the two clock periods by that rule and compare each landing with
+it, runs the planted faults at 1.0 and 0.909 ns, and times release 2.2's layout at 909 ps (run
+speed-01). It was reviewed against the requirements, the specification and the interface by reading
+the change, by simulations of scratch copies of the bench and of release 2.2's RTL with faults at
+28 pairs of clock periods, by a timer session on the crossing of the routed block, and by checking
+the baseline's tables against the sign-off command's report. The review found four serious faults
+and ten minor ones. Rows 59 to 62 are the serious ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 59
+     - The interface's rule counted the core edges from the pins as if the toggle reached the
+       synchronizer at the ring edge. On release 2.2's layout at SS the ring clock's insertion and the
+       toggle's wire bring it 95 ps before the core clock reaches the flop, so about 9 % of phases
+       apply a write one cycle earlier than the rule said: a copy whose synchronizer clock is 95 ps
+       late fails run meets at 0.909 ns with 19 landings at K+3.
+     - serious
+     - The interface and the specification count the toggle's arrival at the flop, Δ after the ring
+       edge, with the flop's setup and hold window, and give Δ of release 2.2's layout and the windows
+       that follow (11 to 12 cycles at 1.0 ns, 12 to 13 at 909 ps). The bench's window is K+3 to
+       K+5, and its simulator landing must be K+4, as the zero-delay rule gives.
+     - ``make speed-baseline`` (the crossing's offset at SS and FF, run speed-01); run meets.
+   * - 60
+     - The rules for a read's sampling cycle, for masks and for the removal of the header log's head
+       were checked by no case: copies whose response register samples a cycle late, whose masks take
+       a write a cycle late, or whose head leaves a cycle early passed all twelve runs.
+     - serious
+     - Run meets has timed cases for a status read, an Uncorrectable Mask write and a head removal,
+       each against a poisoned read-out in the cycle before, in and after its landing. The three
+       copies are planted faults now and fail phases 79, 82 and 85.
+     - Run meets; ``make bench-faults`` (11 faults at 1.0 and 0.909 ns).
+   * - 61
+     - The bench was not right at any period: with its time-only watchdog it failed at a 1.25 ns
+       and a 2.0 ns core clock, and at 0.3 ns no post could land a write 32 cycles ahead.
+     - serious
+     - The watchdog fires once both 60,000 cycles and 60 us have passed, and an alignment whose
+       post lands later than its distance posts at once and holds the schedule until the landing.
+       Run meets passes at core periods of 0.3, 0.5, 0.8, 0.909, 0.95, 1.0, 1.25 and 2.0 ns with the
+       ring at 2.5 ns. With the core at 1.0 ns and the ring at 3.0 or 5.0 ns it still ends on the
+       watchdog (it needs 64,557 and 94,813 cycles), which is listed.
+     - Run meets at those periods (run speed-01).
+   * - 62
+     - The landing check resolved only 2 of its 26 cases to one cycle, and a copy with a three-flop
+       synchronizer (a landing at K+5) was reported as K+3 in phase 64, because the count's
+       correction for the TLP's own ECRC entry came from the model.
+     - serious
+     - The correction follows the ECRC verdict on the TLP's own descriptor, which also bounds the
+       landing to one side of the TLP's start. Six more cases with read-outs through the landing
+       cycle give each step of the TLP an exactly resolved set and clear, and the verdict resolves the
+       two cases at the TLP's start: 10 of the 32 landings are exact. The other 22, without a
+       read-out in the landing cycle, still read K+4 or K+5, by their design.
+     - Run meets; the copy now reads K+5 in phases 52, 64 and 75 to 93.
+   * - 63
+     - The slot check, the edge grid check and the case-file checks were never seen to fail.
+     - minor
+     - ``make bench-check-cases`` runs five committed bad cases (bench and case-file patches), and
+       the landing checks run it. The race guard of the predictor never triggered at the periods
+       tried; it stays, and no case shows it.
+     - ``make bench-check-cases``.
+   * - 64
+     - The bench ran the grade at 910 ps, since both halves of 0.909 ns rounded to 455 ps.
+     - minor
+     - Each cycle is two halves in whole ps that add to the period (454 and 455 ps).
+     - The bench's CLOCKS line: 909 ps.
+   * - 65
+     - The specification said that the response is stable for two ring cycles before the ring half
+       sees the acknowledge, which does not hold at 909 ps (five core cycles are 4.5 ns). The ring
+       node's comment says the crossing is bounded at one ring period, the constraints one core
+       period.
+     - minor
+     - Text corrected (specification, Ring node). The comment is in release 2.2's frozen RTL and
+       stays.
+     -
+   * - 66
+     - The baseline put four clock gate enables among the register paths, whose gate sits 118 to
+       139 ps ahead of the launch registers in the tree, and their skew into the means.
+     - minor
+     - A class of its own, and no tree skew for it.
+     - ``make speed-baseline`` (run speed-01).
+   * - 67
+     - Run speed-01 counted the launch register into the depth, gave the worst paths' skew as within
+       5 ps, and its south-input arithmetic left out the capture clock's 40.8 ps before the budget's
+       reference and the 17.1 ps setup.
+     - minor
+     - Record corrected.
+     - Run speed-01.
+   * - 68
+     - The sign-off run that the baseline read used an earlier design file of the grade, which still
+       named the 1.0 GHz constraints as its flow's.
+     - minor
+     - The grade's timing ran again on the committed configuration (``--out
+       build/signoff-fast-timing2``), with the same figures, and the baseline reads it.
+     - Run speed-01.
+   * - 69
+     - The hold record counts the ECO's 26 hold cells as placed after detailed routing.
+     - minor
+     - Stated (README, hold record).
+     - ``make hold-record``: 5,759 cells.
+   * - 70
+     - The status table and the README cited a row and a section that did not exist yet.
+     - minor
+     - Fixed.
+     -
+   * - 71
+     - The baseline's unit pairs were sorted by total negative slack under a title that said worst
+       slack, and an endpoint at exactly 0 ps would have fallen in no bin.
+     - minor
+     - Title corrected; each bin holds its upper end, and a positive slack among the failing
+       endpoints stops the script.
+     - ``make speed-baseline``.
+   * - 72
+     - Release 2.1's RTL fails run meets in phase 65 with a landing reported at K+6, which blames the
+       write for release 2.1's header log, which applies Multiple Header Recording Enable one cycle
+       late.
+     - minor
+     - None: the run fails, as it must, and the other failures name the log.
+     - Run meets on release 2.1's RTL (run speed-01).
+
+Run meets now takes 58,798 cycles at 1.0 ns and 63,679 at 909 ps, 2 % under the watchdog's 60,000
+cycles at 1.0 ns and 58.8 us of its 60 us, so any further case needs something else trimmed. Only the
+Uncorrectable Mask and the Uncorrectable Error Status read are timed; the Correctable Mask, the
+severity and the control enables are not. The planted fault ``mask_write_late`` also fails the case
+in which the error comes a cycle after the landing, which was not traced.
+
 Status of the checks
 ====================
 
-The checks below ran on the frozen RTL of release 2.0 (commit 7ec3b74) or on its routed block (run
-layout-13, signed off in run signoff-06), unless the row says otherwise. Layout figures rest on the
-typical-only SRAM views and are estimates.
+The checks below ran on release 2.2's RTL (release 2.1's with the ECO's patch) or on its routed
+block (run eco-02, signed off in run signoff-08 and rebuilt in run release-2.2), unless the row
+says otherwise. The bench rows include the change of run meets for any core clock period (section
+The bench at any core period). Layout figures rest on the typical-only SRAM views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -702,36 +839,45 @@ typical-only SRAM views and are estimates.
      - Result
      - Open
    * - Top-level bench
-     - All eleven runs pass under the sign-off command (the nine locked runs, ecrc and guards),
-       with a line rate of 100 %, an Ack/Nak latency of 5 cycles and a descriptor drain of 100 %
-       (run signoff-06).
-     - the header queue's read-out and full-drop events in the same cycle as parser and DLPE
-       events (row 18); ECRC Check Enable changed while a checked TLP with a bad digest is open
-       (section Release 2.0)
+     - All twelve runs pass under the sign-off command at 1.0 ns, with a line rate of 100 %, an
+       Ack/Nak latency of 5 cycles and a descriptor drain of 100 % (run signoff-08), and again with
+       the grade's 0.909 ns (run speed-01). In the simulator they pass at 1.0, 0.95 and 0.909 ns with
+       the ring at 2.5 ns (run speed-01), and run meets also at core periods from 0.3 to 2.0 ns. Run
+       meets drives the header queue's read-out and full-drop
+       in the cycle of parser and DLPE events (row 18), and ECRC Check Enable written across a
+       checked TLP with a bad digest in every cycle from its start to its ECRC result, and compares
+       each write's landing with the interface's window; it also times a status read, a mask write
+       and a head removal against an error in the cycles around their landing. Release 2.1's RTL fails run meets at 1.0
+       and 0.909 ns. Eleven planted faults fail run meets at both periods with a compared value
+       (``make bench-faults``), and the bench's own checks fail on their bad cases (``make
+       bench-check-cases``).
+     - 22 of run meets' 32 landings read K+4 or K+5, by their design (row 62); the watchdog at
+       ring periods of 3.0 ns and more (row 61)
    * - Coverage
-     - passes: 100 % of lines and 99.3 % of branches
+     - passes: 100 % of lines and 99.3 % of branches (run signoff-08, and after the bench change)
      -
    * - Mutants
-     - 29 of 30 caught, and 19 of 20 in the control logic
+     - 29 of 30 caught, and 19 of 20 in the control logic (run signoff-08, and after the bench
+       change)
      - Mutants 16 and 102 survive. No stimulus at the ports tells either apart (section The
        surviving mutants).
    * - Replay models
-     - pass (specification, Replay protocol model), with every variant passing or failing as
-       expected, in a run of ``make model`` on release 2.0's tree. Release 2.0 does not move where
-       the parser meets the verdict (the gate and its bypass are unchanged), so the models are
-       unchanged.
+     - pass (specification, Replay protocol model) in a run of ``make model`` on release 2.0's tree.
+       Neither release 2.1 nor release 2.2 moves where the parser meets the verdict, so the models
+       are unchanged. They were not run again.
      -
    * - Equivalence
-     - The placed netlist of run layout-13 is proved equal to the RTL as a whole and unit by unit
-       (all 13 units, the top with its units as boxes, and the flat netlist against the unit-keeping
-       synthesis). The sign-off command's equiv and rtl checks pass on the routed block.
+     - The ECO's routed netlist is proved equal to release 2.2's RTL (17,970 of 17,970 registers,
+       run eco-02), and release 2.1's placed and routed netlists to its RTL, whole and unit by unit
+       (run layout-14). The sign-off command's equiv and rtl checks pass on the routed block (run
+       signoff-08).
      -
    * - Scan shift
-     - passes on the routed netlist, 17 chains, 1,368 shift cycles
+     - passes on the ECO's routed netlist, 17 chains, 1,370 shift cycles (run release-2.2)
      -
    * - Reset X-check
-     - all 12 control outputs stay known for 300 cycles of each domain after reset, on the RTL
-       and on its synthesized netlist
+     - all 12 control outputs stay known for 300 cycles of each domain after reset, on release
+       2.2's RTL and on its synthesized netlist (run release-2.2)
      -
    * - Reset synchronizer unit bench
      - passes, 4,000 trials; its bad case (the frozen module) fails
@@ -739,12 +885,16 @@ typical-only SRAM views and are estimates.
    * - Routed block
      - no router marker, no trunk wire off M6 and M7, no padding violation, no shape on a
        reserved track, every reserved track open in the abstract; every input port meets hold at
-       FF by 17.3 ps or more (run layout-13); sign-off slack, electrical, clocks, lvs and drc are in
+       FF by 18.5 ps or more (run release-2.2); sign-off slack, electrical, clocks, lvs and drc are in
        the README
-     -
+     - the drc draws read 414 of the 589 windows (README, open items)
    * - Header log inputs
      - no input port reaches the header log's record, configuration or write inputs without a
-       register (``make header-log-inputs-check``); its bad case fails
+       register, on release 2.2's RTL (``make header-log-inputs-check``); its bad case fails
+     -
+   * - Hold record
+     - every endpoint's hold slack at FF by path class, with the ECO's routed block as the final
+       stage and release 2.1's stages before it (run speed-01)
      -
    * - East inputs
      - every east and south input reaches a flop's D pin through buffers alone, or an inverter

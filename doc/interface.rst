@@ -317,15 +317,16 @@ When an access takes effect
 ---------------------------
 
 A request crosses into the core domain through a toggle and a two-flop synchronizer, so the core
-cycle in which it acts depends on the two clock periods and on their phase. Let *t*\ :sub:`L` be
-the rising ``ring_clk`` edge that samples the request's data word, its last word, and count the
-rising ``core_clk`` edges after *t*\ :sub:`L`, so that core cycle *n* is the cycle that begins with
-the *n*-th of them. The ring node flips the request toggle at the ring edge *t*\ :sub:`L` + 3
-*T*\ :sub:`ring`. Let *K* be the number of core edges in the interval (*t*\ :sub:`L`, *t*\ :sub:`L`
-+ 3 *T*\ :sub:`ring`\ ], where a core edge that falls exactly on the toggle's edge does not see
-it. The first synchronizer flop takes the toggle at core edge *K* + 1, or at *K* + 2 when that edge
-falls inside the flop's setup and hold window. Two edges later the request is captured, and the
-access is carried out in the next core cycle.
+cycle in which it acts depends on the two clock periods, on their phase and on the block's own clock
+insertion and wires. Times here are counted at the block's clock pins. Let *t*\ :sub:`L` be the
+rising ``ring_clk`` edge that samples the request's data word, its last word, and count the rising
+``core_clk`` edges after *t*\ :sub:`L`, so that core cycle *n* is the cycle that begins with the
+*n*-th of them. The ring node flips the request toggle at the ring edge *t*\ :sub:`L` + 3
+*T*\ :sub:`ring`, and the toggle reaches the first synchronizer flop Δ later, where Δ is the ring
+clock's insertion to the toggle flop plus the toggle's path, less the core clock's insertion to the
+synchronizer flop. Let *K* be the number of core edges in (*t*\ :sub:`L`, *t*\ :sub:`L` + 3
+*T*\ :sub:`ring` + Δ]. The synchronizer takes the toggle at core edge *K* + 1. Two edges later the
+request is captured, and the access is carried out in the next core cycle.
 
 .. list-table::
    :header-rows: 1
@@ -336,38 +337,47 @@ access is carried out in the next core cycle.
      - Cycle *n* after *t*\ :sub:`L`
    * - write
      - the register holds the new value from cycle *n* on
-     - *K* + 4, or *K* + 5
+     - *K* + 4
    * - read
      - returns the registers as they stand in cycle *n*
-     - *K* + 3, or *K* + 4
+     - *K* + 3
 
-*K* is ⌊3 *T*\ :sub:`ring` / *T*\ :sub:`core`\ ⌋ or ⌈3 *T*\ :sub:`ring` / *T*\ :sub:`core`\ ⌉,
-whichever the phase gives, so without knowledge of the phase a write applies from a cycle *n* with
-⌊3 *T*\ :sub:`ring` / *T*\ :sub:`core`\ ⌋ + 4 ≤ *n* ≤ ⌈3 *T*\ :sub:`ring` / *T*\ :sub:`core`\ ⌉ + 5,
-and a read samples one cycle earlier. A simulation without delays always resolves the synchronizer
-at the first edge, so there the write applies from cycle *K* + 4 exactly, and a model that knows
+When the toggle arrives within the synchronizer flop's hold time after core edge *K*, that edge
+may take it, and when it arrives within the flop's setup time before edge *K* + 1, the next edge may,
+so near those phases an access acts one cycle earlier or later. A simulation without delays has
+Δ = 0 and no such window, so there a write applies from cycle *K* + 4 exactly, and a model that knows
 both clocks' edges can predict it.
 
-.. list-table::
+Release 2.2's layout has Δ between −126 and −55 ps over the slow and fast corners, and the flop's
+setup and hold are at most 36 and 52 ps in the kit's tables at SS (run speed-01). Without knowledge
+of the phase, a write applies from a cycle *n* with
+
+    ⌊(3 *T*\ :sub:`ring` + Δ\ :sub:`min` − *t*\ :sub:`hold`) / *T*\ :sub:`core`\ ⌋ + 4 ≤ *n* ≤
+    ⌈(3 *T*\ :sub:`ring` + Δ\ :sub:`max` + *t*\ :sub:`setup`) / *T*\ :sub:`core`\ ⌉ + 4,
+
+and a read samples one cycle earlier. The block's constraints bound the toggle's path to one core
+period, so a later layout can move Δ, and the window must then be taken from that layout's figures.
+
+.. list-table:: Window of release 2.2's layout, ring clock at 2.5 ns
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 25 25 25 25
 
    * - Core period
-     - Ring period
      - 3 *T*\ :sub:`ring` / *T*\ :sub:`core`
      - Write applies from cycle
+     - Zero-delay simulation
    * - 1.0 ns
-     - 2.5 ns
      - 7.5
-     - 11 to 13
+     - 11 to 12
+     - 11 or 12, by the phase
    * - 0.95 ns
-     - 2.5 ns
      - 7.89
-     - 11 to 13
+     - 11 to 12
+     - 11 or 12, by the phase
    * - 0.909 ns
-     - 2.5 ns
      - 8.25
-     - 12 to 14
+     - 12 to 13
+     - 12 or 13, by the phase
 
 Every register of the block takes the written value at core edge *n* (the status bits it clears,
 masks, severity and the enables of the Device Control and AER Capabilities and Control

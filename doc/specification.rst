@@ -1205,11 +1205,14 @@ and carries out the access in the cycle after that. A write strobe is active in 
 every register takes the new value at the edge that ends it, and a read's response register samples
 the read data at the same edge. Counted from *t*\ :sub:`L`, a write therefore applies from core
 cycle *K* + 4 and a read returns the state of cycle *K* + 3, where *K* is the number of core edges
-up to the toggle's edge (interface, When an access takes effect). A synchronizer that resolves late
-adds one core cycle. At 1.0 ns and a 2.5 ns ring a write applies from cycle 11 to 13, and at the
-1.1 GHz grade's 909 ps from cycle 12 to 14. The core half then holds the response for five cycles
-before it flips the acknowledge toggle, so the response register is stable for two ring cycles
-before the ring half can see the toggle.
+before the toggle reaches the first synchronizer flop. The clock trees and the toggle's wire move
+that moment by Δ against the pins, −126 to −55 ps on release 2.2's layout, and a toggle that arrives
+within the flop's setup and hold window of an edge moves the access by one cycle (interface, When an
+access takes effect). At 1.0 ns and a 2.5 ns ring a write applies from cycle 11 or 12, and at the
+1.1 GHz grade's 909 ps from cycle 12 or 13. The core half then holds the response for five cycles
+before it flips the acknowledge toggle, and the ring half samples the response only after its own
+two synchronizer flops have passed that toggle, so the response has been stable for more than five
+core cycles when it is taken, against the crossing paths' bound of one core period.
 
 Clocks, resets and modes
 ========================

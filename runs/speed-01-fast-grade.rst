@@ -8,18 +8,20 @@ and drop there. Nothing in the block was changed for this record. The SRAM views
 so every figure that touches a macro is an estimate.
 
 What ran, all on the ECO's layout of run eco-02 as the build of release 2.2 left it, with the
-grade's configuration ``signoff/rxc_fast.toml`` (commit 95c0d38 and later, which change no input of
-the layout):
+grade's configuration ``signoff/rxc_fast.toml``:
 
-* ``signoff run signoff/rxc_fast.toml --only timing`` (four jobs, 37 minutes), out folder
-  ``build/signoff-fast-timing``;
-* ``signoff run signoff/rxc_fast.toml --only power,ir`` (two jobs, 17 minutes), which runs the
-  workload at 0.909 ns;
+* ``signoff run signoff/rxc_fast.toml --only timing`` (four jobs, 37 minutes), twice: first with
+  the grade's design file of commit 95c0d38, then with that of commit 2b8c7eb, which names the
+  grade's constraints as its flow's (``--out build/signoff-fast-timing2``). Both gave the same
+  figures, and the tables below come from the second;
+* ``signoff run signoff/rxc_fast.toml --only power,ir`` (two jobs, 17 minutes) at commit 051234f,
+  which runs the workload at the grade's period; the bench of that commit rounded the core clock to
+  910 ps in the simulation that gives the activity;
 * ``make routed-timing-fast``, the flow's own extraction at the grade's period;
-* ``make speed-baseline``, which reads the sign-off command's layout and parasitics of the first run
-  and writes the tables below (``scripts/timing_paths.tcl``, one corner a session, and
-  ``scripts/speed_baseline.py``);
-* ``signoff run signoff/rxc_fast.toml --only lock,design,bench`` with the bench of this change.
+* ``make speed-baseline SPEED_SIGNOFF=build/signoff-fast-timing2``, which reads the sign-off
+  command's layout and parasitics and writes the tables below (``scripts/timing_paths.tcl``, one
+  corner a session, and ``scripts/speed_baseline.py``);
+* the bench at several periods, in the simulator and under the sign-off command (last section).
 
 Sign-off at 909 ps
 ------------------
@@ -73,9 +75,12 @@ The failing paths
 
 ``make speed-baseline`` reproduces the sign-off command's totals from its parasitics (WNS −71.8 ps,
 TNS −11,983 ps, 548 failing endpoints at SS; hold +4.0 ps at FF) and takes each failing endpoint's
-worst path apart. Depth counts the cells on the data path, launch register included. The cell share
-is the cells' part of the data path's delay, and the tree skew is the capture register's clock
-arrival less the launch register's, both late, so without the derates and the reconvergence credit.
+worst path apart. Depth counts the gates after the launch register's output (or the input port),
+and the cell share is their part of the data path's delay after the clock-to-output. The tree skew
+is the capture register's clock arrival less the launch register's, both at their late arrival, so
+the late derate is on both and no reconvergence credit is taken. A clock gate's enable is checked at
+the gate, which sits ahead of the leaf buffers, so those paths have a class of their own and no
+skew.
 
 .. list-table:: Failing endpoints at SS by slack
    :header-rows: 1
@@ -110,12 +115,19 @@ arrival less the launch register's, both late, so without the derates and the re
      - Cell share
      - Mean tree skew (ps)
    * - register to register
-     - 515
+     - 511
      - −71.8
-     - −11,655
+     - −11,513
      - 9, 33, 38
      - 97 %
-     - +0.2
+     - +1.2
+   * - register to clock gate enable
+     - 4
+     - −50.0
+     - −142
+     - 18, 18, 19
+     - 99 %
+     - (at the gate)
    * - input port to register
      - 20
      - −15.0
@@ -195,8 +207,8 @@ logic: these are deep cones, not long wires or a skewed tree.
      - −50.0
      - −250
      - 20
-     - the room and count adders; a staging clock gate's enable, whose gate sits 58 ps ahead of the
-       launch registers in the tree
+     - the room and count adders; four staging clock gates' enables, whose gates sit 118 to 139 ps
+       ahead of the launch registers in the tree
    * - parser front to credit check (``slot_header`` to ``request_sum``)
      - 10
      - −35.9
@@ -208,22 +220,24 @@ logic: these are deep cones, not long wires or a skewed tree.
      - −15.0
      - −192
      - 3
-     - input buffer and two HB4xp67 hold buffers of the input hold repair (183 ps of cells) against
-       the 229 ps that the 650 ps budget leaves of the 909 ps cycle after 30 ps of uncertainty
+     - input buffer and two HB4xp67 hold buffers of the input hold repair (183.4 ps of cells) against
+       the 229 ps that the 650 ps budget leaves of the 909 ps cycle after 30 ps of uncertainty; the
+       capture register's clock comes 40.8 ps before the registers' mean arrival (240.9 against
+       281.7 ps), from which the budget counts, and its setup takes 17.1 ps
 
 The 2,667 distinct cells on the failing paths hold 568 SLVT cells, 900 XOR or XNOR gates, 108 full
 adders or majority gates and 169 buffers and hold buffers, 60 of them on the south inputs.
 
 The worst 20 endpoints are all register to register at depth 20 to 26 with 99 to 100 % of the delay
-in cells and tree skew within ±5 ps: four are the ECRC compare of the open TLP (``ec_open`` to
+in cells and tree skew within −8.1 and +7.8 ps: four are the ECRC compare of the open TLP (``ec_open`` to
 ``ecrc_bad[0..3]``, −71.8 to −62.3 ps), fourteen are start finder stage pairs (``s7`` to ``s8``,
 ``s5`` to ``s6``, ``s6`` to ``s7``, −62.1 to −53.1 ps), and two are ``s8`` to the ECRC's
 ``t1`` register (−53.6 and −52.8 ps). The worst path in the sign-off command's report:
 
 ::
 
-    u_tlp_parser.u_stream.ec_open$_DFF_P_/CLK (SDFHx1)      launch 273.9 ps
-    ...QN, then 25 gates: AO32, XNOR2 x2, AO32, AND2, AO21, XOR2 x2, NOR2/AO21 x4, AND3, OAI22, ...
+    u_tlp_parser.u_stream.ec_open$_DFF_P_/CLK (SDFHx1)      launch 273.9 ps, QN at 369.5 ps
+    then 26 gates: INV, AO32, XNOR2 x2, INV, AO32, AND2, AO21, XOR2 x2, NOR2/AO21 x4, ..., AO331, AO32
     u_ecrc.ecrc_bad[0]$_DFF_P_/D                             arrival 1194.1 ps
     capture clock 1148.6, uncertainty −30.0, reconvergence +19.7, setup −15.9: required 1122.3 ps
     slack −71.8 ps
@@ -301,6 +315,39 @@ less the budget outside and the setup uncertainty.
 Macros: 13 macro inputs miss, all on header queue bank 0's write data (worst ``wd_in[216]``,
 −31.6 ps), and 98 are under 50 ps. No macro output path misses. Hold at FF is the 1.0 ns block's
 (+4.0 ps), with 19,881 endpoints under 20 ps.
+
+The register crossing
+---------------------
+
+The interface counts a ring access from the moment its request toggle reaches the first
+synchronizer flop, Δ after the ring edge that flips it, against the core clock at that flop
+(interface, When an access takes effect). ``make speed-baseline`` reads both clocks' arrivals and
+the toggle's at that flop, late and early, at SS and FF:
+
+.. list-table:: The request toggle at the first synchronizer flop, from the clock pins
+   :header-rows: 1
+
+   * - Corner
+     - Ring clock at the toggle flop (ps)
+     - Toggle path (ps)
+     - Core clock at the synchronizer (ps)
+     - Δ (ps)
+   * - SS
+     - 72.6 to 86.3
+     - 81.4 to 98.5
+     - 239.9 to 279.5
+     - −125.5 to −55.1
+   * - FF
+     - 41.5 to 48.5
+     - 43.0 to 50.4
+     - 154.4 to 178.3
+     - −93.8 to −55.5
+
+The core clock's deeper tree puts the toggle at the flop up to 126 ps before the pin-level edge count
+would have it. With the synchronizer flop's setup and hold (at most 36 and 52 ps in the kit's SS
+tables) a write on this layout applies from cycle 11 or 12 after its last ring word at 1.0 and 0.95 ns,
+and from cycle 12 or 13 at 909 ps, with the ring at 2.5 ns. These figures bound the layout as built;
+the constraints bound the toggle's path only to one core period.
 
 Power, drop and area
 --------------------
@@ -381,7 +428,7 @@ point) and leaks about ten times as much (XOR2x1 at TT), and a gate level costs 
        the descriptor's
      - the macro inputs' slew limit of 217 ps with the register moved; macro timing is typical only
    * - parser back to header log (8, −50.0 ps)
-     - Clock tree: the staging gates at the leaf level, so the gate is not 58 ps early; RTL: the
+     - Clock tree: the staging gates at the leaf level, so the gate is not 118 to 139 ps early; RTL: the
        gate enable from registered room and pointer
      - 50 ps
      - no cell, or a few flops and one cycle of staging latency
@@ -417,48 +464,68 @@ times that at TT; and the macros' real timing and power, since their views are t
 Bench at the grade's period
 ---------------------------
 
-``signoff run signoff/rxc_fast.toml --only lock,design,bench`` (the bench runs at 0.909 ns; it
-measured the core clock at 910 ps, since the time scale rounds each half period to 1 ps)::
+``signoff run signoff/rxc_fast.toml --only lock,design,bench`` (the bench runs at 0.909 ns, and its
+core clock is 909 ps, as two halves of 454 and 455 ps)::
 
     PASS  lock         3 of 3 items passed
     PASS  design       14 of 14 items passed
     PASS  bench        16 of 16 items passed
-    figures: bench_line_rate_pct=100 bench_acknak_latency_cycles=5 bench_cycles=5919 bench_hdr_drain_pct=100
+    figures: bench_line_rate_pct=100 bench_acknak_latency_cycles=5 bench_cycles=5931 bench_hdr_drain_pct=100
 
 The same groups of ``signoff/rxc.toml`` pass at 1.0 ns, and coverage and mutants pass as before
-(29 of 30 and 19 of 20; 100 % of lines, 546 of 550 branches). In the simulator every run of the bench
-passes on release 2.2's RTL at 1.0, 0.95 and 0.909 ns with the ring at 2.5 ns, and run meets also at
-0.8 and 1.1 ns:
+(29 of 30 and 19 of 20; 100 % of lines, 546 of 550 branches). In the simulator all twelve runs pass on
+release 2.2's RTL at 1.0, 0.95 and 0.909 ns with the ring at 2.5 ns, and run meets also at the other
+core periods below:
 
-.. list-table:: Run meets on release 2.2's RTL
+.. list-table:: Run meets on release 2.2's RTL, ring clock at 2.5 ns unless named
    :header-rows: 1
 
    * - Core period
      - Result
      - Cycles
-   * - 1.0 ns
-     - pass, 26 alignments reached
-     - 54,928
-   * - 0.95 ns
-     - pass, 26 alignments reached
-     - 57,507
-   * - 0.909 ns
-     - pass, 26 alignments reached
-     - 58,985
+   * - 0.3 ns
+     - pass
+     - 152,744
+   * - 0.5 ns
+     - pass
+     - 94,813
    * - 0.8 ns
      - pass
-     - 62,618
+     - 66,918
+   * - 0.909 ns
+     - pass, every declared alignment reached
+     - 63,679
+   * - 0.95 ns
+     - pass, every declared alignment reached
+     - 61,542
+   * - 1.0 ns
+     - pass, every declared alignment reached
+     - 58,798
    * - 1.1 ns
      - pass
-     - 50,634
+     - 54,295
+   * - 1.25 ns
+     - pass
+     - 51,716
+   * - 2.0 ns
+     - pass
+     - 39,718
+   * - 1.0 ns, ring at 2.0 ns
+     - pass
+     -
+   * - 1.0 ns, ring at 3.0 and 5.0 ns
+     - fail: the watchdog at 60,001 cycles (phases 76 and 47)
+     -
 
-Release 2.1's RTL fails run meets at 1.0 and at 0.909 ns with the same 23 failures, among them::
+The watchdog fires once the run has passed both 60,000 cycles and 60 us, and at 1.0 ns with a
+slower ring both limits fall together, so these two runs end there. They are listed open.
+
+Release 2.1's RTL fails run meets at 1.0 and at 0.909 ns, among its failures::
 
     BENCH FAIL phase 53: descriptor 307 is ...0530, expected ...0520
-    BENCH FAIL phase 65: ring response data 80000004, expected 80000005 (mask ffffffff) for request 1232e138
-    BENCH FAIL phase 65: ECRC Check Enable write applies from core edge K+6, outside the interface's
-    window of edges K+4 and K+5 for its ring phase (cycle 51123)
+    BENCH FAIL phase 53: the header log (3 entries) and the TLP's ECRC verdict (1) give no common landing cycle
+    BENCH FAIL phase 53: ring response data 00081000, expected 00001000 (mask ffffffff) for request 12320104
 
-The last line blames the write for release 2.1's header log, which applies Multiple Header Recording
-Enable one cycle late. Every planted fault of ``make bench-faults``, eight now, fails run meets at
-1.0 and at 0.909 ns with a compared value.
+Every planted fault of ``make bench-faults``, eleven now, fails run meets at 1.0 and at 0.909 ns with
+a compared value, and each of the five bad cases of ``make bench-check-cases`` makes the bench check
+it aims at fail.

@@ -47,6 +47,8 @@ def path_class(row):
     clocks = row['start_clock'], row['end_clock']
     if clocks[0] != clocks[1]:
         return 'crossing'
+    if row['endpoint'].endswith('/ENA'):
+        return f"{row['start_kind']} to clock gate"
     return f"{row['start_kind']} to {row['end_kind']}"
 
 
@@ -61,9 +63,10 @@ def table(title, header, rows):
 
 
 def skew(row):
-    """The tree's skew on a register-to-register path (capture less launch); a port's budget counts from
-    the registers' mean arrival instead, so port paths have none."""
-    if 'port' in (row['start_kind'], row['end_kind']):
+    """The tree's skew on a register path (capture less launch). A port's budget counts from the registers'
+    mean arrival, and a clock gate's enable is checked at the gate, which sits ahead of the leaf buffers,
+    so neither has one."""
+    if 'port' in (row['start_kind'], row['end_kind']) or row['endpoint'].endswith('/ENA'):
         return None
     return row['capture_ps'] - row['launch_ps']
 
@@ -97,6 +100,7 @@ def main():
 
     corners = {}
     ports = {}
+    crossing = {}
     for corner in ('slow', 'fast'):
         summary_path = folder / f'summary_{corner}.txt'
         if not summary_path.is_file():
@@ -109,10 +113,12 @@ def main():
                 ports[(fields[1], fields[2])] = (float(fields[4]), fields[5], fields[6])
             elif fields[0] == 'port' and fields[-1] == 'none':
                 ports[(fields[1], fields[2])] = None
+            elif fields[0] == 'crossing' and len(fields) == 11:
+                crossing[fields[1]] = [float(value) for value in (fields[3], fields[4], fields[6], fields[7], fields[9], fields[10])]
             elif not re.match(r'(setup|hold) endpoints below', line):
                 sys.exit(f'speed baseline: unread summary line: {line}')
-    if set(corners) != {'slow', 'fast'} or len(ports) != 2 * len(PORT_BUDGETS):
-        sys.exit('speed baseline: summaries miss a corner or a port group')
+    if set(corners) != {'slow', 'fast'} or set(crossing) != {'slow', 'fast'} or len(ports) != 2 * len(PORT_BUDGETS):
+        sys.exit('speed baseline: summaries miss a corner, a port group or the crossing')
 
     failing = read_table(folder / 'setup_slow.tsv')
     near = read_table(folder / 'setup_slow_near.tsv')
@@ -128,11 +134,13 @@ def main():
                f'hold endpoints under 20 ps at FF: {len(hold)}.\n')
 
     bins = [(-10, 0), (-20, -10), (-40, -20), (-60, -40), (-1e9, -60)]
-    out.append(table('Failing endpoints at SS by slack', ['slack (ps)', 'endpoints', 'TNS (ps)'],
-                     [[f'{low:.0f} to {high:.0f}' if low > -1e9 else f'below {high:.0f}',
-                       len([row for row in failing if low <= row['slack_ps'] < high]),
-                       f"{sum(row['slack_ps'] for row in failing if low <= row['slack_ps'] < high):.0f}"]
+    out.append(table('Failing endpoints at SS by slack (each bin holds its upper end)', ['slack (ps)', 'endpoints', 'TNS (ps)'],
+                     [[f'{high:.0f} to {low:.0f}' if low > -1e9 else f'{high:.0f} and below',
+                       len([row for row in failing if low < row['slack_ps'] <= high]),
+                       f"{sum(row['slack_ps'] for row in failing if low < row['slack_ps'] <= high):.0f}"]
                       for low, high in bins]))
+    if sum(1 for row in failing if row['slack_ps'] > 0):
+        sys.exit('speed baseline: a failing endpoint with positive slack')
     header = ['group', 'endpoints', 'worst (ps)', 'TNS (ps)', 'depth min-median-max', 'cell share', 'mean tree skew (ps)']
     if failing:
         out.append(table('Failing endpoints by path class', header,
@@ -142,7 +150,7 @@ def main():
         out.append(table('Failing endpoints by the startpoint\'s unit', header,
                          [[name] + describe(rows) for name, rows in grouped(failing, lambda row: unit(row['startpoint'], row['start_kind']))]))
         pairs = grouped(failing, lambda row: f"{unit(row['startpoint'], row['start_kind'])} to {unit(row['endpoint'], row['end_kind'])}")
-        out.append(table('Failing endpoints by unit pair (the ten with most negative slack)', header,
+        out.append(table('Failing endpoints by unit pair (the ten with the largest total negative slack)', header,
                          [[name] + describe(rows) for name, rows in pairs[:10]]))
         cell_rows = []
         for name, rows in grouped(failing, lambda row: unit(row['endpoint'], row['end_kind'])):
@@ -182,6 +190,15 @@ def main():
                      '-' if hold_row is None else f'{hold_row[0]:.1f}'])
     out.append(table('Port groups (budget: outside delay of the cycle; inside: the cycle less the outside delay and the setup uncertainty)',
                      ['group', 'outside (ps)', 'inside (ps)', 'setup slack SS (ps)', 'worst port', 'hold slack FF (ps)'], rows))
+
+    rows = []
+    for corner, name in (('slow', 'SS'), ('fast', 'FF')):
+        ring_early, ring_late, toggle_early, toggle_late, core_early, core_late = crossing[corner]
+        rows.append([name, f'{ring_early:.1f} to {ring_late:.1f}', f'{toggle_early - ring_early:.1f} to {toggle_late - ring_late:.1f}',
+                     f'{core_early:.1f} to {core_late:.1f}', f'{toggle_early - core_late:.1f} to {toggle_late - core_early:.1f}'])
+    out.append(table('Register crossing: the request toggle at the first synchronizer flop, from the clock pins',
+                     ['corner', 'ring clock at the toggle (ps)', 'toggle path (ps)', 'core clock at the flop (ps)',
+                      'offset (ps)'], rows))
 
     worst = []
     for number, row in enumerate(failing[:args.worst], 1):

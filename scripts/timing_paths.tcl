@@ -146,6 +146,32 @@ foreach {group patterns direction} $groups {
   puts $summary [format "port %s %s %s %.1f %s %s" $group $corner $side [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# Offset of the register crossing's request toggle: its arrival at the first synchronizer flop against
+# the core clock there, both counted from the clock pins. A pin's late and early arrivals bound it, the
+# rising clock edges and either edge of the toggle.
+proc pin_arrival { pin side edges } {
+  set values {}
+  foreach edge $edges {
+    set value [get_property $pin arrival_${side}_${edge}]
+    if { $value ne "" && abs($value) < 1e6 } {
+      lappend values $value
+    }
+  }
+  if { [llength $values] == 0 } {
+    error "timing paths: no $side arrival at [get_full_name $pin]"
+  }
+  return [expr { $side eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values] }]
+}
+set toggle_clock [get_pins u_ring_node.ring_request_toggle*/CLK]
+set sync_data [get_pins u_registers.u_request_sync.sync_stage1*/D]
+set sync_clock [get_pins u_registers.u_request_sync.sync_stage1*/CLK]
+if { [llength $toggle_clock] != 1 || [llength $sync_data] != 1 || [llength $sync_clock] != 1 } {
+  error "timing paths: the request toggle or its synchronizer is not found"
+}
+puts $summary [format "crossing %s ring_clock %.1f %.1f toggle %.1f %.1f core_clock %.1f %.1f" $corner \
+  [pin_arrival $toggle_clock min rise] [pin_arrival $toggle_clock max rise] [pin_arrival $sync_data min {rise fall}] \
+  [pin_arrival $sync_data max {rise fall}] [pin_arrival $sync_clock min rise] [pin_arrival $sync_clock max rise]]
 close $summary
 
 # the worst paths in full, each to its own endpoint

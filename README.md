@@ -91,6 +91,47 @@ commit ec7b242 ([runs/release-2.0.rst](runs/release-2.0.rst)), release 1.1 commi
 ([runs/release-1.1.rst](runs/release-1.1.rst)) and release 1.0 commit 0c40933
 ([runs/release-1.0.rst](runs/release-1.0.rst)); each builds from its own commit the same way.
 
+## The 1.1 GHz grade
+
+The next job is a faster speed grade: the same block, pins and outline with the core clock at 909 ps
+at SS, and every other clock, mode, uncertainty and port budget as the specification's. Its limits
+are locked as `signoff/rxc_fast.limits.toml`, and `signoff/rxc_fast.toml` signs it off, for now on
+release 2.2's layout as it stands, with the grade's functional constraints in `constraints/fast/`.
+Release 2.2 stays the product, and nothing of its build changes.
+
+The bench is right at any core period. The interface states the core cycle in which a ring write
+applies and a read samples, from both clock periods and their phase (interface, When an access
+takes effect), and run meets aligns every timed write from the measured periods by that rule,
+compares each landing with the window and fails if a declared alignment is not reached. Every run
+passes on release 2.2's RTL at 1.0, 0.95 and 0.909 ns with the ring at 2.5 ns, in the simulator and,
+at 1.0 and 0.909 ns, under the sign-off command (`--only lock,design,bench` of both
+configurations), and run meets also at core periods from 0.3 to 2.0 ns. Release 2.1's RTL fails run
+meets at 1.0 and 0.909 ns. Run meets also times a status read, a mask write and a head removal
+against an error around their landing. The eleven planted faults of `make bench-faults` each fail
+run meets at both periods with a compared value, and the bench's own checks fail on their bad cases
+(`make bench-check-cases`). Coverage and mutants are as before. On release 2.2's layout the toggle
+reaches the synchronizer 55 to 126 ps before the core clock's pin edge count has it, so a write
+applies from cycle 11 or 12 after its last ring word at 1.0 ns and from cycle 12 or 13 at 909 ps.
+
+Release 2.2's routed block misses the grade (run speed-01, from the sign-off command's timing at
+909 ps with the configuration of commit 2b8c7eb, which later commits leave as it is):
+
+| Figure at 909 ps | Release 2.2's block | Source |
+|---|---|---|
+| Setup at SS | −71.8 ps, 548 of 37,722 endpoints, TNS −11.98 ns | sign-off slack (`signoff/rxc_fast.toml`) |
+| Setup at TT and FF | +65.4 ps and +106.9 ps (`dl_tx_next_seq[0]`) | sign-off slack |
+| Hold at FF | +4.0 ps | sign-off slack |
+| South inputs (229 ps inside the cycle) | −15.0 ps, through two input hold buffers | `make speed-baseline` |
+| Cell power over the workload | 63.0 mW (57.6 mW at 1.0 ns) | sign-off power, an estimate |
+| Static drop | 1.45 % (10.15 mV) | sign-off ir, an estimate |
+| Standard-cell area left at 45 % of the fixed outline | 25.7 um² (the routed block stands at 47.41 %) | `make area-vt-check` figures |
+
+The misses are deep logic cones, not wires or skew: the ECRC compare of the open TLP (depth 26), the
+start finder's ECRC term stages (XOR trees of 20 to 22 levels), the credit decisions in slot order
+(depth 34 to 38), the parser's ripple adders, the descriptor path to header queue bank 0 and the
+south inputs' hold buffers. Run speed-01 gives each class's paths and the RTL, floorplan and flow
+changes that closing 1.1 GHz would need, with their gains and costs; the grade's job starts from it.
+
 ## What is closed and open
 
 Closed: the specification and interface, the integration notes
@@ -102,8 +143,11 @@ mutants, constraints for the func and shift modes, the SRAM input limit, the flo
 grid with minimum-width M6 and M7 straps, scan (17 chains), clock tree, the hold repair by path class
 with its record and checks, routing, the ECO of release 2.2, GDS, the hand-off views (`make
 handoff`) with an abstract that keeps every reserved track open, the integration trial on it, timing
-models checked against the block, the rule check, and the equivalence of the routed netlist with
-release 2.2's RTL. Every target of release 2.2 is met but the share of the die that the sign-off
+models checked against the block, the rule check, the equivalence of the routed netlist with
+release 2.2's RTL, the cycle in which a ring access takes effect at any pair of clock periods, the
+bench at any core period with its landing check and alignment counts, the 1.1 GHz grade's sign-off
+configuration and its baseline (run speed-01), and the hold record on release 2.2's routed block.
+Every target of release 2.2 is met but the share of the die that the sign-off
 command's drc reads (below), and [signoff/](signoff/) lists nothing as pending.
 
 Open:
@@ -112,9 +156,13 @@ Open:
   shows (section The surviving mutants);
 - the clock gate of the parser's older window beat saves only clock power, so no bench can catch a
   gate that is always enabled (design review, section Release 2.0);
-- run meets times its register writes by a landing latency of 16 core cycles that was measured on
-  the RTL, since the interface gives no latency from a ring write to the cycle it applies; its
-  line on the enable's landing is printed, not compared (design review, Release 2.2);
+- the 1.1 GHz grade: release 2.2's block misses setup at SS by 71.8 ps (run speed-01); the grade's
+  own goals and closure come with its job;
+- run meets resolves 10 of its 32 ECRC Check Enable landings to one cycle; the other 22 have no
+  read-out in the landing cycle by design and read K+4 or K+5 (design review, row 62). It times the
+  Uncorrectable Mask and an error status read, not the Correctable Mask, the severity or the
+  control enables. With the core at 1.0 ns and the ring at 3.0 ns or slower it ends on its watchdog,
+  and at 1.0 ns it takes 58,798 of the watchdog's 60,000 cycles;
 - the integration trial passes on routes guided along the reserved tracks; on the global router's
   own plan 29 M6 and 25 M7 chip nets of the stacked pair leave their tracks near the copies' edges,
   so the chip must guide its nets across a copy (run trial-01). The trial routes no pin net, places
@@ -123,11 +171,10 @@ Open:
 - the static IR figures are the block's own share with the supply at every M9 strap; the chip's grid
   above adds to them. The project's default-activity probe reads 8.72 % (VDD) and 8.61 % (VSS), as
   on release 2.1 (`make ir-review`);
-- `make hold-record` reads release 2.1's stages and routed block, not the ECO's; the ECO's hold
-  cells are counted by `make hold-cell-check` (5,759);
 - tool: the sign-off command's drc draws skip the windows over the SRAM macros, whose layout is a
   black box (3 of the 104 such windows in ten draws), so its draws read 414 of the 589 windows
-  (70.3 %), not the 90 % asked. A check of the project's own stands in for the other 175: the kit's
+  (70.3 %), not the 90 % asked. A new draw with the command's version 1.6d on this change read the
+same 118 windows as run signoff-08's own. A check of the project's own stands in for the other 175: the kit's
   DRC deck on a clip of each, calibrated on 16 windows that the draws read. It found 103,974 markers
   in the stock rules and 8 in LIG.SDT.S.8, all inside the kit's DFFASRHQNx1 cells, whose bare
   layout breaks that rule too; it does not judge the 30 um latch-up rule on a clip (run signoff-08,
@@ -143,15 +190,17 @@ Open:
 | `make eco` | release 2.2: the RTL patch of eco/ applied to a copy (`make eco-rtl`), its synthesis for the equivalence check, and the ECO session on release 2.1's routed block, to GDS in build/eco |
 | `make macro-views`, `make macro-slew` | the SRAM views with the input transition limit, and the slew at every macro input of the release block at SS and FF on the flow's and sign-off's extraction |
 | `make integration-trial` | two copies of the abstract in a small top with a chip net on every reserved track, routed and checked against the abstract and the GDS, after the check's own cases (run by `make handoff`) |
-| `make bench-faults` | the planted faults that the bench's run meets must catch, each on a patched copy of release 2.2's RTL |
+| `make bench-faults` | the planted faults that the bench's run meets must catch, each on a patched copy of release 2.2's RTL, at 1.0 and 0.909 ns, each with a compared value |
+| `make bench-check-cases` | the bench's own checks (slot, edge grid, case files) against committed bad cases, each of which must fail |
 | `make drc-unread` | the kit's DRC deck on the windows that no sign-off drc draw read, calibrated on windows that the draws read, with its bad case |
 | `make handoff` | hand-off views of the release layout in build/handoff: GDS, netlist, LEF abstract with the reserved tracks open and its track count (the tool's own abstract must fail it), SPEF, Liberty at the slow and fast corners, pin order, constraints and the rule check report |
 | `make view-check` | the hand-off timing models against the timer on the routed block, with a bad model that must fail |
-| `make routed-timing` | setup and hold of both modes at SS and FF on extracted wires, and hold at every input port against its 10 ps floor, with a floor that must fail |
-| `make hold-record` | hold slack at FF of every endpoint by path class at each saved stage, estimates against extraction, and every hold cell by the stage that inserted it, with area and power (from the sign-off command's power table when present) |
+| `make routed-timing` | setup and hold of both modes at SS and FF on extracted wires, and hold at every input port against its 10 ps floor, with a floor that must fail; `make routed-timing-fast` does the same for the 1.1 GHz grade's func mode |
+| `make speed-baseline` | the 1.1 GHz grade's failing paths at SS and thin hold at FF on sign-off's extraction, grouped by class and unit, and each port group against its budget; it reads `signoff run signoff/rxc_fast.toml --only timing --out build/signoff-fast-timing` |
+| `make hold-record` | hold slack at FF of every endpoint by path class at each saved stage (release 2.1's stages, then release 2.2's routed block), estimates against extraction, and every hold cell by the stage that inserted it (the ECO's 26 count as after detailed routing), with area and power (from the sign-off command's power table when present) |
 | `make hold-cell-check CHECKS_DEF=...`, `make stage-constraints-check` | hold cells against release 2.1's target and no hold buffer outside hold repair or on an output port; the constraints of every stage carry the sign-off budgets alone; each with its bad cases |
 | `make equiv EQUIV_NETLIST=...`, `make equiv-units EQUIV_NETLIST=...` | equivalence of a flat netlist with the RTL, whole and unit by unit |
-| `make bench` | every run of the top-level bench in the simulator, on release 2.2's RTL |
+| `make bench` | every run of the top-level bench in the simulator, on release 2.2's RTL, at 1.0 and 0.909 ns (`BENCH_PERIODS`) |
 | `make reset-sync-check`, `make header-log-inputs-check` | the reset synchronizer's unit bench, and the trace showing that no input port reaches the header log's inputs without a register, each with its bad case |
 | `make unit-synth` | synthesis with each unit and the parser's parts kept apart, for the area records (scripts/unit_breakdown.py) |
 | `make grid-compare GRID_REFERENCE=...` | the floorplan's supply grid against a reference layout's, shape by shape |
