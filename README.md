@@ -62,7 +62,7 @@ The specification's targets:
 | Coverage | 90 % lines and branches | 100 % lines, 99.3 % branches | 100 %, 99.3 % | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | Timing models | within 5 ps of the routed block on the compared arcs | within 0.34 ps at both corners | within 0.34 ps | `make view-check` |
-| Landing checks | about 20 minutes | 7.3 minutes in a clean clone of commit d0e2de6, 19 steps passing | 7.7 minutes | `.ci/run` with an empty HOME |
+| Landing checks | about 20 minutes | 4.0 minutes in a clean clone of commit 907ed15, 21 steps passing (7.3 minutes and 19 steps at commit d0e2de6) | 7.7 minutes | `.ci/run` with an empty HOME |
 
 What the ECO gave away: setup at SS is unchanged at +19.2 ps, hold at FF is 0.15 ps lower, and the
 worst setup at a macro input at SS fell from +88.2 ps to +59.4 ps (`g_bank[0]/wd_in[216]`), since
@@ -99,19 +99,21 @@ are locked as `signoff/rxc_fast.limits.toml`, and `signoff/rxc_fast.toml` signs 
 release 2.2's layout as it stands, with the grade's functional constraints in `constraints/fast/`.
 Release 2.2 stays the product, and nothing of its build changes.
 
-The bench is right at any core period. The interface states the core cycle in which a ring write
-applies and a read samples, from both clock periods and their phase (interface, When an access
-takes effect), and run meets aligns every timed write from the measured periods by that rule,
-compares each landing with the window and fails if a declared alignment is not reached. Every run
-passes on release 2.2's RTL at 1.0, 0.95 and 0.909 ns with the ring at 2.5 ns, in the simulator and,
-at 1.0 and 0.909 ns, under the sign-off command (`--only lock,design,bench` of both
-configurations), and run meets also at core periods from 0.3 to 2.0 ns. Release 2.1's RTL fails run
-meets at 1.0 and 0.909 ns. Run meets also times a status read, a mask write and a head removal
+The bench no longer rests on a latency measured at one core period. The interface states the core
+cycle in which a ring write applies and a read samples, from both clock periods and their phase
+(interface, When an access takes effect), and run meets aligns every timed write from the measured
+periods by that rule, compares each landing with the window and fails if a declared alignment is not
+reached. Every run passes on release 2.2's RTL at 1.0, 0.95 and 0.909 ns with the ring at 2.5 ns, in
+the simulator and, at 1.0 and 0.909 ns, under the sign-off command (`--only lock,design,bench` of
+both configurations), and run meets also at core periods from 0.3 to 2.0 ns. Release 2.1's RTL fails
+run meets at 1.0 and 0.909 ns. Run meets also times a status read, a mask write and a head removal
 against an error around their landing. The eleven planted faults of `make bench-faults` each fail
 run meets at both periods with a compared value, and the bench's own checks fail on their bad cases
-(`make bench-check-cases`). Coverage and mutants are as before. On release 2.2's layout the toggle
-reaches the synchronizer 55 to 126 ps before the core clock's pin edge count has it, so a write
-applies from cycle 11 or 12 after its last ring word at 1.0 ns and from cycle 12 or 13 at 909 ps.
+(`make bench-check-cases`). Coverage and mutants are as before. On release 2.2's layout the clock
+trees and the toggle's wire bring the toggle to the synchronizer 55 to 126 ps earlier, against the
+core clock there, than the clock pins alone would, so a write applies from cycle 11 or 12 after its
+last ring word at 1.0 ns and from cycle 12 or 13 at 909 ps (run speed-01). The bench's figures here
+come from commit 907ed15.
 
 Release 2.2's routed block misses the grade (run speed-01, from the sign-off command's timing at
 909 ps with the configuration of commit 2b8c7eb, which later commits leave as it is):
