@@ -661,8 +661,10 @@ serious ones; the minor ones that changed a file or stay open follow. Row 45 is 
        moves the flit check's DLPE against the other events of one cycle in meets (run errors has
        one).
      - minor
-     - None; listed among the open items.
-     - Not covered beyond run meets and run errors.
+     - Closed by the change for the 1.1 GHz grade: the landing follows the interface's rule at any
+       period and is compared with its window, ``room_after_write`` fails on a status read, and
+       ``dlpe_order`` moves the DLPE (section The bench at any core period).
+     - Run meets; ``make bench-faults``.
    * - 57
      - The integration trial passes on the guided routes alone. On the global router's own plan 29
        M6 and 25 M7 nets of the stacked pair leave their tracks. MY and R180 copies and pin nets are

@@ -186,7 +186,7 @@ same 118 windows as run signoff-08's own. A check of the project's own stands in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks that CI runs (this is the test command) |
+| `make ci` | the landing checks that CI runs (this is the test command): the sign-off command's lock, design, bench, coverage and mutants at 1.0 ns and its lock, design and bench at 0.909 ns, the planted faults at both periods, the bench's check cases, the trial, header log, hold record and stage constraint checks' cases, and the flow through placement with its checks and the equivalence of the placed netlist, 21 steps |
 | `make signoff` | everything from a clean checkout: synthesis, release 2.1's layout to GDS, release 2.2's ECO on it, the hand-off views with the integration trial, the sign-off of the release block and over the workload's busiest window, and the project's own checks |
 | `make synth`, `make place`, `make layout` | synthesis, layout through placement, layout to GDS of release 2.1 (with the hold repairs after the tree, on the global routes and after detailed routing) |
 | `make eco` | release 2.2: the RTL patch of eco/ applied to a copy (`make eco-rtl`), its synthesis for the equivalence check, and the ECO session on release 2.1's routed block, to GDS in build/eco |
