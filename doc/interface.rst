@@ -343,8 +343,9 @@ request is captured, and the access is carried out in the next core cycle.
      - *K* + 3
 
 When the toggle arrives within the synchronizer flop's hold time after core edge *K*, that edge
-may take it, and when it arrives within the flop's setup time before edge *K* + 1, the next edge may,
-so near those phases an access acts one cycle earlier or later. A simulation without delays has
+may already take it, and when it arrives within the flop's setup time before edge *K* + 1, that
+edge may miss it and edge *K* + 2 take it, so near those phases an access acts one cycle earlier or
+later. A simulation without delays has
 Δ = 0 and no such window, so there a write applies from cycle *K* + 4 exactly, and a model that knows
 both clocks' edges can predict it.
 
