@@ -529,3 +529,18 @@ Release 2.1's RTL fails run meets at 1.0 and at 0.909 ns, among its failures::
 Every planted fault of ``make bench-faults``, eleven now, fails run meets at 1.0 and at 0.909 ns with
 a compared value, and each of the five bad cases of ``make bench-check-cases`` makes the bench check
 it aims at fail.
+
+Gate-level simulation at both periods
+-------------------------------------
+
+The release build runs the bench on release 2.2's netlists too, so the new run meets was also run
+there, at commit c8c8ba2, on a build of ``make layout eco`` from an empty ``build/`` (release 2.1's
+routed DEF and the ECO's came out with the MD5 of runs signoff-07 and signoff-08,
+``52268a48...`` and ``5c0a7bcf...``). ``signoff run signoff/rxc.toml --only gatesim`` and
+``signoff run signoff/rxc_fast.toml --only gatesim``, each with its own ``--out`` and seven jobs,
+side by side, gave at 1.0 ns and at 0.909 ns alike::
+
+    PASS  gatesim      24 of 24 items passed, 246 s
+
+Each of the twelve runs, meets included, passes on the synthesized and on the final netlist from
+three random starts and from all ones.

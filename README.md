@@ -105,7 +105,9 @@ cycle in which a ring write applies and a read samples, from both clock periods 
 periods by that rule, compares each landing with the window and fails if a declared alignment is not
 reached. Every run passes on release 2.2's RTL at 1.0, 0.95 and 0.909 ns with the ring at 2.5 ns, in
 the simulator and, at 1.0 and 0.909 ns, under the sign-off command (`--only lock,design,bench` of
-both configurations), and run meets also at core periods from 0.3 to 2.0 ns. Release 2.1's RTL fails
+both configurations), and at 1.0 and 0.909 ns on release 2.2's synthesized and final netlists from
+three random starts and all ones (`--only gatesim` of both configurations, 24 of 24 items each, at
+commit c8c8ba2), and run meets also at core periods from 0.3 to 2.0 ns. Release 2.1's RTL fails
 run meets at 1.0 and 0.909 ns. Run meets also times a status read, a mask write and a head removal
 against an error around their landing. The eleven planted faults of `make bench-faults` each fail
 run meets at both periods with a compared value, and the bench's own checks fail on their bad cases
