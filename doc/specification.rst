@@ -1905,6 +1905,225 @@ most the cells moved and nets rerouted that run eco-02 recorded. Release 2.1's g
 and die area stay. The bench runs on the patched RTL (``make bench``), since release 2.1's RTL fails
 run ``meets``.
 
+Release 3.0: the 1.1 GHz grade
+==============================
+
+Release 3.0 is a faster grade of the same block: the core clock at 909 ps (1.1 GHz) at SS 0.63 V
+100 C in the functional mode, with every other clock, mode, uncertainty and port budget as in the
+rest of this specification, on release 2.2's outline, pins, pin order and reserved tracks, so that
+a release 3.0 copy takes a release 2.2 copy's place in the chip's floorplan. One routed layout is
+signed off at both grades: ``signoff/rxc_fast.toml`` at 909 ps and ``signoff/rxc.toml`` at 1.0 ns.
+The flow builds the layout at 909 ps; the 1.0 ns sign-off reads the same layout, on which every
+core-clock path has 91 ps more.
+
+Where the baseline misses, and what the flow alone gives
+--------------------------------------------------------
+
+Run speed-01 timed release 2.2's routed block at 909 ps: −71.8 ps at SS, 548 failing endpoints.
+That block was synthesized, placed, repaired and routed for 1.0 ns, so it says what the logic needs
+at 909 ps only where the flow had nothing left to give. Run speed-02 therefore built release 2.2's
+RTL once more with the flow as it stands, with the core clock at 909 ps in synthesis and every
+layout stage and nothing else changed (a trial on a scratch copy, not committed):
+
+.. list-table:: Release 2.2's RTL built at 909 ps by the unchanged flow (run speed-02)
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Source
+   * - synthesis, ideal clocks, wires by fan-out
+     - −125.3 (``u_credit.request_class`` to ``available_data``)
+     -
+     - synthesis report
+   * - placed, before timing repair
+     - −78.7, 443 endpoints, TNS −11.84 ns
+     - −14.5
+     - flow's placed report
+   * - after the tree and its repair
+     - +1.3
+     - +0.2
+     - flow's tree report
+   * - global routes
+     - +7.4
+     - +0.3
+     - flow's global route report
+   * - routed, flow's extraction
+     - +6.8
+     - +6.1
+     - flow's final report
+   * - routed, sign-off's extraction
+     - +11.3
+     - +4.2
+     - ``signoff run ... --only slack,electrical``
+
+On sign-off's extraction the routed trial meets setup at SS by 11.3 ps and hold by 4.2 ps, and
+its only electrical faults are 43 SRAM inputs over the 217 ps limit at SS (up to 296.8 ps, on the
+data buffer's read address and header queue bank 0's write data), since this flow does not yet
+read the limit. It has 92,797 cells without fillers and taps, 11,520 of them SLVT (12.4 %), and
+0 router markers. The flow's repair at 909 ps closes most of what speed-01 found: the open TLP's
+ECRC compare, the parser's adders, the descriptor path to header queue bank 0 and the header log's
+staging gates are no longer near the limit. Its thinnest classes on the routed trial, on the flow's
+extraction (``scripts/path_classes.tcl`` and ``scripts/path_classes.py``), are:
+
+.. list-table:: Endpoints under 40 ps on the routed trial at SS (run speed-02)
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ps)
+     - Gates (median)
+   * - south inputs ``dl_tx_next_seq``, ``dl_tx_ackd_seq`` to the Ack/Nak unit
+     - 20
+     - +10.6
+     - 4
+   * - credit check to its counters (``request_class`` to ``available_*``)
+     - 73
+     - +11.3
+     - 35
+   * - start finder stage 8 to the ECRC's term register (``s8`` to ``t1``)
+     - 32
+     - +16.2
+     - 21
+   * - start finder stage pairs (``s5`` to ``s6``, ``s6`` to ``s7``, ``s7`` to ``s8``)
+     - 95
+     - +20.9
+     - 21
+   * - credit check to the parser's descriptor words
+     - 5
+     - +30.7
+     - 32
+   * - ``dl_link_up`` to capture
+     - 1
+     - +32.2
+     - 4
+   * - ECRC marks to the ECRC result (``ec_digest`` to ``ecrc_bad``)
+     - 1
+     - +34.0
+     - 25
+
+A margin of 10 to 20 ps on a trial that has not been signed off is too thin for a release: the
+sign-off extraction, the seed and the macro input repair each move the worst path by several
+picoseconds. The two deep classes get RTL changes, and the rest is left to the flow with the
+figures above.
+
+Changes by class
+----------------
+
+Every RTL change below is a rewrite of combinational logic between the same registers, equal to
+release 2.2's RTL at every register and port in every cycle. eqcheck proves each changed unit
+against release 2.2's RTL of that unit, so no latency moves and nothing the interface specifies
+at the ports can move: the Ack/Nak schedule (5 edges), the cycle in which a ring write applies and
+a read samples, the cycle in which ECRC Check Enable is read for a TLP, and the rule that an ECRC
+result never comes before its descriptor all stay as release 2.2's.
+
+.. list-table:: Changes for the 1.1 GHz grade
+   :header-rows: 1
+   :widths: 18 30 14 22 16
+
+   * - Class (speed-01; speed-02 routed)
+     - Change
+     - Expected gain
+     - Cells, area, power
+     - Latency
+   * - credit decisions (272 endpoints, −47.1 ps; +11.3 ps)
+     - RTL, ``rxc_credit``: each slot's fit is formed for each of its eight subsets of earlier
+       same-class slots at once, as a header compare and a data compare of that subset's sum
+       against the class's credits, and the grants then pass down the four slots as one-bit
+       selects. The counters' new values are selected from the granted subset's sum in the same
+       way. The serial chain of four 12-bit compares leaves the path.
+     - 150 to 250 ps on the 272 endpoints (from about 35 gates to about 20)
+     - 32 data and 32 header compares in place of four of each: about 1,000 cells, 150 um² (1.1 %
+       of the scan netlist); under 0.5 mW
+     - none
+   * - start finder stages and ECRC terms (131, −62.1 ps; +16.2 ps)
+     - RTL, ``rxc_tlp_parser_chain`` and ``rxc_ecrc``: a stage's CRC register after its three DWs is
+       formed in closed form. The CRC is linear, so the register moved over the stage, the three
+       DWs' data terms and the register restarted at all ones ahead of each start are separate
+       XOR trees, selected by the stage's last start; the compares of the stage's DWs read the
+       register ahead of each DW formed the same way. The three steps in series leave the path.
+     - 100 to 200 ps on the 131 endpoints (from about 21 XOR levels to about 12 on the carried
+       register)
+     - the data terms grow with the closed form: taken only if synthesis shows the gain for at
+       most 250 um² more, measured before freeze
+     - none
+   * - open TLP's ECRC compare (4, −71.8 ps; +34.0 ps)
+     - Flow: synthesis and repair at 909 ps. The two-cycle compare is not taken: it would move the
+       ECRC result from *R* + 7 to *R* + 8 and add about 70 flops for a class that meets by 34 ps
+     - measured, −71.8 to +34.0 ps
+     - none beyond synthesis
+     - none
+   * - parser's adders, front to back and to the credit check (73, −36.2 ps; over +40 ps)
+     - Flow: synthesis at 909 ps chooses the adders' form, and the repair sizes them
+     - measured, −78.7 ps placed before repair to over +40 ps routed
+     - none beyond synthesis
+     - none
+   * - descriptor into header queue bank 0 (13 macro inputs, −31.6 ps; over +40 ps)
+     - Floorplan unchanged; the flow places and buffers the path at 909 ps
+     - measured
+     - none
+     - none
+   * - header log's staging gate enables (4, −50.0 ps; over +40 ps)
+     - Flow: synthesis at 909 ps; the gates stay where the tree builder puts them
+     - measured
+     - none
+     - none
+   * - south inputs (20, −15.0 ps; +10.6 ps)
+     - Flow: input hold repair now runs with the setup of 909 ps in view, so it no longer puts
+       two HB4xp67 on a path that has 229 ps inside the cycle. The ports keep their 10 ps hold floor
+       at FF
+     - measured, −15.0 to +10.6 ps
+     - no cell beyond hold repair
+     - none
+
+Both RTL changes and the flow's own Vt choice stay within these budgets:
+
+* **Area.** The scan netlist at the RTL freeze of release 3.0 is reported against 45 % of the
+  fixed outline (13,163 um²) and must stay within the specification's 13,710 um² (section Cells
+  and area). Release 2.2's frozen netlist took 13,137 um², which leaves 573 um² for the two RTL
+  changes together.
+* **SLVT.** The specification allows 35 % of the cells. At TT, where the workload's power is
+  judged, an SLVT cell of the kit leaks about 7.4 nW on average in the routed trial and an LVT
+  cell about 0.8 nW (the kit's TT views, over the cells of run speed-02), so the trial's 11,520
+  SLVT cells leak 0.085 mW and its 81,277 LVT cells 0.066 mW, under 0.3 % of its cell power; at SS
+  and 100 C leakage is about seven times that. Leakage does not bind the share, but an SLVT cell
+  is faster at the same drive, so the repair chooses it where a path fails, and each one is a
+  cell whose hold at FF gets shorter. The plan's budget is 20 % of the routed cells, well inside
+  the specification's cap, and the flow's Vt choice is the repair's alone: SLVT only on paths that
+  fail setup at the stage that swaps, never on clock tree or hold cells. A scripted stage after
+  routing swaps back to LVT every SLVT cell whose paths keep at least 20 ps of setup at SS
+  without it; swaps keep the footprint, so no route changes.
+* **Power.** Cell power over the workload at TT is at most 65.5 mW at 909 ps and 59.5 mW at 1.0 ns
+  (release 2.1's goals, scaled by the clock rate for the grade). Release 2.2's block drew 63.0 mW
+  at 909 ps (run speed-01).
+* **Hold.** Every new path keeps its registers, so no path loses a stage. SLVT swaps and faster
+  logic shorten early paths at FF; the flow's hold repair runs after the tree, on the global
+  routes and on extracted wires after detailed routing at FF, as in release 2.1, within the 11,865
+  hold cells of release 2.1's target.
+
+Layout
+------
+
+The outline, the pin file, the pins and pin order of the abstract, the macro placement, the power
+grid and every fourth M6 and M7 track stay release 2.2's. The flow changes only in the period it
+builds at and in these steps:
+
+* **SRAM input slew.** The limit of 217 ps (section Macro input slew) is designed into the flow
+  without the repair's own aim: each repair (after resizing at placement, after the tree, on the
+  global routes and on the routed block) first opens to the repair only the macro nets whose worst
+  input is over 200 ps on that stage's wires, with every other net held, and no other step reads
+  the limit. A net that meets the limit therefore gets no buffer for slew.
+* **Vt.** The repair may use SLVT within the budget above, and the scripted swap after routing
+  hands back what the routed paths do not need.
+* **Clock tree.** As release 2.2's: trunks on M6 and M7, a skew bound of 40 ps, the macro clock
+  pins on leaf buffers of their own. The register crossing's toggle lands on the new tree with an
+  offset that is measured on the routed block and given, with the landing cycles at both periods,
+  in the integration notes.
+
+Each idea is judged at placement (setup at SS within about 5 % of 909 ps before the tree, by
+``scripts/path_classes.tcl``) and on the global routes (no overflow) before detailed routing, and
+each run that decides something gets a record (runs speed-02 and on).
+
 Replay protocol model
 =====================
 

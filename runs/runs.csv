@@ -41,3 +41,4 @@ eco-02,release 2.2 ECO on release 2.1's routed block: RTL patch for run meets' t
 trial-01,integration trial on the hand-off views: guided routes put all 2352 M6 and 741 M7 chip nets on their reserved tracks with no marker; global router's plan leaves 29 M6 and 25 M7 off track (stacked),routed (trial top),,,,,0,
 signoff-08,release 2.2 layout (run eco-02) with the flow of commit 6f884dc; whole sign-off with --record; SIGNOFF PASS 29; slowest macro input 130.9 ps at SS,signed off,0.0192,0.000,0.0040,,0,54992
 speed-01,release 2.2 layout (run eco-02) timed at the 1.1 GHz grade (909 ps; signoff/rxc_fast.toml); 548 endpoints miss at SS; cell power 63.0 mW; drop 1.45 %,timed at 909 ps (sign-off fails setup at SS),-0.0718,-11.983,0.0040,,,54992
+speed-02,release 2.2's RTL synthesized and built at 909 ps by the flow of commit 5563022 (scratch copy; not committed); sign-off slack +11.3 ps setup +4.2 ps hold; 43 SRAM inputs over 217 ps at SS,routed (trial),0.0113,0.000,0.0042,,0,54992
