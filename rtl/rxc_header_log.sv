@@ -60,6 +60,8 @@ module rxc_header_log (
   // counts and then selected, to keep the adders off the path from the record inputs.
   logic [6:0] held;
   logic [2:0] room;
+  logic       log_empty;
+  logic [2:0] room_now;
   logic [2:0] stage_count_next;
   logic [6:0] ram_count_next;
   logic [7:0][2:0] room_choice;
@@ -77,15 +79,19 @@ module rxc_header_log (
       held_after       = held + 7'(count) - 7'(head_pop);
       log_room_after   = 7'(ENTRIES) - held_after;
       stage_room_after = 3'(STAGES) - (stage_count + 3'(count) - 3'(ram_write));
-      if (!cfg_mhr_en) begin
-        room_choice[count] = (held_after == 7'd0) ? 3'd1 : 3'd0;
-      end else if (log_room_after < 7'(stage_room_after)) begin
+      if (log_room_after < 7'(stage_room_after)) begin
         room_choice[count] = log_room_after[2:0];
       end else begin
         room_choice[count] = stage_room_after;
       end
     end
   end
+
+  // The register keeps the room with Multiple Header Recording Enable set. With the enable clear
+  // the room needs only the counts, so it is formed in the cycle, and a change of the enable
+  // applies from the cycle after the write.
+  assign log_empty = (ram_count == '0) && (stage_count == '0);
+  assign room_now  = cfg_mhr_en ? room : {2'b0, log_empty};
 
   // Acceptance in source order
   logic [SOURCES-1:0]      accept;
@@ -98,10 +104,10 @@ module rxc_header_log (
     ahead = '0;
     for (int source = 0; source < SOURCES; source++) begin
       order[source]  = ahead;
-      accept[source] = record_valid[source] && (ahead < room);
+      accept[source] = record_valid[source] && (ahead < room_now);
       ahead          = ahead + 3'(record_valid[source]);
     end
-    accept_count = (ahead < room) ? ahead : room;
+    accept_count = (ahead < room_now) ? ahead : room_now;
     overflow     = cfg_mhr_en && |(record_valid & ~accept);
   end
 

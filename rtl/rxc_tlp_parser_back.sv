@@ -97,6 +97,17 @@ module rxc_tlp_parser_back (
     return merged;
   endfunction
 
+  // ECRC Check Enable as it stood when the starts now in decode were served. The slots reach
+  // decode two cycles after the serve. The enable is low through reset, which clears both stages.
+  logic [1:0] ecrc_en_history;
+  logic       ecrc_en_at_serve;
+
+  always_ff @(posedge clk) begin
+    ecrc_en_history <= {ecrc_en_history[0], cfg_ecrc_en};
+  end
+
+  assign ecrc_en_at_serve = ecrc_en_history[1];
+
   // Decode of header DW0
   entry_t [3:0]     decode_entry;
   logic [3:0]       decode_ends;
@@ -150,7 +161,7 @@ module rxc_tlp_parser_back (
                                   (configuration && dw[9:0] != 10'd1);
       decode_entry[j].vc      = cfg_tcvc_map[dw[23:21]];
       decode_entry[j].fcpe    = !decode_entry[j].malformed && decode_entry[j].vc && !cfg_vc1_en;
-      decode_entry[j].checked = digest && cfg_ecrc_en;
+      decode_entry[j].checked = digest && ecrc_en_at_serve;
 
       size       = {8'd0, decode_entry[j].header_length} + decode_entry[j].length + {10'd0, digest};
       end_offset = {8'd0, slot_pos[j]} + {1'b0, size};
