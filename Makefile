@@ -2,6 +2,8 @@
 
 BUILD := build
 THREADS ?= 8
+# the layout is built at the 1.1 GHz grade's period; the 1.0 GHz sign-off reads the same layout
+FLOW_SDC := constraints/fast/rxc_func.sdc
 RTL_FILES = $(shell cat rtl/rxc.f)
 MODEL_FILES = models/fakeregfile_128x64.v models/fakeram7_64x256.v models/ICGx2_ASAP7_75t_L.v
 
@@ -13,7 +15,7 @@ all: place
 $(BUILD)/stamps/rtl.sha: FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) rtl/rxc.f
 $(BUILD)/stamps/sdc.sha: FORCE
-	@scripts/stamp.sh $@ constraints/*.sdc constraints/*.tcl
+	@scripts/stamp.sh $@ constraints/*.sdc constraints/*.tcl constraints/fast/*.sdc
 FORCE:
 
 # SRAM macro views with a transition limit on every input: the last index of their input transition
@@ -34,7 +36,6 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/layout.mk
 include tools/trial.mk
-include tools/eco.mk
 
 # The kit's DRC deck on the windows that no sign-off drc run read, mostly those over the SRAM
 # macros, which the command's draws skip (run signoff-08, DRC draws). The deck judges more rules than
@@ -47,9 +48,25 @@ DRC_FOLDERS ?= $(BUILD)/signoff/rxc/drc $(sort $(wildcard $(BUILD)/signoff-drc-s
 DRC_BASELINE := 0,2 1,3 2,0 2,28 3,25 4,23 5,22 6,19 7,18 8,29 10,2 11,2 12,1 13,0 13,25 14,21
 .PHONY: drc-unread
 drc-unread:
-	DRC_DECK=$(DRC_DECK) scripts/drc_unread_windows_cases.sh $(ECO_DIR)/final.gds $(BUILD)/drc_unread/case $(DRC_FOLDERS)
-	$(PYTHON_EXE) scripts/drc_unread_windows.py --gds $(ECO_DIR)/final.gds --deck $(DRC_DECK) --out $(BUILD)/drc_unread/windows \
+	DRC_DECK=$(DRC_DECK) scripts/drc_unread_windows_cases.sh $(LAYOUT_DIR)/final.gds $(BUILD)/drc_unread/case $(DRC_FOLDERS)
+	$(PYTHON_EXE) scripts/drc_unread_windows.py --gds $(LAYOUT_DIR)/final.gds --deck $(DRC_DECK) --out $(BUILD)/drc_unread/windows \
 		--jobs 5 --context-rule ACTIVE.LUP.1 --baseline "$(DRC_BASELINE)" $(DRC_FOLDERS)
+
+# design file of the 1.1 GHz grade, with the core clock's period from its functional constraints
+.PHONY: grade-design
+grade-design:
+	python3 scripts/grade_design.py --design design.json --sdc $(FLOW_SDC) --out $(BUILD)/design_fast.json
+
+# Release 2.2's routed block, built from its own commit in a work tree of its own, whose ports, pins,
+# pin order and outline the sign-off of release 3.0 holds release 3.0 to
+RELEASE_2_2_COMMIT := 79fbf71
+RELEASE_2_2_DIR := $(BUILD)/release-2.2
+.PHONY: release-2.2
+release-2.2:
+	rm -rf $(RELEASE_2_2_DIR) && git worktree prune
+	git worktree add --detach $(RELEASE_2_2_DIR) $(RELEASE_2_2_COMMIT)
+	$(MAKE) -C $(RELEASE_2_2_DIR) layout eco > $(BUILD)/release-2.2.log 2>&1 || { tail -20 $(BUILD)/release-2.2.log; exit 1; }
+	md5sum $(RELEASE_2_2_DIR)/build/eco/final.def
 
 # replay protocol models (outside CI)
 model:
@@ -75,7 +92,7 @@ speed-baseline:
 	  [ -f $$input ] || { echo "speed baseline: no $$input"; exit 1; }; done
 	rm -rf $(SPEED_DIR) && mkdir -p $(SPEED_DIR)
 	run() { PATHS_CORNER=$$1 PATHS_LIBS="$$2" PATHS_SPEF=$(SPEED_SIGNOFF)/parasitics/$$3.spef \
-		PATHS_DB=$(SPEED_SIGNOFF)/layout/final.odb PATHS_SDC=constraints/fast/rxc_func.sdc PATHS_OUT=$(SPEED_DIR) \
+		PATHS_DB=$(SPEED_SIGNOFF)/layout/final.odb PATHS_SDC=$(FLOW_SDC) PATHS_OUT=$(SPEED_DIR) \
 		PATHS_WORST=$(SPEED_WORST_PATHS) openroad -exit -no_init -threads 2 scripts/timing_paths.tcl \
 		> $(SPEED_DIR)/timing_paths_$$1.log 2>&1 || { tail -20 $(SPEED_DIR)/timing_paths_$$1.log; return 1; }; }; \
 	run slow "$(call speed_libs,SS)" SS & slow=$$!; run fast "$(call speed_libs,FF)" FF & fast=$$!; \
@@ -86,7 +103,7 @@ speed-baseline:
 # the README's block picture: macros named, cells shaded by unit
 .PHONY: readme-picture
 readme-picture:
-	python3 scripts/readme_picture.py --def $(ECO_DIR)/final.def --out runs/pictures/block.png \
+	python3 scripts/readme_picture.py --def $(LAYOUT_DIR)/final.def --out runs/pictures/block.png \
 		$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
 		fakeregfile_128x64 fakeram7_64x256,--lef $(CHECKS_PLATFORM)/lef/$(lef).lef)
 

@@ -1,12 +1,3 @@
-# rxc functional mode
+# rxc functional mode, 1.0 GHz
 set core_period 1000
-set ring_period 2500
-set core_period_bound 1000
-set scan_budget 500
-source constraints/rxc_common.tcl
-
-# mode
-# Functional mode holds the scan enable low.
-set_case_analysis 0 [get_ports scan_en]
-
-source constraints/rxc_ports.tcl
+source constraints/rxc_func_mode.tcl

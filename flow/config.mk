@@ -7,7 +7,8 @@ RXC_PROJECT_DIR := $(abspath $(RXC_FLOW_DIR)/..)
 export DESIGN_NAME = rxc_top
 export DESIGN_NICKNAME = rxc
 export PLATFORM = asap7
-export SDC_FILE = $(RXC_PROJECT_DIR)/constraints/rxc_func.sdc
+# The layout is built at the 1.1 GHz grade's period, and the 1.0 GHz sign-off reads the same layout.
+export SDC_FILE = $(RXC_PROJECT_DIR)/constraints/fast/rxc_func.sdc
 
 # libraries
 # The first Vt gives the flops, taps and fillers. SLVT is capped by the specification, so it comes second.

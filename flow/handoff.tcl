@@ -20,13 +20,15 @@ read_sdc $::env(HANDOFF_SDC)
 # the fast session's copy only feeds its own timer.
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# HANDOFF_MODEL_ONLY set writes the timing model alone, for another grade's constraints.
+set model_only [info exists ::env(HANDOFF_MODEL_ONLY)]
 set spef $out/rxc.spef
-if { $corner != "slow" } {
+if { $corner != "slow" || $model_only } {
   set spef $out/timing_$corner.spef
 }
 write_spef $spef
 read_spef $spef
-if { $corner != "slow" } {
+if { $corner != "slow" || $model_only } {
   file delete $spef
 }
 
@@ -34,7 +36,7 @@ if { $corner != "slow" } {
 write_timing_model -library_name rxc_$corner -cell_name rxc_top $out/rxc_$corner.lib
 report_checks -path_delay min_max -format end > $out/rxc_$corner.timing.rpt
 
-if { $corner != "slow" } {
+if { $corner != "slow" || $model_only } {
   exit
 }
 

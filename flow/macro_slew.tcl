@@ -11,7 +11,7 @@ read_db $::env(SLEW_DB)
 read_spef $::env(SLEW_SPEF)
 
 set ::clock_tree_built 1
-source constraints/rxc_func.sdc
+source constraints/fast/rxc_func.sdc
 set_propagated_clock [all_clocks]
 
 # wire length of a routed net, from its database wiring

@@ -21,7 +21,7 @@ step() {
 }
 
 front() {
-    step front "release 2.2's RTL (release 2.1's with the ECO's patch) and the macro views" make eco-rtl macro-views
+    step front "design file of the 1.1 GHz grade and the macro views" make grade-design macro-views
     step front "sign-off lock, design, bench, coverage and mutants" \
         signoff run signoff/rxc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
     step front "sign-off lock, design and bench of the 1.1 GHz grade (core clock at 0.909 ns)" \
@@ -29,7 +29,7 @@ front() {
     step front "planted faults that run meets must catch, at 1.0 and 0.909 ns" make bench-faults
     step front "bench checks failing on their bad cases" make bench-check-cases
     step front "integration trial check's cases" scripts/check_integration_trial_cases.sh build/ci/trial_cases
-    step front "header log inputs behind registers" make header-log-inputs-check HEADER_LOG_RTL=build/eco/rtl
+    step front "header log inputs behind registers" make header-log-inputs-check
     step front "hold record tables and their bad cases" scripts/hold_record_cases.sh
     step front "stage constraint check's cases" scripts/check_stage_constraints_cases.sh
 }

@@ -37,7 +37,7 @@ read_def $def_file
 
 # constraints against the built tree, as the flow reads them after the tree
 set ::clock_tree_built 1
-source constraints/rxc_func.sdc
+source constraints/fast/rxc_func.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics: extracted for a routed layout, else estimated from placement

@@ -32,7 +32,7 @@ foreach macro {fakeregfile_128x64 fakeram7_64x256} {
 read_def $def_file
 
 set ::clock_tree_built 1
-source constraints/rxc_func.sdc
+source constraints/fast/rxc_func.sdc
 set_propagated_clock [all_clocks]
 
 # The platform gives M8 and M9 no resistance; they get the extraction rules' values (kohm/um).

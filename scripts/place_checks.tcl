@@ -28,7 +28,7 @@ read_def $def_file
 # constraints: every warning while reading them counts as a constraint that matches nothing
 set ::clock_tree_built 0
 set text ""
-with_output_to_variable text { read_sdc constraints/rxc_func.sdc }
+with_output_to_variable text { read_sdc constraints/fast/rxc_func.sdc }
 foreach line [split $text "\n"] {
     if {[string match -nocase "*warning*" $line]} {
         lappend problems "sdc: $line"

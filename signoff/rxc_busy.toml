@@ -1,12 +1,12 @@
-# Power and IR over the busiest part of the workload run, on release 2.2's layout
+# Power and IR over the busiest part of the workload run, on release 3.0's layout at 1.0 GHz
 include = "signoff/rxc_block.toml"
 name = "rxc"
-design = "build/eco/design.json"
+design = "design.json"
 
 [files]
-synth = "build/eco/synth/rxc_synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "build/synth/rxc_synth.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 # The workload's line-rate stream drives a valid west beat in every cycle from 111 ns to 4207 ns,
 # and sw_data forwards one from 128 ns to 4224 ns. The window keeps clear of both ends.
