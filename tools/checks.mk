@@ -94,7 +94,7 @@ reset-sync-check-cases:
 # corner, from scripts/compare_views.tcl. Both corners read the hand-off SPEF, because the platform
 # has one set of extraction rules.
 VIEW_HANDOFF ?= $(BUILD)/handoff
-VIEW_DEF ?= $(ECO_DIR)/final.def
+VIEW_DEF ?= $(LAYOUT_DIR)/final.def
 VIEW_DIR := $(BUILD)/view_check
 VIEW_LIB_slow := SS
 VIEW_LIB_fast := FF

@@ -10,7 +10,8 @@ LAYOUT_LOGS := $(LAYOUT_DIR)/logs/asap7/rxc/base
 LAYOUT_LATE_HOOKS := flow/pre_cts.tcl flow/post_cts.tcl flow/hold_budgets.tcl flow/hold_record.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/trunk_nets.tcl flow/pre_route.tcl \
 	flow/stage_timing.tcl flow/routed_timing.tcl flow/post_global_route.tcl flow/post_detail_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl \
 	flow/handoff.tcl
-LAYOUT_FILES := flow/config.mk $(filter-out $(LAYOUT_LATE_HOOKS),$(wildcard flow/*.tcl)) constraints/rxc_func.sdc
+LAYOUT_FILES := flow/config.mk $(filter-out $(LAYOUT_LATE_HOOKS),$(wildcard flow/*.tcl)) $(FLOW_SDC) constraints/rxc_func_mode.tcl \
+	constraints/rxc_common.tcl constraints/rxc_ports.tcl scripts/macro_views.py
 
 # The flow treats a ready netlist as its synthesis result. Marking both synthesis outputs as old (-o)
 # keeps each call from running synthesis again.
@@ -39,7 +40,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout-import: $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp constraints/rxc_func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # Each stage starts from the database that the stage before it saved, so a stage can be run again alone.
@@ -59,7 +60,25 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_NETLIST) $(LAYOUT_FILES)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-import
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) floorplan
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-stages
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) macro-inputs
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) placed-def
+
+# SRAM inputs over the threshold on the placement estimate, repaired in a session of its own with the
+# macro views that carry the input limit, every other net held; it writes the placed database that
+# the tree starts from (specification, Release 3.0: the 1.1 GHz grade)
+MACRO_INPUTS_THRESHOLD_PS := 170
+macro_input_libs = $(filter-out %/fakeregfile_128x64.lib %/fakeram7_64x256.lib,$(call handoff_libs,$(1))) $(MACRO_VIEWS)
+
+.PHONY: macro-inputs
+macro-inputs: $(MACRO_VIEWS)
+	MACRO_INPUTS_SLOW_LIBS="$(call macro_input_libs,SS)" MACRO_INPUTS_FAST_LIBS="$(call macro_input_libs,FF)" \
+		MACRO_INPUTS_DB=$(LAYOUT_RESULTS)/3_5_place_dp.odb MACRO_INPUTS_OUTPUT_DB=$(LAYOUT_RESULTS)/3_place.odb \
+		MACRO_INPUTS_OUTPUT_DEF=$(LAYOUT_RESULTS)/3_place.def MACRO_INPUTS_THRESHOLD_PS=$(MACRO_INPUTS_THRESHOLD_PS) \
+		PLATFORM_DIR=$(HANDOFF_PLATFORM) RXC_SDC_FILE=$(FLOW_SDC) RXC_FLOW_DIR=flow \
+		DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" \
+		$(LAYOUT_TOOL) -exit -threads $(THREADS) flow/macro_inputs.tcl > $(LAYOUT_LOGS)/3_6_macro_inputs.log 2>&1 \
+		|| { tail -20 $(LAYOUT_LOGS)/3_6_macro_inputs.log; exit 1; }
+	grep '^macro inputs:' $(LAYOUT_LOGS)/3_6_macro_inputs.log
 
 # clock tree, routing and the final files, each stage from the database of the one before
 cts:
@@ -155,8 +174,8 @@ clock-report:
 		openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1; \
 		status=$$?; cat $(LAYOUT_DIR)/clock_report.rpt; exit $$status
 
-# Reports of the release layout, which is the ECO's
-RULE_DEF ?= $(ECO_DIR)/final.def
+# Reports of the release layout
+RULE_DEF ?= $(LAYOUT_DIR)/final.def
 
 rule-check: rule-check-cases
 	python3 scripts/rule_check.py --def $(RULE_DEF) $(RULE_LEFS) --report $(LAYOUT_DIR)/rule_check.rpt
@@ -164,7 +183,7 @@ rule-check: rule-check-cases
 rule-check-cases:
 	scripts/rule_check_cases.sh
 
-IR_DEF ?= $(ECO_DIR)/final.def
+IR_DEF ?= $(LAYOUT_DIR)/final.def
 IR_REPORT = $(dir $(IR_DEF))ir_review
 
 ir-review:
@@ -173,10 +192,10 @@ ir-review:
 		status=$$?; cat $(IR_REPORT).rpt; exit $$status
 
 # hand-off views of the routed block: GDS, netlist, LEF abstract, SPEF and Liberty at the slow and fast
-# corners, pin order, the constraints and the rule check report; laypnr writes the views, one session a
-# corner
+# corners, pin order, the constraints and the rule check report, with the 1.1 GHz grade's Liberty and
+# constraints in fast/; laypnr writes the views, one session a corner and grade
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LAYOUT = $(ECO_DIR)
+HANDOFF_LAYOUT = $(LAYOUT_DIR)
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LEFS := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64 fakeram7_64x256,$(HANDOFF_PLATFORM)/lef/$(lef).lef)
@@ -213,9 +232,18 @@ handoff:
 		HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_SDC=constraints/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
 		> $(HANDOFF_DIR)/handoff_fast.log 2>&1
+	mkdir -p $(HANDOFF_DIR)/fast
+	set -e; for corner in slow fast; do \
+		lib=SS; [ $$corner = fast ] && lib=FF; \
+		HANDOFF_CORNER=$$corner HANDOFF_MODEL_ONLY=1 HANDOFF_LIBS="$(call handoff_libs,$$lib)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+			HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_SDC=constraints/fast/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR)/fast \
+			PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
+			> $(HANDOFF_DIR)/fast/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fast/handoff_$$corner.log; exit 1; }; \
+	done
 	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/rxc.gds
-	cp constraints/rxc_func.sdc constraints/rxc_shift.sdc constraints/rxc_common.tcl constraints/rxc_ports.tcl \
-		constraints/rxc_views.sdc $(HANDOFF_DIR)/
+	cp constraints/rxc_func.sdc constraints/rxc_func_mode.tcl constraints/rxc_shift.sdc constraints/rxc_common.tcl \
+		constraints/rxc_ports.tcl constraints/rxc_views.sdc constraints/rxc_views_mode.tcl $(HANDOFF_DIR)/
+	cp constraints/fast/rxc_func.sdc constraints/fast/rxc_views.sdc $(HANDOFF_DIR)/fast/
 	python3 scripts/rule_check.py --def $(HANDOFF_LAYOUT)/final.def $(RULE_LEFS) --report $(HANDOFF_DIR)/rule_check.rpt
 	ls -l $(HANDOFF_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) integration-trial TRIAL_VIEWS=$(HANDOFF_DIR)
@@ -254,8 +282,8 @@ routed-timing-fast:
 routed-timing-run:
 	rm -rf $(ROUTED_TIMING_OUT) && mkdir -p $(ROUTED_TIMING_OUT)
 	for mode in $(ROUTED_MODES); do \
-		ROUTED_MODE=$$mode ROUTED_TIMING_REPORT=$(ROUTED_TIMING_OUT)/timing_$$mode.txt ROUTED_DB=$(ECO_RESULTS)/6_final.odb \
-		ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef ROUTED_SLOW_LIBS="$(call handoff_libs,SS)" \
+		ROUTED_MODE=$$mode ROUTED_TIMING_REPORT=$(ROUTED_TIMING_OUT)/timing_$$mode.txt ROUTED_DB=$(LAYOUT_RESULTS)/6_final.odb \
+		ROUTED_SPEF=$(LAYOUT_RESULTS)/6_final.spef ROUTED_SLOW_LIBS="$(call handoff_libs,SS)" \
 		ROUTED_FAST_LIBS="$(call handoff_libs,FF)" PORT_HOLD_FLOOR_PS=$(PORT_HOLD_FLOOR_PS) \
 		ROUTED_SDC_DIR=$(ROUTED_SDC_DIR) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/routed_timing.tcl > $(ROUTED_TIMING_OUT)/timing_$$mode.log 2>&1 \
 		|| { tail -20 $(ROUTED_TIMING_OUT)/timing_$$mode.log; exit 1; }; \
@@ -265,8 +293,7 @@ routed-timing-run:
 # Hold record of the saved stages at the fast corner: each endpoint's hold slack with its path class,
 # before any repair (the built tree, on the placement estimate), after the tree, at global route and
 # on the routed block (placement and global-route estimates against extraction), and every hold cell
-# with the stage that inserted it and its class; laypnr reads the stage databases. The routed block is
-# release 2.2's ECO, and the stages before it are those of release 2.1's layout, on which it runs. HOLD_POWER names
+# with the stage that inserted it and its class; laypnr reads the stage databases. HOLD_POWER names
 # the sign-off command's per-instance power table of the routed block, for the hold cells' power.
 HOLD_RECORD_DIR := $(LAYOUT_DIR)/hold_record
 HOLD_POWER ?= $(BUILD)/signoff/rxc/power/instances.tsv
@@ -284,10 +311,10 @@ hold-record: hold-record-cases
 	run $(LAYOUT_RESULTS)/4_cts.odb func placement cts placement & p3=$$!; \
 	run $(LAYOUT_RESULTS)/5_1_grt.odb func placement grt placement & p4=$$!; \
 	wait $$p1 && wait $$p2 && wait $$p3 && wait $$p4; \
-	run $(ECO_RESULTS)/6_final.odb func $(CURDIR)/$(ECO_RESULTS)/6_final.spef final extracted & p1=$$!; \
-	run $(ECO_RESULTS)/6_final.odb shift $(CURDIR)/$(ECO_RESULTS)/6_final.spef final_shift extracted & p2=$$!; \
-	run $(ECO_RESULTS)/6_final.odb func placement final placement & p3=$$!; \
-	run $(ECO_RESULTS)/6_final.odb func global_route final global_route & p4=$$!; \
+	run $(LAYOUT_RESULTS)/6_final.odb func $(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef final extracted & p1=$$!; \
+	run $(LAYOUT_RESULTS)/6_final.odb shift $(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef final_shift extracted & p2=$$!; \
+	run $(LAYOUT_RESULTS)/6_final.odb func placement final placement & p3=$$!; \
+	run $(LAYOUT_RESULTS)/6_final.odb func global_route final global_route & p4=$$!; \
 	wait $$p1 && wait $$p2 && wait $$p3 && wait $$p4
 	cd $(HOLD_RECORD_DIR) && python3 $(CURDIR)/scripts/hold_record.py \
 		--cells "after the tree=cts_func_placement_hold_cells.tsv" \
@@ -306,12 +333,12 @@ hold-record: hold-record-cases
 hold-record-cases:
 	scripts/hold_record_cases.sh
 
-# Slew at every SRAM macro input of a routed block (release 2.2's ECO by default) at the slow and
+# Slew at every SRAM macro input of a routed block (the release layout by default) at the slow and
 # fast corners, on the flow's extraction and, where a sign-off run has left them, on sign-off's
 # parasitics; laypnr reads the routed database with the macro views that carry the input limit. The
 # summary judges nothing: sign-off's electrical check holds the pins to the views' limit.
 MACRO_SLEW_DIR := $(BUILD)/macro_slew
-MACRO_SLEW_RESULTS ?= $(ECO_RESULTS)
+MACRO_SLEW_RESULTS ?= $(LAYOUT_RESULTS)
 MACRO_SLEW_SIGNOFF ?= $(BUILD)/signoff/rxc/parasitics
 MACRO_TABLE_END_PS := 227
 

@@ -4,22 +4,23 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_TESTS ?= $(shell python3 -c "import json; print(' '.join(p.split()[0].split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
 
-# The bench runs on release 2.2's RTL, which is release 2.1's with the ECO's patch, at each core clock
-# period of BENCH_PERIODS: release 2.2's and the 1.1 GHz speed grade's.
+# The bench runs at each core clock period of BENCH_PERIODS: 1.0 ns and the 1.1 GHz grade's, which its
+# functional constraints set.
+FAST_CORE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1000 }' constraints/fast/rxc_func.sdc)
 BENCH_PERIODS ?= 1.0 $(FAST_CORE_PERIOD_NS)
 
-bench: eco-rtl
+bench:
 	mkdir -p $(BENCH_DIR)
 	@for period in $(BENCH_PERIODS); do \
 	  for test in $(BENCH_TESTS); do \
 	    log=$(BENCH_DIR)/$$test.$$period.log; \
-	    poppy sim $(MODEL_FILES) $(ECO_RTL_FILES) $(BENCH_FILES) --top rxc_tb +test=$$test +period_ns=$$period --seed 1 \
+	    poppy sim $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) --top rxc_tb +test=$$test +period_ns=$$period --seed 1 \
 	      > $$log 2>&1; \
 	    status=$$?; echo "$$test at $$period ns: $$(tail -1 $$log)"; [ $$status -eq 0 ] || exit 1; \
 	  done; \
 	done
 
-# Each planted fault patches a copy of release 2.2's RTL (release 2.1's with the ECO's patch) and must
+# Each planted fault patches a copy of the RTL and must
 # add a failure to its bench run, at every period of BENCH_PERIODS, that the run on the clean copy at that
 # period does not show. The clean copy must pass each run and period it is compared at. A fault's .expect
 # file names the run in its first line and a part of the new failure line in its second. A later line
@@ -33,13 +34,12 @@ bench-faults:
 	@mkdir -p $(BENCH_FAULT_DIR)
 	@rm -rf $(BENCH_FAULT_DIR)/clean; mkdir -p $(BENCH_FAULT_DIR)/clean; cp -r rtl $(BENCH_FAULT_DIR)/clean/rtl; \
 	rm -f $(BENCH_FAULT_DIR)/clean_*; \
-	patch -p1 -s -d $(BENCH_FAULT_DIR)/clean < eco/rtl.patch || { echo "bench faults: the ECO's patch does not apply"; exit 1; }; \
 	count=0; missed=0; \
 	for patch in $(BENCH_FAULT_CASES)/*.patch; do \
 	  name=$$(basename $$patch .patch); dir=$(BENCH_FAULT_DIR)/$$name; count=$$((count + 1)); \
 	  test=$$(sed -n 1p $(BENCH_FAULT_CASES)/$$name.expect); \
 	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
-	  if ! { patch -p1 -s -d $$dir < eco/rtl.patch && patch -p1 -s -d $$dir < $$patch; } > $$dir/patch.log 2>&1; then \
+	  if ! patch -p1 -s -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
 	    echo "planted fault $$name: the patch does not apply"; missed=$$((missed + 1)); continue; \
 	  fi; \
 	  for period in $(BENCH_PERIODS); do \
@@ -51,7 +51,7 @@ bench-faults:
 	        +test=$$test +period_ns=$$period --seed 1 > $$clean.log 2>&1; \
 	      grep "^BENCH FAIL phase" $$clean.log | sed 's/ cycle [0-9]*:/:/' > $$clean.fails; \
 	      grep -q "^BENCH PASS" $$clean.log \
-	        || { echo "bench faults: run $$test fails at $$period ns on the clean copy of release 2.2's RTL"; missed=$$((missed + 1)); }; \
+	        || { echo "bench faults: run $$test fails at $$period ns on the clean copy of the RTL"; missed=$$((missed + 1)); }; \
 	    fi; \
 	    poppy sim $(MODEL_FILES) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) --top rxc_tb +test=$$test \
 	      +period_ns=$$period --seed 1 > $$dir/run.$$period.log 2>&1; status=$$?; \
@@ -72,7 +72,7 @@ bench-faults:
 
 # Each bad case patches a copy of the bench or of a run's case files, and the bench must fail on it with the
 # line that its .expect file names (the run in the first line, a part of the failure line in the second).
-# The cases run on release 2.2's RTL at 1.0 ns, each from its own folder, which holds the patched tb/ and
+# The cases run on the RTL at 1.0 ns, each from its own folder, which holds the patched tb/ and
 # tests/cases/ copies. The unpatched copies of each run named must pass there first.
 BENCH_CHECK_DIR := $(BUILD)/bench_checks
 BENCH_CHECK_CASES ?= tests/cases/bench_checks
@@ -83,7 +83,6 @@ BENCH_CHECK_SIM = poppy sim $(abspath $(MODEL_FILES)) $(abspath $(addprefix $(BE
 bench-check-cases:
 	@mkdir -p $(BENCH_CHECK_DIR)
 	@rm -rf $(BENCH_CHECK_DIR)/clean; mkdir -p $(BENCH_CHECK_DIR)/clean; cp -r rtl $(BENCH_CHECK_DIR)/clean/rtl; \
-	patch -p1 -s -d $(BENCH_CHECK_DIR)/clean < eco/rtl.patch || { echo "bench checks: the ECO's patch does not apply"; exit 1; }; \
 	count=0; missed=0; \
 	for test in $$(head -q -n 1 $(BENCH_CHECK_CASES)/*.expect | sort -u); do \
 	  dir=$(BENCH_CHECK_DIR)/clean_$$test; rm -rf $$dir; mkdir -p $$dir/tb $$dir/tests/cases; \

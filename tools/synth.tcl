@@ -42,7 +42,8 @@ if {[info exists ::env(UNIT_COUNTS)]} {
 link_design rxc_top
 
 # constraints
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/rxc_func.sdc
+# the 1.1 GHz grade's period, at which the layout is built
+read_sdc -read_dir constraints -read_dir /opt/signoff constraints/fast/rxc_func.sdc
 
 # build
 synthesize -effort high -stages $out_dir/stages
