@@ -6,6 +6,7 @@ LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/rxc_synth.v
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/rxc/base
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs/asap7/rxc/base
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/asap7/rxc/base
 # Hooks of the clock tree and later stages, and the hand-off script, leave the placed block as it is.
 LAYOUT_LATE_HOOKS := flow/pre_cts.tcl flow/post_cts.tcl flow/hold_budgets.tcl flow/hold_record.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/trunk_nets.tcl flow/pre_route.tcl \
 	flow/stage_timing.tcl flow/routed_timing.tcl flow/post_global_route.tcl flow/post_detail_route.tcl flow/pre_final_report.tcl flow/post_final_report.tcl \
@@ -88,7 +89,24 @@ global-route:
 	$(ORFS) do-grt
 
 detail-route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) macro-inputs-routed
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# SRAM inputs over the limit's threshold on the routed block's extraction, in a session of its own that
+# routes the changed nets again; the routed database before it is kept
+MACRO_INPUTS_ROUTED_THRESHOLD_PS := 200
+.PHONY: macro-inputs-routed
+macro-inputs-routed: $(MACRO_VIEWS)
+	mv $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_before_macro_inputs.odb
+	MACRO_INPUTS_SLOW_LIBS="$(call macro_input_libs,SS)" MACRO_INPUTS_FAST_LIBS="$(call macro_input_libs,FF)" \
+		MACRO_INPUTS_DB=$(LAYOUT_RESULTS)/5_2_route_before_macro_inputs.odb MACRO_INPUTS_OUTPUT_DB=$(LAYOUT_RESULTS)/5_2_route.odb \
+		MACRO_INPUTS_THRESHOLD_PS=$(MACRO_INPUTS_ROUTED_THRESHOLD_PS) MACRO_INPUTS_DRC_REPORT=$(LAYOUT_REPORTS)/5_macro_inputs_drc.rpt \
+		PLATFORM_DIR=$(HANDOFF_PLATFORM) RXC_SDC_FILE=$(FLOW_SDC) RXC_FLOW_DIR=flow RXC_ROUTED_EXTRACT_TCL=tools/routed_extract.tcl \
+		RXC_TRUNK_LAYERS_TCL=$(RXC_TRUNK_LAYERS_TCL) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" \
+		$(LAYOUT_TOOL) -exit -threads $(THREADS) flow/macro_inputs_routed.tcl > $(LAYOUT_LOGS)/5_2_macro_inputs.log 2>&1 \
+		|| { tail -20 $(LAYOUT_LOGS)/5_2_macro_inputs.log; exit 1; }
+	grep '^macro inputs:' $(LAYOUT_LOGS)/5_2_macro_inputs.log
 
 finish:
 	$(ORFS) do-finish
