@@ -824,6 +824,167 @@ Uncorrectable Mask and the Uncorrectable Error Status read are timed; the Correc
 severity and the control enables are not. The planted fault ``mask_write_late`` also fails the case
 in which the error comes a cycle after the landing, which was not traced.
 
+Release 3.0: the plan of the 1.1 GHz grade
+==========================================
+
+The plan of release 3.0 (specification, Release 3.0: the 1.1 GHz grade) was reviewed before any RTL
+changed, against the requirements, the specification and the interface, with runs speed-01 and
+speed-02 as its evidence. The review worked each class of the plan, the budgets and the crossing by
+hand from those records, mapped release 2.2's credit check and a rewrite of it onto simple gates in
+an open synthesis (86 against 60 gate levels, 5,115 against 5,775 cells), and compared the two in a
+random co-simulation of 400,000 cycles without a mismatch, which is no proof. It ran no layout, no
+sign-off and no synthesis of the start finder's closed form. It stopped with five serious faults and
+five minor ones. Rows 73 to 77 are the serious ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 73
+     - The SRAM input slew step holds every net but those over 200 ps and expects that a net which
+       meets the limit gets no buffer. Release 2.2's ECO ran the same scheme, and it did not hold
+       there. After 117 buffers on the 103 targeted nets, the routed repair's own extraction found
+       three pins over a limit and then buffered every macro net over its 60 % aim (130 ps), which
+       came to 429 buffers on 428 nets and 7 more, all on nets that already met the limit (run
+       eco-02). The plan repeats the step at four stages, and no trial has run any of them. It also
+       leaves the order against hold repair open. If the other nets stay held through the hold
+       repair, the macro inputs cannot get the hold cells they need for their 50 ps of hold (824 in
+       release 2.1). If they are released, HB1xp67 to HB4xp67 cells go onto macro nets of 135 to
+       217 um after the only step that looked at their slew, and in the routed stage nothing looks
+       again before sign-off.
+     - serious
+     - The limit is read in two stages of their own and nowhere else. After placement every net over
+       170 ps on the placement estimate is repaired with the rest held. After detailed routing,
+       after the routed setup and hold repair on the kit's views, every net over 200 ps on extracted
+       wires is repaired with the rest held and routed again, and the stage lists every macro input
+       once more. The routed repair never sees the limit, so it adds no buffer for it. Each stage
+       logs the nets and cells it took.
+     - A trial of the whole flow at 909 ps with the step, which counts the buffers in the fan-in of
+       the 2,758 macro inputs stage by stage as run layout-15 did, followed by ``make macro-slew``
+       on both extractions and sign-off's electrical check at SS, TT and FF.
+   * - 74
+     - The descriptor path into header queue bank 0 is left to the flow as "measured", because no
+       endpoint there is under 40 ps on the routed trial. That trial ran without the slew repair.
+       Bank 0's write data reached 294.6 ps (AO32x2 gates 135 to 150 um from the bank) and the data
+       buffer's read address 294.3 ps (one BUFx5 over 217 um). Both are past the 227 ps end of the
+       macros' tables, so the macro setup inside those slacks is extrapolated (run speed-02). The
+       planned repair puts a buffer on exactly these 83 nets, and a gate level costs 30 to 40 ps at
+       SS. Release 2.2's layout carries that repair, and there the same class is at −31.6 ps at
+       909 ps, with 98 macro inputs under 50 ps (run speed-01). No figure shows that the margin
+       over 40 ps survives the repair.
+     - serious
+     - The trial was repeated with both stages (run speed-03), and its path classes are read on the
+       flow's extraction, with sign-off's slack and electrical checks on release 3.0's layout.
+     - The repeated trial's path classes (``scripts/path_classes.tcl``) for bank 0's write data
+       and the data buffer's read address, and sign-off's slack and electrical checks on its
+       layout.
+   * - 75
+     - The south inputs are left to the flow at +10.6 ps, which lies inside the 10 to 20 ps that
+       the plan itself calls too thin. The trial also never checked their hold at FF against the
+       10 ps floor, and the two bounds work against each other. Of the 229 ps inside the cycle,
+       the capture register's early clock takes 40.8 ps and its setup 17.1 ps, which leaves about
+       171 ps at SS for the input buffer and hold cells. Release 2.2 had 183.4 ps of cells there,
+       with +23.0 ps of hold at FF (run speed-01). Cell delay at SS is about 1.7 times that at FF
+       (the tree's 251.7 against 149.5 ps), so taking 13 ps out at FF brings hold down to the floor
+       and setup up to only about +7 ps. The routed repair aims the ports at 18 ps on the flow's
+       extraction, which leaves about +4 ps of setup. By the same ratio, the trial's +10.6 ps
+       implies about +8 ps of hold at FF, which is under the floor, unless its tree moved the
+       capture clock. All of these are estimates.
+     - serious
+     - Before routing the south inputs' minimum delays are tightened by 8 ps, not 20, so that the
+       routed repair on extracted wires adds only what its own target needs. Hold at FF and setup at
+       SS of every south port are reported side by side on the flow's extraction and by the
+       sign-off command.
+     - Sign-off's setup at SS and the project's port hold check at FF on the trial and on release
+       3.0's layout, port by port.
+   * - 76
+     - The plan states that the cycle in which a ring write applies cannot move. That cycle is set
+       by the layout's Δ, however, and the plan measures Δ only after routing. With 36 ps of setup
+       and 52 ps of hold at the synchronizer flop, the interface's bound keeps the window at cycles
+       12 to 13 at 909 ps only while Δ stays between −176 and +645 ps. At 1.0 ns it keeps cycles 11
+       to 12 only between −448 and +464 ps. The constraints bound the toggle's path only to one core
+       period, without clock latency. With release 2.2's ring insertion of 86 ps and core insertion
+       of 240 ps at SS (run speed-01), a layout that meets them can reach a Δ of about +755 ps and
+       land a write in cycle 14 at 909 ps and in cycle 13 at 1.0 ns. Release 2.2's Δ of −126 ps also
+       leaves only 50 ps of core insertion before the earliest write at 909 ps moves to cycle 11.
+     - serious
+     - Release 3.0's Δ is measured on its routed block at SS and FF (``make speed-baseline``), and
+       the interface gives release 3.0's Δ with its landing cycles at both periods. A bound on the
+       toggle's path in the constraints was not added, because it would change the 1.0 GHz
+       sign-off's constraints too.
+     - The crossing table of ``make speed-baseline`` on release 3.0's layout at SS and FF, and run
+       meets at 0.909 and 1.0 ns.
+   * - 77
+     - The area budget takes 573 um² from the 13,710 um² limit, which is release 2.0's target, but
+       the requirement sets 45 % at RTL freeze on an outline that never grows. On the fixed core of
+       54,992 um² that allows 13,163 um² of standard cells, which leaves 25.7 um² over release
+       2.2's 13,137 um² (run speed-01). The two RTL changes are planned at about 150 um² and up to
+       250 um², which puts the freeze at 45.7 %. Using the full 573 um² would read 46.0 %. The
+       routed trial already placed at 47.8 %, against release 2.2's 47.41 %, and the start finder's
+       new XOR trees sit in the west part, which is congested.
+     - serious
+     - None in the design. The outline is fixed since release 2.0's freeze and cannot grow. This
+       release's requirement reports the scan netlist at freeze against 45 % of the fixed outline
+       (13,163 um²) and holds it to the specification's 13,710 um², and ``make area-vt-check``
+       reports both. Release 2.2's RTL synthesized at 909 ps already takes 13,214.5 um² (45.09 %).
+     - ``make area-vt-check`` on the synthesized scan netlist of release 3.0's frozen RTL, and
+       overflow on the global routes of the trial with both changes.
+   * - 78
+     - The closed form of the start finder assumes that every stage moves the register over three
+       DWs. For a beat with index 3, stage 8 moves it over DWs 9 and 10 only, because beat 3 ends
+       after DW 10. In that stage DW 11's compare bit stays 0 and no open TLP's compare can be taken
+       at DW 11. A closed form with a single three-DW matrix would form a wrong carried register on
+       every beat 3, and with it the ECRC result of every checked TLP that is open across a flit's
+       last beat.
+     - minor
+     - The change selects the two-DW or three-DW form by the beat index, as the current function
+       does through its limit.
+     - eqcheck of ``rxc_tlp_parser_chain`` against release 2.2's, and bench runs with a checked TLP
+       open across beat 3.
+   * - 79
+     - The class at +34.0 ps is named the open TLP's ECRC compare, and the plan turns down a
+       two-cycle compare that would move the result to *R* + 8 and add about 70 flops. In release
+       2.2's ECRC unit the compare is already split by a register after the 1-DW and 2-DW steps.
+       The path from ``ec_open`` or ``ec_digest`` to ``ecrc_bad`` is the rank count over the 16
+       digest marks, followed by the slot compare and the OR of the result, so a change to the
+       compare would not shorten it.
+     - minor
+     - The plan names the class as the rank path over the digest marks and leaves it to the flow.
+     - The cells of that path in the path class report of the next trial.
+   * - 80
+     - The swap back to LVT after routing takes every SLVT cell whose paths keep 20 ps without it.
+       Taken cell by cell, this breaks paths that hold several such cells. Take a path at +35 ps
+       with five SLVT cells, each worth about 6 ps (19 % of a gate at SS). Each one alone leaves
+       29 ps, so all five are swapped and the path ends near +5 ps.
+     - minor
+     - The swap stage is dropped from the plan. The repair's own Vt choice stands, and
+       ``make area-vt-check`` holds the routed block to the plan's 20 % budget.
+     - The swap stage's log of slack before and after on the changed paths, and sign-off's slack at
+       both periods.
+   * - 81
+     - The power budget gives no figure for the start finder's closed form, and the trial's power
+       was not measured (run speed-02). At the flit CRC's density of 6.2 mW for 1,234 um² of XOR
+       logic (run area-power-01), 250 um² more of XOR trees that switch on every beat costs about
+       1.2 mW. Adding the credit change's 0.5 mW brings release 2.2's 63.0 mW to about 64.7 mW,
+       against the 65.5 mW goal, before counting the trial's SLVT share of 12.4 % against 4.8 %
+       and its extra repair cells. This is an estimate.
+     - minor
+     - The workload's cell power at both periods is measured by the sign-off command on release
+       3.0's layout, and the plan's table gives the changes' estimates.
+     - Sign-off's power check at 909 ps and 1.0 ns on the trial and on release 3.0's layout.
+   * - 82
+     - The credit change counts 32 data and 32 header compares. Slot *j* has only 2^\ *j* distinct
+       subsets of earlier slots, which makes 15 data compares, and each header compare is against
+       a constant from 1 to 4. The cell and area estimate therefore reads high.
+     - minor
+     - The change builds only the distinct compares, and its area is taken from synthesis.
+     - A synthesis of ``rxc_credit`` with the units kept apart, before freeze.
+
 Status of the checks
 ====================
 

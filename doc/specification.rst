@@ -2047,9 +2047,11 @@ result never comes before its descriptor all stay as release 2.2's.
      - the data terms grow with the closed form: taken only if synthesis shows the gain for at
        most 250 um² more, measured before freeze
      - none
-   * - open TLP's ECRC compare (4, −71.8 ps; +34.0 ps)
-     - Flow: synthesis and repair at 909 ps. The two-cycle compare is not taken: it would move the
-       ECRC result from *R* + 7 to *R* + 8 and add about 70 flops for a class that meets by 34 ps
+   * - ECRC results in TLP order (4, −71.8 ps; +34.0 ps)
+     - Flow: synthesis and repair at 909 ps. The path is the rank of each digest over the marks of
+       the beat (``ec_open`` and ``ec_digest`` to ``ecrc_bad``), not the compare, which a register
+       already splits. A two-cycle form would move the ECRC result from *R* + 7 to *R* + 8, so it is
+       not taken while the class meets
      - measured, −71.8 to +34.0 ps
      - none beyond synthesis
      - none
@@ -2089,10 +2091,9 @@ Both RTL changes and the flow's own Vt choice stay within these budgets:
   and 100 C leakage is about seven times that. Leakage does not bind the share, but an SLVT cell
   is faster at the same drive, so the repair chooses it where a path fails, and each one is a
   cell whose hold at FF gets shorter. The plan's budget is 20 % of the routed cells, well inside
-  the specification's cap, and the flow's Vt choice is the repair's alone: SLVT only on paths that
-  fail setup at the stage that swaps, never on clock tree or hold cells. A scripted stage after
-  routing swaps back to LVT every SLVT cell whose paths keep at least 20 ps of setup at SS
-  without it; swaps keep the footprint, so no route changes.
+  the specification's cap, and the flow's Vt choice is the repair's alone: SLVT only where the
+  repair sizes a cell for setup, never for the clock tree or hold cells, whose masters the flow
+  names.
 * **Power.** Cell power over the workload at TT is at most 65.5 mW at 909 ps and 59.5 mW at 1.0 ns
   (release 2.1's goals, scaled by the clock rate for the grade). Release 2.2's block drew 63.0 mW
   at 909 ps (run speed-01).
@@ -2109,12 +2110,16 @@ grid and every fourth M6 and M7 track stay release 2.2's. The flow changes only 
 builds at and in these steps:
 
 * **SRAM input slew.** The limit of 217 ps (section Macro input slew) is designed into the flow
-  without the repair's own aim: each repair (after resizing at placement, after the tree, on the
-  global routes and on the routed block) first opens to the repair only the macro nets whose worst
-  input is over 200 ps on that stage's wires, with every other net held, and no other step reads
-  the limit. A net that meets the limit therefore gets no buffer for slew.
-* **Vt.** The repair may use SLVT within the budget above, and the scripted swap after routing
-  hands back what the routed paths do not need.
+  without the repair's own aim. Two stages of their own read the views that carry the limit, and
+  each opens to the repair only the macro nets whose worst input is over its threshold, with every
+  other net held: after placement, on the placement estimate, every net over 170 ps, and after
+  detailed routing, on extracted wires, every net over 200 ps, whose changed nets are then routed
+  again. No other step reads the limit, so a net that meets it gets no buffer for slew. On release
+  2.2's RTL the placed stage took 92 nets with 131 cells, and the routed stage 64 more nets of
+  header queue write data, which routing made slower than the placement estimate, with 64 cells
+  (runs speed-02 and speed-03).
+* **Vt.** The repair may use SLVT within the budget above, and ``make area-vt-check`` holds the
+  routed block to it.
 * **Clock tree.** As release 2.2's: trunks on M6 and M7, a skew bound of 40 ps, the macro clock
   pins on leaf buffers of their own. The register crossing's toggle lands on the new tree with an
   offset that is measured on the routed block and given, with the landing cycles at both periods,
