@@ -896,10 +896,12 @@ five minor ones. Rows 73 to 77 are the serious ones.
        implies about +8 ps of hold at FF, which is under the floor, unless its tree moved the
        capture clock. All of these are estimates.
      - serious
-     - Before routing the south inputs' minimum delays are tightened by 8 ps, not 20, so that the
-       routed repair on extracted wires adds only what its own target needs. Hold at FF and setup at
-       SS of every south port are reported side by side on the flow's extraction and by the
-       sign-off command.
+     - A margin of 8 ps in place of 20 before routing was tried and changed no cell: against the
+       tree's estimate at FF the capture flop's clock comes 26.5 ps after the budget's reference,
+       so hold needs 39.4 ps of cells there, one HB4xp67 gives 35.0 ps and the repair adds an
+       HB3xp67 (run speed-03). Nor did a routed repair that keeps 15 ps of setup in hand. Both are
+       left out, and the south ports' setup at SS and hold at FF are reported side by side
+       (``make speed-baseline``) on release 3.0's layout, where sign-off's figure decides.
      - Sign-off's setup at SS and the project's port hold check at FF on the trial and on release
        3.0's layout, port by port.
    * - 76

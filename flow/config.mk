@@ -90,11 +90,6 @@ export RXC_SDC_FILE := $(SDC_FILE)
 # extraction and sign-off's. The macros' inputs need 50 ps of hold, which their views hold.
 export HOLD_SLACK_MARGIN = 0
 export RXC_PORT_HOLD_MARGIN = 20
-# The south inputs have 229 ps of the 909 ps cycle inside the block, and a 20 ps margin before routing
-# put two hold cells on them (60 ps at FF, 138 ps at SS) where about 44 ps at FF meets the routed
-# repair's target (run speed-03). They take 8 ps here, and the routed repair on extracted wires
-# brings them to its own target.
-export RXC_SOUTH_PORT_HOLD_MARGIN = 8
 export RXC_MACRO_HOLD_MARGIN = 10
 export RXC_ROUTED_HOLD_MARGIN = 6
 

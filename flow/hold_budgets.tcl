@@ -2,23 +2,17 @@
 # sourcing the constraints anew.
 
 # Input ports: the minimum input delays are tightened by a margin. The caller has sourced the
-# functional constraints in its own scope, which gives the port groups and the clock edges. The south
-# inputs may take a margin of their own, because their 650 ps budget leaves the least of the cycle
-# for hold cells.
-proc rxc_tighten_port_hold { margin {south_margin ""} } {
+# functional constraints in its own scope, which gives the port groups and the clock edges.
+proc rxc_tighten_port_hold { margin } {
   foreach name {core_edge ring_edge phy_in dl_in sw_in ring_in scan_core_in} {
     upvar 1 $name $name
     if { ![info exists $name] } {
       error "hold budgets: $name is not set; source the functional constraints first"
     }
   }
-  if { $south_margin eq "" } {
-    set south_margin $margin
-  }
-  set_input_delay {*}$core_edge -min [expr { -$margin }] [concat $phy_in $sw_in $scan_core_in]
-  set_input_delay {*}$core_edge -min [expr { -$south_margin }] $dl_in
+  set_input_delay {*}$core_edge -min [expr { -$margin }] [concat $phy_in $dl_in $sw_in $scan_core_in]
   set_input_delay {*}$ring_edge -min [expr { -$margin }] [concat $ring_in [get_ports {scan_in[16]}]]
-  puts "hold budgets: input ports' minimum delays tightened by $margin ps, the south inputs' by $south_margin ps"
+  puts "hold budgets: input ports' minimum delays tightened by $margin ps"
 }
 
 # The kit's hold buffers at LVT, which the platform's dont-use list bars along with every cell of

@@ -21,7 +21,7 @@ rxc_stage_timing cts_pre_repair
 # register paths, whose estimates here read close to extraction, margins on the input ports and macro
 # inputs, whose estimates read optimistic, and no padding of endpoints that meet their budget.
 source $::env(RXC_FLOW_DIR)/hold_budgets.tcl
-rxc_tighten_port_hold $::env(RXC_PORT_HOLD_MARGIN) $::env(RXC_SOUTH_PORT_HOLD_MARGIN)
+rxc_tighten_port_hold $::env(RXC_PORT_HOLD_MARGIN)
 rxc_macro_hold_margin $::env(RXC_MACRO_HOLD_MARGIN)
 if { ![info exists ::env(RXC_HOLD_REPAIR_TCL)] } {
   error "hold repair: no repair options script is named"

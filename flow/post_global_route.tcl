@@ -16,7 +16,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # setup, and hold against the flow's budgets
 estimate_parasitics -global_routing
 source $::env(RXC_FLOW_DIR)/hold_budgets.tcl
-rxc_tighten_port_hold $::env(RXC_PORT_HOLD_MARGIN) $::env(RXC_SOUTH_PORT_HOLD_MARGIN)
+rxc_tighten_port_hold $::env(RXC_PORT_HOLD_MARGIN)
 rxc_macro_hold_margin $::env(RXC_MACRO_HOLD_MARGIN)
 if { ![info exists ::env(RXC_HOLD_REPAIR_TCL)] } {
   error "hold repair: no repair options script is named"
