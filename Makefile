@@ -83,6 +83,10 @@ signoff-ci:
 SPEED_DIR := $(BUILD)/speed
 SPEED_SIGNOFF ?= $(BUILD)/signoff-fast-timing
 SPEED_WORST_PATHS := 20
+# The interface's landing cycles hold for a toggle that reaches the first synchronizer flop within
+# this range of the core clock there (ps): cycles 12 to 13 at 909 ps and 11 to 12 at 1.0 ns with the
+# ring at 2.5 ns (design review, row 76).
+CROSSING_OFFSET_RANGE := -176,464
 speed_libs = $(foreach vt,L SL R,$(addprefix $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
 	AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib)) $(MACRO_VIEWS)
@@ -97,8 +101,12 @@ speed-baseline:
 		> $(SPEED_DIR)/timing_paths_$$1.log 2>&1 || { tail -20 $(SPEED_DIR)/timing_paths_$$1.log; return 1; }; }; \
 	run slow "$(call speed_libs,SS)" SS & slow=$$!; run fast "$(call speed_libs,FF)" FF & fast=$$!; \
 	wait $$slow && wait $$fast
-	python3 scripts/speed_baseline.py --paths $(SPEED_DIR) --period-ps 909 > $(SPEED_DIR)/baseline.rst
-	cat $(SPEED_DIR)/baseline.rst
+	@if python3 scripts/speed_baseline.py --paths $(SPEED_DIR) --period-ps 909 --offset-range 0,1 > $(SPEED_DIR)/case.rst 2>&1; then \
+	  echo "crossing offset case: a range of 0 to 1 ps passed"; exit 1; \
+	elif grep -q '^FAIL: crossing offset outside' $(SPEED_DIR)/case.rst; then echo "crossing offset case: fails as expected"; \
+	else tail -3 $(SPEED_DIR)/case.rst; exit 1; fi
+	python3 scripts/speed_baseline.py --paths $(SPEED_DIR) --period-ps 909 --offset-range $(CROSSING_OFFSET_RANGE) \
+		> $(SPEED_DIR)/baseline.rst; status=$$?; cat $(SPEED_DIR)/baseline.rst; exit $$status
 
 # the README's block picture: macros named, cells shaded by unit
 .PHONY: readme-picture

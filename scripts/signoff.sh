@@ -35,6 +35,8 @@ step "IR drop and cell power over the workload's busiest window, 1.1 GHz grade" 
     signoff run signoff/rxc_fast_busy.toml --only bench,placement,power,ir,goals -j 8 --out build/signoff-busy-fast
 step "IR drop and cell power over the workload's busiest window, 1.0 GHz" \
     signoff run signoff/rxc_busy.toml --only bench,placement,power,ir,goals -j 8 --out build/signoff-busy
+step "path classes, port groups and the crossing's offset at 909 ps on sign-off's extraction" \
+    make speed-baseline SPEED_SIGNOFF=build/signoff/rxc_fast
 step "slew at every SRAM input on both extractions" make macro-slew
 step "hand-off timing models against the routed block" make view-check THREADS=4
 step "setup, hold and input port hold on extracted wires, both grades" make routed-timing routed-timing-fast

@@ -95,6 +95,8 @@ def main():
     parser.add_argument('--paths', required=True, help='the folder that scripts/timing_paths.tcl wrote')
     parser.add_argument('--period-ps', type=float, required=True)
     parser.add_argument('--worst', type=int, default=20)
+    parser.add_argument('--offset-range', metavar='LOW,HIGH',
+                        help='the crossing offset (ps) at each corner must lie in this range, or the script fails')
     args = parser.parse_args()
     folder = Path(args.paths)
 
@@ -209,6 +211,18 @@ def main():
     out.append(table(f'The {len(worst)} worst endpoints at SS', ['no.', 'startpoint', 'endpoint', 'class', 'slack (ps)',
                                                                   'depth', 'cell share', 'tree skew (ps)'], worst))
     print('\n'.join(out))
+
+    if args.offset_range:
+        low, high = (float(value) for value in args.offset_range.split(','))
+        faults = []
+        for corner, name in (('slow', 'SS'), ('fast', 'FF')):
+            ring_early, ring_late, toggle_early, toggle_late, core_early, core_late = crossing[corner]
+            offsets = (toggle_early - core_late, toggle_late - core_early)
+            if min(offsets) < low or max(offsets) > high:
+                faults.append(f'{name} {min(offsets):.1f} to {max(offsets):.1f} ps')
+        if faults:
+            sys.exit(f'FAIL: crossing offset outside {low:g} to {high:g} ps: ' + ', '.join(faults))
+        print(f'PASS: crossing offset within {low:g} to {high:g} ps at SS and FF')
 
 
 if __name__ == '__main__':
