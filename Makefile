@@ -168,12 +168,15 @@ checks-synth-models:
 		$(addprefix --model ,$(MODEL_FILES)) --out $(CHECKS_DIR)/synth_cells.v
 
 # utilization and SLVT share of the synthesized netlist and of the layout, and the scan netlist's cell
-# area at RTL freeze against release 2.0's target (10 % under release 1.1's 15,233 um2)
+# area at RTL freeze against release 2.0's target (10 % under release 1.1's 15,233 um2), reported
+# against 45 % of the fixed outline
 FREEZE_AREA_LIMIT := 13710
+# release 3.0's SLVT budget for the layout, inside the specification's 35 % (specification, Release 3.0)
+SLVT_BUDGET_PCT := 20
 area-vt-check: area-vt-check-cases
 	python3 scripts/check_area_vt.py --netlist $(CHECKS_SYNTH_NETLIST) $(CHECKS_LEFS) --outline $(OUTLINE) \
 		--freeze-area-limit $(FREEZE_AREA_LIMIT)
-	python3 scripts/check_area_vt.py --def $(CHECKS_DEF) $(CHECKS_LEFS) --outline $(OUTLINE)
+	python3 scripts/check_area_vt.py --def $(CHECKS_DEF) $(CHECKS_LEFS) --outline $(OUTLINE) --slvt-limit $(SLVT_BUDGET_PCT)
 
 area-vt-check-cases:
 	scripts/check_area_vt_cases.sh
