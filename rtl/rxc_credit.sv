@@ -1,7 +1,9 @@
 // Credit check and round-robin credit updates for three classes on two VCs.
 // Up to four TLPs a cycle ask for credits in slot order, and a refused TLP
 // consumes nothing, so each slot's need is summed for every choice of earlier
-// same-class slots and the earlier slots' results pick the sum that applies.
+// same-class slots. Each of these sums is checked against the class's credits
+// and turned into the counters it would leave, all in parallel, and the earlier
+// slots' grants then select the verdict and the counters that apply.
 module rxc_credit (
   input  logic            clk,
   input  logic            rst,
@@ -83,37 +85,86 @@ module rxc_credit (
   logic [5:0][7:0]  allocated_hdr;
   logic [5:0][11:0] allocated_data;
 
-  // Decision in slot order
-  logic [3:0]      granted;
-  logic [3:0][2:0] chosen_subset;
-  logic [3:0][2:0] chosen_count;
+  // Credits after this cycle's release, per class
+  logic [5:0][7:0]  add_hdr;
+  logic [5:0][11:0] add_data;
+  logic [5:0][7:0]  base_hdr;
+  logic [5:0][11:0] base_data;
+
+  always_comb
+    for (int c = 0; c < 6; c++) begin
+      add_hdr[c]   = (release_valid && release_class[c]) ? {5'd0, release_hdr} : 8'd0;
+      add_data[c]  = (release_valid && release_class[c]) ? {3'd0, release_data} : 12'd0;
+      base_hdr[c]  = available_hdr[c] + add_hdr[c];
+      base_data[c] = available_data[c] + add_data[c];
+    end
+
+  // Fit and next counters of each subset
+  // Slot j reads only subsets of the slots before it, so entries from 2**j up stay 0.
+  // request_class is loaded on every edge with one bit set at most, so the class
+  // selects are AND-OR trees without priority.
+  logic [3:0][7:0]       subset_fits;
+  logic [3:0][7:0][7:0]  subset_next_hdr;
+  logic [3:0][7:0][11:0] subset_next_data;
 
   always_comb begin
     logic [7:0]  left_hdr;
     logic [11:0] left_data;
-    logic [2:0]  subset;
+    logic [7:0]  slot_base_hdr;
+    logic [11:0] slot_base_data;
     logic [2:0]  count;
-    logic [3:0]  fits;
+    subset_fits      = '0;
+    subset_next_hdr  = '0;
+    subset_next_data = '0;
+    for (int j = 0; j < 4; j++) begin
+      left_hdr       = 8'd0;
+      left_data      = 12'd0;
+      slot_base_hdr  = 8'd0;
+      slot_base_data = 12'd0;
+      for (int c = 0; c < 6; c++) begin
+        left_hdr       = left_hdr | (available_hdr[c] & {8{request_class[j][c]}});
+        left_data      = left_data | (available_data[c] & {12{request_class[j][c]}});
+        slot_base_hdr  = slot_base_hdr | (base_hdr[c] & {8{request_class[j][c]}});
+        slot_base_data = slot_base_data | (base_data[c] & {12{request_class[j][c]}});
+      end
+
+      for (int subset = 0; subset < (1 << j); subset++) begin
+        count = 3'($countones(subset)) + 3'd1;
+        subset_fits[j][subset] = request_valid[j] && ({5'd0, count} <= left_hdr) &&
+                                 ({1'b0, request_sum[j][subset]} <= left_data);
+        subset_next_hdr[j][subset]  = slot_base_hdr - {5'd0, count};
+        subset_next_data[j][subset] = slot_base_data - {1'b0, request_sum[j][subset]};
+      end
+    end
+  end
+
+  // Grants in slot order
+  // A slot's next counters are taken from its chosen subset by an AND-OR with that
+  // subset's fit, not by an index. An index lets synthesis share one subtractor
+  // behind the select, which puts the subtraction back after the grants.
+  logic [3:0]       granted;
+  logic [3:0][7:0]  slot_next_hdr;
+  logic [3:0][11:0] slot_next_data;
+
+  always_comb begin
+    logic [2:0] subset;
+    logic       chosen;
+    logic [3:0] fits;
     fits = 4'd0;
     for (int j = 0; j < 4; j++) begin
-      left_hdr  = 8'd0;
-      left_data = 12'd0;
-      for (int c = 0; c < 6; c++)
-        if (request_class[j][c]) begin
-          left_hdr  = available_hdr[c];
-          left_data = available_data[c];
-        end
       subset = 3'd0;
-      count  = 3'd1;
       for (int i = 0; i < j; i++)
-        if (fits[i] && same_class[j][i]) begin
+        if (fits[i] && same_class[j][i])
           subset[i] = 1'b1;
-          count     = count + 3'd1;
-        end
-      chosen_subset[j] = subset;
-      chosen_count[j]  = count;
-      fits[j] = request_valid[j] && ({5'd0, count} <= left_hdr) &&
-                ({1'b0, request_sum[j][subset]} <= left_data);
+      fits[j] = subset_fits[j][subset];
+
+      slot_next_hdr[j]  = 8'd0;
+      slot_next_data[j] = 12'd0;
+      for (int k = 0; k < (1 << j); k++) begin
+        chosen            = subset == 3'(k) && subset_fits[j][k];
+        slot_next_hdr[j]  = slot_next_hdr[j] | (subset_next_hdr[j][k] & {8{chosen}});
+        slot_next_data[j] = slot_next_data[j] | (subset_next_data[j][k] & {12{chosen}});
+      end
     end
     granted = fits;
   end
@@ -122,10 +173,8 @@ module rxc_credit (
 
   // Counter update
   always_ff @(posedge clk) begin
-    logic [7:0]  used_hdr;
-    logic [11:0] used_data;
-    logic [7:0]  add_hdr;
-    logic [11:0] add_data;
+    logic [7:0]  next_hdr;
+    logic [11:0] next_data;
     if (rst) begin
       available_hdr  <= ADVERTISED_HDR;
       available_data <= ADVERTISED_DATA;
@@ -133,29 +182,27 @@ module rxc_credit (
       allocated_data <= ADVERTISED_DATA;
     end else begin
       for (int c = 0; c < 6; c++) begin
-        used_hdr  = 8'd0;
-        used_data = 12'd0;
+        next_hdr  = base_hdr[c];
+        next_data = base_data[c];
         for (int j = 0; j < 4; j++)
           if (granted[j] && request_class[j][c]) begin
-            used_hdr  = {5'd0, chosen_count[j]};
-            used_data = {1'b0, request_sum[j][chosen_subset[j]]};
+            next_hdr  = slot_next_hdr[j];
+            next_data = slot_next_data[j];
           end
-        add_hdr  = (release_valid && release_class[c]) ? {5'd0, release_hdr} : 8'd0;
-        add_data = (release_valid && release_class[c]) ? {3'd0, release_data} : 12'd0;
 
         // A new link starts with received at zero, so allocated drops to what
         // is still available. The parser drops the TLPs granted in this cycle,
         // so their credits are not taken, while a release still counts.
         if (link_start) begin
-          available_hdr[c]  <= available_hdr[c] + add_hdr;
-          available_data[c] <= available_data[c] + add_data;
-          allocated_hdr[c]  <= available_hdr[c] + add_hdr;
-          allocated_data[c] <= available_data[c] + add_data;
+          available_hdr[c]  <= base_hdr[c];
+          available_data[c] <= base_data[c];
+          allocated_hdr[c]  <= base_hdr[c];
+          allocated_data[c] <= base_data[c];
         end else begin
-          available_hdr[c]  <= available_hdr[c] - used_hdr + add_hdr;
-          available_data[c] <= available_data[c] - used_data + add_data;
-          allocated_hdr[c]  <= allocated_hdr[c] + add_hdr;
-          allocated_data[c] <= allocated_data[c] + add_data;
+          available_hdr[c]  <= next_hdr;
+          available_data[c] <= next_data;
+          allocated_hdr[c]  <= allocated_hdr[c] + add_hdr[c];
+          allocated_data[c] <= allocated_data[c] + add_data[c];
         end
       end
     end
