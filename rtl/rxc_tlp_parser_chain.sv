@@ -257,26 +257,71 @@ module rxc_tlp_parser_chain
   // own register at its digest. The TLP open from an earlier beat gets its
   // share of the carried register added after the gate, so only its last
   // dword's compare is kept whole. Dwords 12 to 15 follow in the ECRC unit.
+  // Each register of a stage is summed from the stage's inputs rather than
+  // stepped through the dwords before it. The CRC is linear, so the entry word
+  // moved by one to three dwords, the later dwords' own terms and the restart
+  // constants are separate trees, chosen by the last start ahead of the dword.
+
+  // product of two advances, inner first
+  function automatic logic [31:0][31:0] ecrc_product(input logic [31:0][31:0] outer,
+                                                       input logic [31:0][31:0] inner);
+    for (int row = 0; row < 32; row++) begin
+      ecrc_product[row] = 32'd0;
+      for (int k = 0; k < 32; k++)
+        if (outer[row][k])
+          ecrc_product[row] = ecrc_product[row] ^ inner[k];
+    end
+  endfunction
+
+  // three-dword advance and the restart moved by one and two dwords
+  localparam logic [31:0][31:0] ECRC_DW3 = ecrc_product(ECRC_DW2, ECRC_DW1);
+  localparam logic [31:0] RESTART_DW1 = ecrc_apply(ECRC_DW1, 32'hffffffff);
+  localparam logic [31:0] RESTART_DW2 = ecrc_apply(ECRC_DW2, 32'hffffffff);
+
+  // The same product as ecrc_apply, summed a nibble at a time, so that the
+  // trees on one word share their nibble sums and the closed form stays small.
+  function automatic logic [31:0] ecrc_nibbles(input logic [31:0][31:0] matrix,
+                                               input logic [31:0] value);
+    for (int row = 0; row < 32; row++) begin
+      ecrc_nibbles[row] = 1'b0;
+      for (int n = 0; n < 8; n++)
+        ecrc_nibbles[row] = ecrc_nibbles[row] ^ (^(matrix[row][4*n +: 4] & value[4*n +: 4]));
+    end
+  endfunction
+
   function automatic walk_t crc_group(input walk_t in, input int first);
-    walk_t       out;
-    logic [31:0] state;
-    logic [31:0] dw;
-    logic [31:0] compare;
-    logic [10:0] limit;
+    walk_t            out;
+    logic [10:0]      limit;
+    logic [2:0][31:0] dw;
+    logic [2:0]       start;
+    logic [31:0]      entry;
+    logic [3:0][31:0] ahead;
+    logic [31:0]      compare;
     out   = in;
-    state = in.crc;
     limit = (in.idx == 2'd3) ? 11'd11 : 11'd16;
-    for (int r = first; r < first + 3; r++) begin
-      if (11'(r) < limit) begin
-        dw      = beat_dword(in.data, r);
-        compare = state ^ ~dw;
-        out.crc_bad[r] = |compare;
-        if (in.skip == 11'(r + 1))
+    for (int k = 0; k < 3; k++) begin
+      dw[k]    = beat_dword(in.data, first + k);
+      start[k] = in.starts[first + k];
+    end
+
+    // register ahead of each dword and after the third
+    entry    = (start[0] ? 32'hffffffff : in.crc) ^ dw[0];
+    ahead[0] = in.crc;
+    ahead[1] = ecrc_nibbles(ECRC_DW1, entry);
+    ahead[2] = ecrc_nibbles(ECRC_DW1, dw[1]) ^ (start[1] ? RESTART_DW1 : ecrc_nibbles(ECRC_DW2, entry));
+    ahead[3] = ecrc_nibbles(ECRC_DW1, dw[2]) ^ (start[2] ? RESTART_DW1 : ecrc_nibbles(ECRC_DW2, dw[1])
+             ^ (start[1] ? RESTART_DW2 : ecrc_nibbles(ECRC_DW3, entry)));
+
+    // compares up to the beat's limit
+    for (int k = 0; k < 3; k++) begin
+      if (11'(first + k) < limit) begin
+        compare = ahead[k] ^ ~dw[k];
+        out.crc_bad[first + k] = |compare;
+        if (in.skip == 11'(first + k + 1))
           out.crc_open = compare;
-        state = ecrc_step(state, in.starts[r], dw);
+        out.crc = ahead[k + 1];
       end
     end
-    out.crc = state;
     return out;
   endfunction
 
