@@ -42,3 +42,5 @@ trial-01,integration trial on the hand-off views: guided routes put all 2352 M6 
 signoff-08,release 2.2 layout (run eco-02) with the flow of commit 6f884dc; whole sign-off with --record; SIGNOFF PASS 29; slowest macro input 130.9 ps at SS,signed off,0.0192,0.000,0.0040,,0,54992
 speed-01,release 2.2 layout (run eco-02) timed at the 1.1 GHz grade (909 ps; signoff/rxc_fast.toml); 548 endpoints miss at SS; cell power 63.0 mW; drop 1.45 %,timed at 909 ps (sign-off fails setup at SS),-0.0718,-11.983,0.0040,,,54992
 speed-02,release 2.2's RTL synthesized and built at 909 ps by the flow of commit 5563022 (scratch copy; not committed); sign-off slack +11.3 ps setup +4.2 ps hold; 43 SRAM inputs over 217 ps at SS,routed (trial),0.0113,0.000,0.0042,,0,54992
+synth-02,release 3.0's RTL freeze (credit decisions in parallel and the start finder's closed form) synthesized at 909 ps: 79080 cells; 17970 registers; scan netlist 13430.5 um2 (45.49 %),synthesized,-0.1518,-12.598,,,,54992
+speed-03,release 2.2's RTL in release 3.0's flow (placed and routed SRAM input stages): no macro input over 217 ps; flow setup +3.2 ps at SS and hold +6.0 ps at FF; south inputs +2.8 ps through two hold cells; sign-off slack and electrical pass,routed (trial),0.0032,0.000,0.0060,,0,54992

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Full build from the checkout: release 3.0's layout to GDS, release 2.2's routed block from its own
 # commit for the frozen pins and outline, the hand-off views of both grades with the integration trial,
-# the sign-off command on both grades and over the workload's busiest window, and the project's own
-# checks of the release block. Every step runs; the summary counts them.
+# the sign-off command on both grades with the release bars and over the workload's busiest window,
+# and the project's own checks of the release block. Every step runs; the summary counts them.
 set -u
 cd "$(dirname "$0")/.."
 passed=0
@@ -28,8 +28,9 @@ step "layout to GDS" make layout
 step "release 2.2's routed block from its own commit" make release-2.2
 step "design file of the 1.1 GHz grade" make grade-design
 step "hand-off views of both grades and the integration trial" make handoff
-step "sign-off command, 1.1 GHz grade" signoff run signoff/rxc_fast.toml -j 8 --out build/signoff/rxc_fast
-step "sign-off command, 1.0 GHz" signoff run signoff/rxc.toml -j 8
+# Each grade's sign-off runs with the release bars, and records its figures in runs/signoff.csv.
+step "sign-off command with the release bars, 1.1 GHz grade" signoff run signoff/rxc_fast.toml -j 8 --release --record
+step "sign-off command with the release bars, 1.0 GHz" signoff run signoff/rxc.toml -j 8 --release --record
 # The busy windows' runs also take the bench and placement, whose figures the locked goals read.
 step "IR drop and cell power over the workload's busiest window, 1.1 GHz grade" \
     signoff run signoff/rxc_fast_busy.toml --only bench,placement,power,ir,goals -j 8 --out build/signoff-busy-fast
