@@ -222,6 +222,12 @@ handoff_libs = $(foreach vt,LVT SLVT,$(addprefix $(HANDOFF_PLATFORM)/lib/NLDM/as
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
 	$(HANDOFF_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 
+# the 1.1 GHz grade's timing model at one corner, in a session of its own
+handoff_grade_model = HANDOFF_CORNER=$(1) HANDOFF_MODEL_ONLY=1 HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+	HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_SDC=constraints/fast/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR)/fast \
+	PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
+	> $(HANDOFF_DIR)/fast/handoff_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/fast/handoff_$(1).log; exit 1; }
+
 # The tool's own abstract, with M6 and M7 solid, goes to a folder of its own as the case that the
 # reserved track check must fail on.
 ABSTRACT_CHECK_DIR := $(BUILD)/abstract_check
@@ -251,13 +257,8 @@ handoff:
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
 		> $(HANDOFF_DIR)/handoff_fast.log 2>&1
 	mkdir -p $(HANDOFF_DIR)/fast
-	set -e; for corner in slow fast; do \
-		lib=SS; [ $$corner = fast ] && lib=FF; \
-		HANDOFF_CORNER=$$corner HANDOFF_MODEL_ONLY=1 HANDOFF_LIBS="$(call handoff_libs,$$lib)" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
-			HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_SDC=constraints/fast/rxc_views.sdc HANDOFF_DIR=$(HANDOFF_DIR)/fast \
-			PLATFORM_DIR=$(HANDOFF_PLATFORM) $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/handoff.tcl \
-			> $(HANDOFF_DIR)/fast/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fast/handoff_$$corner.log; exit 1; }; \
-	done
+	$(call handoff_grade_model,slow,SS)
+	$(call handoff_grade_model,fast,FF)
 	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/rxc.gds
 	cp constraints/rxc_func.sdc constraints/rxc_func_mode.tcl constraints/rxc_shift.sdc constraints/rxc_common.tcl \
 		constraints/rxc_ports.tcl constraints/rxc_views.sdc constraints/rxc_views_mode.tcl $(HANDOFF_DIR)/
