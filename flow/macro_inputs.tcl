@@ -65,6 +65,9 @@ if { [dict size $repair_nets] > 0 } {
   estimate_parasitics -placement
   lassign [macro_input_nets $threshold] worst left
   puts [format "macro inputs: worst %.1f ps after the repair, %d nets over %s ps" $worst [dict size $left] $threshold]
+  if { $worst > $::env(MACRO_INPUTS_LIMIT_PS) } {
+    error [format "macro inputs: %.1f ps is left over the limit of %s ps" $worst $::env(MACRO_INPUTS_LIMIT_PS)]
+  }
 }
 
 write_db $::env(MACRO_INPUTS_OUTPUT_DB)

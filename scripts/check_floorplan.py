@@ -117,11 +117,12 @@ def macros_of(design, masters):
             if c[0] in masters and c[0].startswith("fake")}
 
 
-def check_utilization(design, masters, outline, settings, errors):
+def check_utilization(design, masters, outline, settings, errors, limit=None):
     target = float(outline["target_pct"])
     value = float(outline["utilization_pct"])
-    if not target - 1.0 <= value <= target:
-        errors.append(f"utilization: {value:.2f} % of the scan netlist, target {target} % (at most, within 1 point)")
+    limit = target if limit is None else limit
+    if not target - 1.0 <= value <= limit:
+        errors.append(f"utilization: {value:.2f} % of the scan netlist, target {target} %, at most {limit} %")
     x0, y0, x1, y1 = core_box(design)
     for axis, measured, planned in (("width", x1 - x0, outline["core_width_um"]), ("height", y1 - y0, outline["core_height_um"])):
         if abs(measured - planned) > 0.3:
@@ -129,7 +130,7 @@ def check_utilization(design, masters, outline, settings, errors):
     ratio = (y1 - y0) / (x1 - x0)
     if abs(ratio - 1.6) > 0.01:
         errors.append(f"utilization: core height over width is {ratio:.3f}, planned 1.6")
-    return f"{value:.2f} % of {outline['core_width_um']:.1f} x {outline['core_height_um']:.1f} um"
+    return f"{value:.2f} % of {outline['core_width_um']:.1f} x {outline['core_height_um']:.1f} um (target {target} %, at most {limit} %)"
 
 
 def check_keepouts(design, masters, settings, errors):
@@ -317,6 +318,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", help="outline report written by the floorplan")
+    parser.add_argument("--utilization-limit", type=float,
+                        help="highest utilization of the scan netlist on the fixed core, percent (default: the target)")
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--only", help="comma-separated checks, default all: " + ",".join(CHECKS))
     args = parser.parse_args()
@@ -336,7 +339,8 @@ def main():
                 errors.append("utilization: no outline report given")
                 summary = "not run"
             else:
-                summary = check_utilization(design, masters, json.load(open(args.outline)), settings, errors)
+                summary = check_utilization(design, masters, json.load(open(args.outline)), settings, errors,
+                                            args.utilization_limit)
         else:
             summary = globals()[f"check_{check}"](design, masters, settings, errors)
         print(f"{check:12s} {'FAIL' if len(errors) > before else 'pass'}  {summary}")

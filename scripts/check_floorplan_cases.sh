@@ -15,7 +15,9 @@ for expect in "$cases"/*.expect; do
     [ -f "$def" ] || def=$cases/pin_on_wrong_edge.def
     config=$cases/$name.mk
     [ -f "$config" ] || config=flow/config.mk
-    output=$(python3 scripts/check_floorplan.py --def "$def" --config "$config" --only "$checks" \
+    outline=()
+    [ -f "$cases/$name.json" ] && outline=(--outline "$cases/$name.json")
+    output=$(python3 scripts/check_floorplan.py --def "$def" --config "$config" --only "$checks" "${outline[@]}" \
         --lef "$lef_dir/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$lef_dir/fakeregfile_128x64.lef" \
         --lef "$lef_dir/fakeram7_64x256.lef" 2>&1)
     status=$?

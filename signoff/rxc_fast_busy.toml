@@ -8,10 +8,12 @@ synth = "build/synth/rxc_synth.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
-# the window of signoff/rxc_busy.toml, inside the workload's line-rate stream at either period
+# At 909 ps the workload's line-rate stream runs from about 101 ns to 3828 ns at the west pins, and
+# sw_data forwards one to 3844 ns. The window is signoff/rxc_busy.toml's scaled by the clock period,
+# and keeps clear of both ends.
 [power]
-from_ns = 150
-to_ns = 4150
+from_ns = 140
+to_ns = 3770
 
 # Cell power over the window: at most 77.1 mW, the 1.0 GHz goal of 70.1 mW scaled by the clock rate.
 [[goal]]
