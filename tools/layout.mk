@@ -68,6 +68,8 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_NETLIST) $(LAYOUT_FILES)
 # macro views that carry the input limit, every other net held; it writes the placed database that
 # the tree starts from (specification, Release 3.0: the 1.1 GHz grade)
 MACRO_INPUTS_THRESHOLD_PS := 170
+# a stage fails if a macro input stays over the views' limit after its repair
+MACRO_INPUTS_LIMIT_PS = $(shell expr $(MACRO_TABLE_END_PS) - $(MACRO_INPUT_MARGIN_PS))
 macro_input_libs = $(filter-out %/fakeregfile_128x64.lib %/fakeram7_64x256.lib,$(call handoff_libs,$(1))) $(MACRO_VIEWS)
 
 .PHONY: macro-inputs
@@ -75,6 +77,7 @@ macro-inputs: $(MACRO_VIEWS)
 	MACRO_INPUTS_SLOW_LIBS="$(call macro_input_libs,SS)" MACRO_INPUTS_FAST_LIBS="$(call macro_input_libs,FF)" \
 		MACRO_INPUTS_DB=$(LAYOUT_RESULTS)/3_5_place_dp.odb MACRO_INPUTS_OUTPUT_DB=$(LAYOUT_RESULTS)/3_place.odb \
 		MACRO_INPUTS_OUTPUT_DEF=$(LAYOUT_RESULTS)/3_place.def MACRO_INPUTS_THRESHOLD_PS=$(MACRO_INPUTS_THRESHOLD_PS) \
+		MACRO_INPUTS_LIMIT_PS=$(MACRO_INPUTS_LIMIT_PS) \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) RXC_SDC_FILE=$(FLOW_SDC) RXC_FLOW_DIR=flow \
 		DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" \
 		$(LAYOUT_TOOL) -exit -threads $(THREADS) flow/macro_inputs.tcl > $(LAYOUT_LOGS)/3_6_macro_inputs.log 2>&1 \
@@ -102,6 +105,7 @@ macro-inputs-routed: $(MACRO_VIEWS)
 	MACRO_INPUTS_SLOW_LIBS="$(call macro_input_libs,SS)" MACRO_INPUTS_FAST_LIBS="$(call macro_input_libs,FF)" \
 		MACRO_INPUTS_DB=$(LAYOUT_RESULTS)/5_2_route_before_macro_inputs.odb MACRO_INPUTS_OUTPUT_DB=$(LAYOUT_RESULTS)/5_2_route.odb \
 		MACRO_INPUTS_THRESHOLD_PS=$(MACRO_INPUTS_ROUTED_THRESHOLD_PS) MACRO_INPUTS_DRC_REPORT=$(LAYOUT_REPORTS)/5_macro_inputs_drc.rpt \
+		MACRO_INPUTS_LIMIT_PS=$(MACRO_INPUTS_LIMIT_PS) \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) RXC_SDC_FILE=$(FLOW_SDC) RXC_FLOW_DIR=flow RXC_ROUTED_EXTRACT_TCL=tools/routed_extract.tcl \
 		RXC_TRUNK_LAYERS_TCL=$(RXC_TRUNK_LAYERS_TCL) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" \
 		$(LAYOUT_TOOL) -exit -threads $(THREADS) flow/macro_inputs_routed.tcl > $(LAYOUT_LOGS)/5_2_macro_inputs.log 2>&1 \
@@ -138,9 +142,14 @@ LAYOUT_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_22
 # the placed block by default; make signoff names the release layout
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/placed.def
 
+# The outline is fixed since release 2.0's freeze. The scan netlist at a later freeze is reported against
+# the 45 % target and may take up to the specification's 13,710 um2 of cells, which with the macros'
+# 11,583.8 um2 is 45.99 % of the fixed core.
+FLOORPLAN_UTILIZATION_LIMIT := 45.99
+
 floorplan-check: floorplan-check-cases
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
-		--outline $(LAYOUT_RESULTS)/rxc_outline.json $(LAYOUT_LEFS)
+		--outline $(LAYOUT_RESULTS)/rxc_outline.json --utilization-limit $(FLOORPLAN_UTILIZATION_LIMIT) $(LAYOUT_LEFS)
 
 floorplan-check-cases:
 	scripts/check_floorplan_cases.sh
@@ -260,9 +269,10 @@ handoff:
 	$(call handoff_grade_model,slow,SS)
 	$(call handoff_grade_model,fast,FF)
 	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/rxc.gds
-	cp constraints/rxc_func.sdc constraints/rxc_func_mode.tcl constraints/rxc_shift.sdc constraints/rxc_common.tcl \
-		constraints/rxc_ports.tcl constraints/rxc_views.sdc constraints/rxc_views_mode.tcl $(HANDOFF_DIR)/
-	cp constraints/fast/rxc_func.sdc constraints/fast/rxc_views.sdc $(HANDOFF_DIR)/fast/
+	set -e; for sdc in rxc_func rxc_shift rxc_views; do \
+		python3 scripts/flatten_sdc.py constraints/$$sdc.sdc $(HANDOFF_DIR)/$$sdc.sdc; done; \
+	for sdc in rxc_func rxc_views; do \
+		python3 scripts/flatten_sdc.py constraints/fast/$$sdc.sdc $(HANDOFF_DIR)/fast/$$sdc.sdc; done
 	python3 scripts/rule_check.py --def $(HANDOFF_LAYOUT)/final.def $(RULE_LEFS) --report $(HANDOFF_DIR)/rule_check.rpt
 	ls -l $(HANDOFF_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) integration-trial TRIAL_VIEWS=$(HANDOFF_DIR)
