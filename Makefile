@@ -105,7 +105,7 @@ speed-baseline:
 	  echo "crossing offset case: a range of 0 to 1 ps passed"; exit 1; \
 	elif grep -q '^FAIL: crossing offset outside' $(SPEED_DIR)/case.rst; then echo "crossing offset case: fails as expected"; \
 	else tail -3 $(SPEED_DIR)/case.rst; exit 1; fi
-	python3 scripts/speed_baseline.py --paths $(SPEED_DIR) --period-ps 909 --offset-range $(CROSSING_OFFSET_RANGE) \
+	python3 scripts/speed_baseline.py --paths $(SPEED_DIR) --period-ps 909 --offset-range=$(CROSSING_OFFSET_RANGE) \
 		> $(SPEED_DIR)/baseline.rst; status=$$?; cat $(SPEED_DIR)/baseline.rst; exit $$status
 
 # the README's block picture: macros named, cells shaded by unit
