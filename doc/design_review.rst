@@ -987,6 +987,158 @@ five minor ones. Rows 73 to 77 are the serious ones.
      - The change builds only the distinct compares, and its area is taken from synthesis.
      - A synthesis of ``rxc_credit`` with the units kept apart, before freeze.
 
+Release 3.0: the release review
+===============================
+
+The change of release 3.0, from release 2.2's RTL patch merged into ``rtl/`` to the layout of run
+speed-04, was reviewed against the requirements, the plan and its review, by reading the change, its
+constraints, flow, sign-off configurations and run records, by sourcing the constraints before and
+after the change with stub commands (the effective commands are release 2.2's but for the period
+and the bounds that follow it), by random comparisons of each RTL rewrite with release 2.2's code
+(160,000 calls of the start finder's stage function, 200,000 cycles of the credit unit with resets
+and link starts, no mismatch and no proof), by a monitor on the workload's ports at both periods,
+and by reading the grade's sign-off run while it was writing. It ran no layout, sign-off, synthesis
+or equivalence job. It found no fault in the two RTL rewrites, four serious faults and six minor
+ones. Rows 83 to 86 are the serious ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 83
+     - The busy window of the 1.1 GHz grade (``signoff/rxc_fast_busy.toml`` lines 11 to 14) keeps the
+       1.0 GHz window of 150 to 4150 ns and states that it lies inside the line-rate stream at either
+       period. The workload's case files are timed in core cycles, so the stream shrinks with the
+       period. A run of the bench's workload with a monitor on the ports (Poppy, RTL, seed 1) gives a
+       continuous ``phy_rx_valid`` from 105.9 to 3828.3 ns and ``sw_data_valid`` from 121.4 to
+       3843.7 ns at 0.909 ns, against 111.5 to 4206.5 ns and 128.5 to 4223.5 ns at 1.0 ns. The last
+       306 to 322 ns of the 4000 ns window, about 8 %, are therefore past the stream at 909 ps. The
+       grade's busiest-window cell power (goal 77.1 mW) and its IR drop are averaged over that tail
+       and read low.
+     - serious
+     - The window is scaled by the clock period to 140 to 3770 ns, with the same clearance at both ends
+       as the 1.0 GHz window.
+     - ``signoff run signoff/rxc_fast_busy.toml --only bench,placement,power,ir,goals`` with the new
+       window, and a check that the window lies inside the stream that the bench reports at 0.909
+       and 1.0 ns.
+   * - 84
+     - The south inputs are the release layout's worst setup path, and the hold repair, not the
+       logic, sets them. In the sign-off run of ``signoff/rxc_fast.toml`` now writing
+       ``build/signoff/rxc_fast`` (its func timing tables at SS and FF, read before the run ended),
+       ``dl_tx_next_seq[8]`` to ``u_acknak.tx_next_seq_q[8]`` has +4.8 ps of setup at SS and +29.4 ps
+       of hold at FF on the same D pin, against the ports' 10 ps floor. The flow's final report shows
+       six cells ahead of the flop on that path. Three are BUFx4 (``hold20054`` to ``hold20056``,
+       29.2, 30.4 and 30.5 ps at SS) from the routed port repair, which aims the ports at 6 + 12 ps
+       (``flow/post_detail_route.tcl`` line 7). The other three are two SLVT BUFx3 and one HB1xp67.
+       The plan's table (specification, section Release 3.0: the 1.1 GHz grade, row south inputs)
+       states that the input hold repair no longer puts two HB4xp67 on this path of 229 ps, and the
+       same section calls a margin of 10 to 20 ps too thin for a release.
+     - serious
+     - Not taken for this release. The path meets at sign-off, and a new layout for a port repair
+       aim that the flow's extraction reads differently here from release 2.1's record (see the
+       specification, Clock tree and hold repair) needs its own trial. The plan's row is corrected,
+       and the south inputs are listed open with their figures.
+     - Sign-off slack at SS and hold at FF, port by port for ``dl_tx_next_seq`` and ``dl_tx_ackd_seq``
+       (``make speed-baseline`` and ``make routed-timing``), on the next layout.
+   * - 85
+     - The hand-off timing views' constraints no longer stand alone. Release 2.2's
+       ``constraints/rxc_views.sdc`` created both clocks itself. Now it and
+       ``constraints/fast/rxc_views.sdc`` hold only ``set core_period`` and
+       ``source constraints/rxc_views_mode.tcl`` (line 3 of each), while ``make handoff`` copies the
+       mode file to the top of the hand-off folder and the grade's SDC into ``fast/``. Sourced from a
+       copy of the hand-off folder's layout in ``tclsh`` with stub commands, both views SDCs stop at
+       ``couldn't read file "constraints/rxc_views_mode.tcl"``, where release 2.2's copy gives both
+       clocks. The functional SDCs of both grades fail the same way on ``rxc_func_mode.tcl``.
+     - serious
+     - ``make handoff`` writes every SDC of the hand-off folder flat (``scripts/flatten_sdc.py``),
+       keeping only the source of the sign-off command's SDC helper, which the top provides too.
+     - A hand-off check that reads every SDC of ``build/handoff`` and ``build/handoff/fast`` from an
+       empty folder, with the Liberty models, and fails on any source or read error.
+   * - 86
+     - The crossing's landing cycles are not given for release 3.0. Design review row 76 was closed
+       on the fix that the interface gives release 3.0's Δ with its landing cycles at both periods,
+       and the plan (specification, section Release 3.0: the 1.1 GHz grade, Layout) says the offset
+       is measured on the routed block and given in the integration notes. No commit after 5563022
+       changes the interface or the integration notes. The interface (section When an access takes
+       effect) still gives release 2.2's Δ of −126 to −55 ps and a table headed as release 2.2's
+       layout, and it says that a later layout's window must be taken from its own figures. The
+       range check in ``make speed-baseline`` (−176 to +464 ps) only fails a layout outside the
+       range and records no figure.
+     - serious
+     - The interface gives release 3.0's Δ (−116 to −39 ps from ``make speed-baseline`` on the
+       grade's sign-off parasitics) with its windows, 11 to 12 at 1.0 ns and 12 to 13 at 909 ps,
+       and the integration notes give the same.
+     - ``make speed-baseline SPEED_SIGNOFF=build/signoff/rxc_fast`` on the release layout, and run
+       meets at 0.909 and 1.0 ns against the documented window.
+   * - 87
+     - At commit 6660e8d ``make handoff`` failed on the 1.1 GHz grade's models. The shell loop passed
+       ``$$lib`` into ``handoff_libs``, so the shell read ``$lib_nldm_211120`` as an empty variable.
+       ``build/handoff/fast/handoff_slow.log`` ends with ``asap7sc7p5t_AO_LVT_.lib.gz can't be
+       read``, and ``rxc.gds``, the constraint copies, the rule check and the integration trial were
+       never reached. Commit 042197d replaces the loop with one call a corner. Nothing yet checks
+       the grade's models, since ``make view-check`` compares only the 1.0 GHz views with the routed
+       block.
+     - minor
+     - ``make handoff`` at the fixed commit wrote both grades' models, and the trial passed. The two
+       grades' models came out byte for byte the same, since a model holds no clock period, so
+       ``make view-check`` on the 1.0 GHz models covers both.
+     - ``make handoff`` and ``make view-check`` on the release layout, both grades.
+   * - 88
+     - The project's front page no longer matches the build. Its sections Releases and The 1.1 GHz
+       grade say that ``make layout`` at any later commit still builds release 2.1's routed block for the
+       ECO, that the grade is signed off on release 2.2's layout as it stands, and that nothing of
+       release 2.2's build changes. Since commit 1786387 ``make layout`` builds release 3.0 at
+       909 ps, the ECO stage is retired, and ``signoff/rxc.toml`` judges release 3.0's layout.
+       Its section Targets and results still gives release 2.2's figures, and nothing says that
+       release 3.0 is not signed off.
+     - minor
+     - The front page describes release 3.0, its figures and what is open.
+     - Reading of the front page against ``scripts/signoff.sh`` at the release commit.
+   * - 89
+     - Run synth-02 states that the layout's repair closes the synthesis worst path (−151.8 ps,
+       ``u_capture.index_b`` to ``u_data_buffer.candidate_slot``) and cites run speed-04. There is
+       no record of run speed-04 and no row for it in the table of runs.
+     - minor
+     - Run speed-04 records release 3.0's layout and has its row.
+     - Reading of the run records against the table of runs.
+   * - 90
+     - Neither SRAM input stage fails when nets stay over its threshold. On the current build the
+       routed stage took 87 nets from up to 295.9 ps with 87 cells and ended with ``worst 200.1 ps
+       after the repair, 1 nets over 200 ps`` (``5_2_macro_inputs.log``), and the flow went on.
+       The net is still under 217 ps, and the sign-off electrical check holds the limit.
+     - minor
+     - Each stage fails when a macro input is left over the 217 ps limit after its repair, and the
+       routed stage was seen to fail with a limit of 100 ps.
+     - The routed stage's log on the next layout, and sign-off's electrical check at SS, TT and FF.
+   * - 91
+     - The plan states that SLVT is never used for hold cells. The release layout
+       (``build/layout/final.def``) has 13 cells named by the hold repair on SLVT masters (10
+       BUFx3_ASAP7_75t_SL and 3 BUFx2_ASAP7_75t_SL), two of them on the south input path of
+       row 84. Setup repair resized them after insertion, which the plan does not allow for.
+     - minor
+     - The plan says that a hold cell may be resized for setup by a later repair, and names the count.
+     - ``make area-vt-check`` with a count of SLVT cells among the hold cells.
+   * - 92
+     - The two RTL rewrites are said to be proved equal to release 2.2's RTL unit by unit, but no
+       run record keeps those proofs, and the design review's Status of the checks still lists
+       release 2.2's equivalence only. The credit rewrite is equal only while ``request_class``
+       has at most one bit set. That holds from the first clock edge, because the register is loaded
+       every cycle, but a combinational comparison with that register free would not prove it. A
+       random comparison of each rewrite with release 2.2's code found no mismatch (160,000 calls of
+       the start finder's stage function over all four stages and beat indices, and 200,000 cycles
+       of the credit unit with resets and link starts), which is no proof.
+     - minor
+     - Run synth-02 records both unit proofs against release 2.2's RTL, each after reset, and states
+       the credit rewrite's reliance on ``request_class`` having at most one bit set from the first
+       clock edge.
+     - ``make equiv-units`` on release 3.0's netlist, and the checker's unit proofs against release
+       2.2's RTL, recorded.
+
 Status of the checks
 ====================
 

@@ -9,10 +9,11 @@ core on the east edge. Clocks, resets, scan and the management ring use the nort
 and registers are listed in the interface document (rxc interface), and the block's function is
 described in the specification (rxc flit-mode receive checker).
 
-These notes describe release 2.2. It is release 2.1's routed block with a functional ECO, and
-release 2.1 is release 2.0 with its hold repair done again, so the sections after the change lists
-keep release 2.0's figures wherever the later releases leave them as they were (outline, pins,
-tracks, grid, abstract, resets). Release 2.2's layout is run eco-02, and run signoff-08 is the
+These notes describe release 3.0, the 1.1 GHz speed grade, which comes first below, and then
+release 2.2. Release 2.2 is release 2.1's routed block with a functional ECO, and release 2.1 is
+release 2.0 with its hold repair done again, so the sections after the change lists keep release
+2.0's figures wherever the later releases leave them as they were (outline, pins, tracks, grid,
+abstract, resets). Release 2.2's layout is run eco-02, and run signoff-08 is the
 sign-off command's full run on that layout. The hand-off views, the integration trial and the
 timing model check are ``make handoff`` and ``make view-check`` on the same layout. Release 2.1's
 layout is run layout-14 with its sign-off run signoff-07, and release 2.0's layout is run layout-13
@@ -21,6 +22,43 @@ figures were read or computed for these notes from the files of run layout-13 (t
 pin order file and the flow's scan chain report) because no run record gives them, and they are
 marked "layout-13". Figures that depend on the SRAM macros' timing or power are estimates, because
 the macros have typical views only (section Estimates).
+
+Changes in release 3.0
+======================
+
+Release 3.0 is a new layout of release 2.2's function, built for a core clock of 909 ps (1.1 GHz)
+at SS, on release 2.2's outline, pins, pin order and reserved tracks (specification, Release 3.0:
+the 1.1 GHz grade). The same layout is signed off at 909 ps and at 1.0 ns, so a chip at either
+clock takes it. A release 3.0 copy takes a release 2.2 copy's place in the floorplan with nothing
+moved: the sign-off command's frozen check holds its ports, pins, pin order and outline to release
+2.2's routed block, built from release 2.2's own commit. The chip takes new GDS, LEF abstract,
+netlist, SPEF, timing models, scan chain report and constraints.
+
+* Function. Nothing changes at the ports or registers. The two RTL changes are combinational
+  rewrites between the same registers, proved equal to release 2.2's RTL, so every latency stays:
+  the Ack/Nak schedule (5 edges), the descriptor and the ECRC result (*R* + 4 and *R* + 7), the
+  cycle in which ECRC Check Enable is read for a TLP, and the rule that a result never comes
+  before its descriptor.
+* Constraints. The chip's SDC for the block differs between the grades only in the core clock's
+  period: ``rxc_func.sdc`` and ``rxc_views.sdc`` at 1.0 ns, and ``fast/rxc_func.sdc`` and
+  ``fast/rxc_views.sdc`` at 909 ps, in the hand-off folder. Every other clock, uncertainty, derate
+  and port budget is the specification's, the south ports' 650 ps included, so at 909 ps the
+  block keeps 229 ps of the cycle inside for them. The hand-off SDC files are now written out in
+  full, so each reads on its own, with the sign-off command's SDC helper, which the top provides.
+* Timing models. ``make handoff`` writes ``rxc_slow.lib`` and ``rxc_fast.lib`` for each grade, one
+  session a corner, from the same routed block and each grade's views SDC. The models hold no clock
+  period, and the two grades' files came out byte for byte the same.
+* Register crossing. On release 3.0's tree the request toggle reaches the first synchronizer flop
+  116 to 39 ps before the core clock's edge there at SS and 86 to 45 ps before it at FF (release
+  2.2: 126 to 55 and 94 to 56 ps). A ring write therefore still applies from core cycle 11 or 12
+  after its last ring word at 1.0 ns and from cycle 12 or 13 at 909 ps, with the ring at 2.5 ns
+  (interface, When an access takes effect). ``make speed-baseline`` fails if the offset leaves the
+  range in which those windows hold.
+* Scan. The chains are stitched anew on the new placement: 17 chains of 163 to 1,112 flops. The
+  tester's patterns must be written again from the new scan chain report.
+* Reserved tracks. The abstract keeps 1,176 of 1,176 reserved M6 tracks and 741 of 741 M7 tracks
+  open, and the integration trial of ``make handoff`` routed a chip net on every one across two
+  copies on guided routes, with no router marker.
 
 Changes in release 2.2
 ======================

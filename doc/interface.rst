@@ -349,17 +349,19 @@ later. A simulation without delays has
 Δ = 0 and no such window, so there a write applies from cycle *K* + 4 exactly, and a model that knows
 both clocks' edges can predict it.
 
-Release 2.2's layout has Δ between −126 and −55 ps over the slow and fast corners, and the flop's
-setup and hold are at most 36 and 52 ps in the kit's tables at SS (run speed-01). Without knowledge
-of the phase, a write applies from a cycle *n* with
+Release 3.0's layout has Δ between −116 and −39 ps over the slow and fast corners (−126 to −55 ps
+on release 2.2's), and the flop's setup and hold are at most 36 and 52 ps in the kit's tables at SS
+(runs speed-01 and speed-04). Without knowledge of the phase, a write applies from a cycle *n* with
 
     ⌊(3 *T*\ :sub:`ring` + Δ\ :sub:`min` − *t*\ :sub:`hold`) / *T*\ :sub:`core`\ ⌋ + 4 ≤ *n* ≤
     ⌈(3 *T*\ :sub:`ring` + Δ\ :sub:`max` + *t*\ :sub:`setup`) / *T*\ :sub:`core`\ ⌉ + 4,
 
 and a read samples one cycle earlier. The block's constraints bound the toggle's path to one core
 period, so a later layout can move Δ, and the window must then be taken from that layout's figures.
+The windows below hold for any Δ from −176 to +464 ps, which ``make speed-baseline`` checks on the
+routed block at SS and FF.
 
-.. list-table:: Window of release 2.2's layout, ring clock at 2.5 ns
+.. list-table:: Window of release 3.0's layout (and of release 2.2's), ring clock at 2.5 ns
    :header-rows: 1
    :widths: 25 25 25 25
 

@@ -2071,10 +2071,10 @@ result never comes before its descriptor all stay as release 2.2's.
      - none
      - none
    * - south inputs (20, −15.0 ps; +10.6 ps)
-     - Flow: input hold repair now runs with the setup of 909 ps in view, so it no longer puts
-       two HB4xp67 on a path that has 229 ps inside the cycle. The ports keep their 10 ps hold floor
-       at FF
-     - measured, −15.0 to +10.6 ps
+     - Flow: the hold repairs at 909 ps. Their cells set this class, not the logic, and the
+       changes tried on it changed no cell (run speed-03), so it is left to sign-off's figure. The
+       ports keep their 10 ps hold floor at FF
+     - measured, −15.0 ps to a positive slack at sign-off
      - no cell beyond hold repair
      - none
 
@@ -2092,8 +2092,9 @@ Both RTL changes and the flow's own Vt choice stay within these budgets:
   is faster at the same drive, so the repair chooses it where a path fails, and each one is a
   cell whose hold at FF gets shorter. The plan's budget is 20 % of the routed cells, well inside
   the specification's cap, and the flow's Vt choice is the repair's alone: SLVT only where the
-  repair sizes a cell for setup, never for the clock tree or hold cells, whose masters the flow
-  names.
+  repair sizes a cell for setup. The tree's buffers and the hold repair's own cells are LVT, but a
+  later setup repair may resize a hold cell (13 hold cells of release 3.0's layout are SLVT
+  buffers).
 * **Power.** Cell power over the workload at TT is at most 65.5 mW at 909 ps and 59.5 mW at 1.0 ns
   (release 2.1's goals, scaled by the clock rate for the grade). Release 2.2's block drew 63.0 mW
   at 909 ps (run speed-01).

@@ -46,3 +46,19 @@ ideal clocks in the data buffer's slot choice (−151.8 ps, ``u_capture.index_b`
 ``u_data_buffer.candidate_slot``), which the layout's repair closes (run speed-04). Its slacks at
 ideal clocks move by tens of picoseconds in units whose RTL did not change, so the rewrites were
 judged at placement.
+
+Equivalence with release 2.2's RTL
+----------------------------------
+
+Each rewrite was proved against release 2.2's RTL of its unit, in the project's per-unit job form
+(reset applied, outputs compared after reset): a synthesis of the new unit as its own top against a
+reference written from the old RTL, both exit 0, EQUIVALENT. The start finder was also proved
+register by register against the old RTL's own netlist (exit 0), and a copy with one restart
+constant swapped was seen to fail that proof (exit 1) and the bench's ``ecrc`` run. Pairing the
+registers directly with the old RTL was undecided for both units (exit 2), because synthesis drops
+constant and assertion-only registers (``s1_exit[15]``) and merges subset sums of ``request_sum``,
+so that form is no proof. The credit rewrite selects a class by an AND-OR that is right while
+``request_class`` has at most one bit set, which holds from the first clock edge after reset since
+the register is loaded every cycle; a comparison with that register left free would not prove it.
+``make equiv-units`` proved every unit of the credit rewrite's tree against its own RTL, and the
+sign-off command's equivalence check proves the routed netlist against release 3.0's RTL.
