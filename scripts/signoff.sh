@@ -28,9 +28,9 @@ step "layout to GDS" make layout
 step "release 2.2's routed block from its own commit" make release-2.2
 step "design file of the 1.1 GHz grade" make grade-design
 step "hand-off views of both grades and the integration trial" make handoff
-# Each grade's sign-off runs with the release bars, and records its figures in runs/signoff.csv.
-step "sign-off command with the release bars, 1.1 GHz grade" signoff run signoff/rxc_fast.toml -j 8 --release --record
-step "sign-off command with the release bars, 1.0 GHz" signoff run signoff/rxc.toml -j 8 --release --record
+# Each grade's sign-off runs with the release bars, which compare its figures with runs/signoff.csv.
+step "sign-off command with the release bars, 1.1 GHz grade" signoff run signoff/rxc_fast.toml -j 8 --release
+step "sign-off command with the release bars, 1.0 GHz" signoff run signoff/rxc.toml -j 8 --release
 # The busy windows' runs also take the bench and placement, whose figures the locked goals read.
 step "IR drop and cell power over the workload's busiest window, 1.1 GHz grade" \
     signoff run signoff/rxc_fast_busy.toml --only bench,placement,power,ir,goals -j 8 --out build/signoff-busy-fast
