@@ -21,6 +21,27 @@ step() {
     fi
 }
 
+# Steps that read only finished results run side by side, each with a log of its own that is printed
+# once all of them have ended.
+together() {
+    local names=() pids=() logs=() index=0
+    while [ $# -gt 0 ]; do
+        local name=$1 command=$2
+        shift 2
+        local log
+        log=$(mktemp)
+        bash -c "$command" > "$log" 2>&1 &
+        names+=("$name")
+        pids+=($!)
+        logs+=("$log")
+    done
+    for index in "${!pids[@]}"; do
+        step "${names[$index]}" wait "${pids[$index]}"
+        cat "${logs[$index]}"
+        rm -f "${logs[$index]}"
+    done
+}
+
 release_def=build/layout/final.def
 
 step "synthesis" make synth
@@ -32,22 +53,26 @@ step "hand-off views of both grades and the integration trial" make handoff
 step "sign-off command with the release bars, 1.1 GHz grade" signoff run signoff/rxc_fast.toml -j 8 --release
 step "sign-off command with the release bars, 1.0 GHz" signoff run signoff/rxc.toml -j 8 --release
 # The busy windows' runs also take the bench and placement, whose figures the locked goals read.
-step "IR drop and cell power over the workload's busiest window, 1.1 GHz grade" \
-    signoff run signoff/rxc_fast_busy.toml --only bench,placement,power,ir,goals -j 8 --out build/signoff-busy-fast
-step "IR drop and cell power over the workload's busiest window, 1.0 GHz" \
-    signoff run signoff/rxc_busy.toml --only bench,placement,power,ir,goals -j 8 --out build/signoff-busy
-step "path classes, port groups and the crossing's offset at 909 ps on sign-off's extraction" \
-    make speed-baseline SPEED_SIGNOFF=build/signoff/rxc_fast
+together \
+    "IR drop and cell power over the workload's busiest window, 1.1 GHz grade" \
+    "signoff run signoff/rxc_fast_busy.toml --only bench,placement,power,ir,goals -j 6 --out build/signoff-busy-fast" \
+    "IR drop and cell power over the workload's busiest window, 1.0 GHz" \
+    "signoff run signoff/rxc_busy.toml --only bench,placement,power,ir,goals -j 6 --out build/signoff-busy"
+# make macro-slew writes the macro views again, which the steps after it read.
 step "slew at every SRAM input on both extractions" make macro-slew
-step "hand-off timing models against the routed block" make view-check THREADS=4
-step "setup, hold and input port hold on extracted wires, both grades" make routed-timing routed-timing-fast
-step "hold record of the stages, with the sign-off power table" make hold-record
-step "hold cells against release 2.1's target, none outside hold repair" make hold-cell-check CHECKS_DEF=$release_def
-step "the stages' constraints carry the sign-off budgets alone" make stage-constraints-check
-step "manufacturability rules" make rule-check
-step "clock groups on the routed block" make clock-report CLOCK_DEF=$release_def CLOCK_EXTRACT=1
-step "floorplan and scan targets" make floorplan-check FLOORPLAN_DEF=$release_def
-step "utilization, SLVT share and the cell area at RTL freeze" make area-vt-check CHECKS_DEF=$release_def
+together \
+    "path classes, port groups and the crossing's offset at 909 ps on sign-off's extraction" \
+    "make speed-baseline SPEED_SIGNOFF=build/signoff/rxc_fast" \
+    "hand-off timing models against the routed block" "make view-check THREADS=4" \
+    "setup, hold and input port hold on extracted wires, both grades" "make routed-timing routed-timing-fast THREADS=4" \
+    "hold record of the stages, with the sign-off power table" "make hold-record"
+together \
+    "hold cells against release 2.1's target, none outside hold repair" "make hold-cell-check CHECKS_DEF=$release_def" \
+    "the stages' constraints carry the sign-off budgets alone" "make stage-constraints-check" \
+    "manufacturability rules" "make rule-check" \
+    "clock groups on the routed block" "make clock-report CLOCK_DEF=$release_def CLOCK_EXTRACT=1 THREADS=4" \
+    "floorplan and scan targets" "make floorplan-check FLOORPLAN_DEF=$release_def" \
+    "utilization, SLVT share and the cell area at RTL freeze" "make area-vt-check CHECKS_DEF=$release_def"
 step "scan shift through every chain" make scan-shift CHECKS_DEF=$release_def
 step "control outputs known after reset" make reset-xcheck
 step "reset synchronizer unit bench" make reset-sync-check
