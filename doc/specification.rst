@@ -2130,6 +2130,17 @@ Each idea is judged at placement (setup at SS within about 5 % of 909 ps before 
 ``scripts/path_classes.tcl``) and on the global routes (no overflow) before detailed routing, and
 each run that decides something gets a record (runs speed-02 and on).
 
+Result
+------
+
+With both rewrites, release 3.0's RTL meets 909 ps at SS on the placement estimate before any
+repair (+17.5 ps, against −78.7 ps for release 2.2's RTL), and the routed block signs off at both
+grades (run signoff-09): setup +4.8 ps at 909 ps and +95.8 ps at 1.0 ns at SS, hold +3.6 ps at FF,
+cell power 64.3 mW at 909 ps and 58.8 mW at 1.0 ns, no SRAM input over 217 ps, 94,109 placed cells
+with 7.21 % SLVT. The scan netlist at freeze takes 13,430.5 um², 45.49 % of the fixed outline (run
+synth-02). The worst path at both periods is a south input, whose hold cells take the cycle (design
+review, row 84); every register path has over 30 ps on the flow's extraction (run speed-04).
+
 Replay protocol model
 =====================
 

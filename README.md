@@ -27,30 +27,32 @@ stage's ECRC registers in closed form. Both are proved equal to release 2.2's RT
 the ports or registers changes. The flow now synthesizes and repairs at 909 ps and repairs the SRAM
 inputs in a placed and a routed stage of their own.
 
-The figures come from the release build of commit «RELEASE_COMMIT» in a clean clone
+The figures come from the sign-off runs that recorded release 3.0's figures on its layout (run
+signoff-09, [runs/signoff-09-release-3.0.rst](runs/signoff-09-release-3.0.rst)), whose DEF the
+release build of commit fb1310c reproduced byte for byte in a clean clone
 ([runs/release-3.0.rst](runs/release-3.0.rst)), unless a row names another source. Release 2.2's
 figures are those of its own records (runs signoff-08 and speed-01). Figures that rest on the
 typical-only SRAM views (power, IR drop, timing and slew at the macros) are estimates.
 
 | Target | Limit | Release 3.0 at 909 ps | Release 3.0 at 1.0 ns | Release 2.2 (at 909 ps; at 1.0 ns) | Source |
 |---|---|---|---|---|---|
-| Setup, func, SS | WNS ≥ 0 (no failing endpoint at 909 ps) | «FAST_SETUP» | «SLOW_SETUP» | −71.8 ps, 548 endpoints; +19.2 ps | sign-off slack |
-| Setup, TT and FF | WNS ≥ 0 | «FAST_TT_FF» | «SLOW_TT_FF» | +65.4 and +106.9 ps; +156.4 and +197.8 ps | sign-off slack |
-| Hold at FF (10 ps uncertainty) | ≥ 0 | «FAST_HOLD» | «SLOW_HOLD» | +4.0 ps | sign-off slack |
-| Hold at every input port at FF | ≥ 10 ps | «PORT_HOLD» | | +18.5 ps | `make routed-timing`, `make routed-timing-fast` |
-| Cell power over the workload, TT | ≤ 65.5 mW; ≤ 59.5 mW | «FAST_POWER» | «SLOW_POWER» | 63.0 mW; 57.6 mW | sign-off goals |
+| Setup, func, SS | WNS ≥ 0 (no failing endpoint at 909 ps) | +4.8 ps, no failing endpoint (`dl_tx_next_seq[8]`) | +95.8 ps | −71.8 ps, 548 endpoints; +19.2 ps | sign-off slack |
+| Setup, TT and FF | WNS ≥ 0 | +77.1 and +112.7 ps | +168.1 and +203.7 ps | +65.4 and +106.9 ps; +156.4 and +197.8 ps | sign-off slack |
+| Hold at FF (10 ps uncertainty) | ≥ 0 | +3.6 ps (+11.4 ps at SS, +8.0 ps at TT) | the same | +4.0 ps | sign-off slack |
+| Hold at every input port at FF | ≥ 10 ps | +18.4 ps or more at both periods | | +18.5 ps | `make routed-timing`, `make routed-timing-fast` |
+| Cell power over the workload, TT | ≤ 65.5 mW; ≤ 59.5 mW | 64.3 mW | 58.8 mW | 63.0 mW; 57.6 mW | sign-off goals |
 | Cell power in the busiest window | ≤ 77.1 mW; ≤ 70.1 mW | «FAST_BUSY» | «SLOW_BUSY» | 67.4 mW at 1.0 ns | `signoff/rxc_fast_busy.toml`, `signoff/rxc_busy.toml` |
-| Static IR drop, each rail | ≤ 3 % | «FAST_IR» | «SLOW_IR» | 1.45 %; 1.36 % | sign-off ir |
-| Placed cells; hold cells | ≤ 97,844; ≤ 11,865 | «PLACED» | the same layout | 92,295; 5,759 | sign-off goals, `make hold-cell-check` |
-| SLVT share of the routed cells | ≤ 35 % (the plan's budget 20 %) | «SLVT» | the same layout | 4.76 % | `make area-vt-check` |
-| Slew at every SRAM input, SS, TT and FF | ≤ 217 ps | «MACRO_SLEW» | the same layout | 130.9 ps | sign-off electrical |
-| Port registers and macro clock pins | within 30 ps of the flops' mean | «CLOCKS» | the same layout | 11.8 and 6.8 ps at SS | `make clock-report` |
+| Static IR drop, each rail | ≤ 3 % | 1.45 % (10.2 mV) | 1.37 % (9.56 mV) | 1.45 %; 1.36 % | sign-off ir |
+| Placed cells; hold cells | ≤ 97,844; ≤ 11,865 | 94,109; 5,768 | the same layout | 92,295; 5,759 | sign-off goals, `make hold-cell-check` |
+| SLVT share of the routed cells | ≤ 35 % (the plan's budget 20 %) | 7.21 % | the same layout | 4.76 % | `make area-vt-check` |
+| Slew at every SRAM input, SS, TT and FF | ≤ 217 ps | 199.0 ps at SS, 0 pins over at SS, TT and FF | the same layout | 130.9 ps | sign-off electrical |
+| Port registers and macro clock pins | within 30 ps of the flops' mean | ports within 21.9 ps (SS) and 13.9 ps (FF), macros within 11.7 and 11.6 ps | the same layout | 11.8 and 6.8 ps at SS | `make clock-report` |
 | Ack/Nak latency, line rate, descriptor drain | ≤ 7 edges, 100 %, 100 % | 5 edges, 100 %, 100 % | 5 edges, 100 %, 100 % | the same | bench |
-| Rule check, routing markers, drc, lvs | 0, 0, pass, pass | «RULES» | the same layout | the same | `make rule-check`, sign-off |
+| Rule check, routing markers, drc, lvs | 0, 0, pass, pass | 0 um trunk wire off M6 and M7, 0 padding faults, 0 shapes on reserved tracks; 0 markers; drc and lvs pass | the same layout | the same | `make rule-check`, sign-off |
 | Die area; outline, pins, pin order | 57,094 um²; release 2.2's | 57,093.5 um²; unchanged (sign-off frozen check against release 2.2's routed block) | the same layout | 57,093.5 um² | sign-off goals and frozen |
 | Scan netlist at RTL freeze | reported against 45 % (13,163 um²); at most 13,710 um² | 13,430.5 um² (45.49 %) | the same netlist | 13,137 um² | `make area-vt-check` (run synth-02) |
 | Integration trial | every chip net on its reserved track, no marker | 1,176 of 1,176 M6 and 741 of 741 M7 tracks open; guided routes on track with no marker | the same layout | the same | `make handoff` |
-| Landing checks | about 20 minutes | «CI» | | 5.7 minutes | `.ci/run` with an empty HOME |
+| Landing checks | about 20 minutes | 6.5 minutes in a clean clone of commit 99e206a, 21 steps passing | | 5.7 minutes | `.ci/run` with an empty HOME |
 
 Release 3.0 keeps 4.8 ps of setup at SS at 909 ps on the south inputs (`dl_tx_next_seq` to the
 Ack/Nak unit), whose hold cells, not logic, fill the 229 ps that their 650 ps budget leaves inside
