@@ -1142,6 +1142,14 @@ ones. Rows 83 to 86 are the serious ones.
 Status of the checks
 ====================
 
+Release 3.0 ran every check of the sign-off command at both grades on its routed block (run
+signoff-09): the bench, gate-level simulation, coverage (100 % of lines, 99.27 % of branches),
+mutants (29 of 30 and 19 of 20, with mutants 16 and 102 surviving as before), equivalence of the
+routed netlist with release 3.0's RTL, crossings, the frozen ports, pins, pin order and outline,
+timing, electrical limits, power, drop, drc and lvs, all passing. The two rewritten units were
+proved against release 2.2's RTL (run synth-02). The table below gives the state of each check as
+release 2.2 left it.
+
 The checks below ran on release 2.2's RTL (release 2.1's with the ECO's patch) or on its routed
 block (run eco-02, signed off in run signoff-08 and rebuilt in run release-2.2), unless the row
 says otherwise. The bench rows include the change of run meets for any core clock period (section
