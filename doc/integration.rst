@@ -1056,15 +1056,16 @@ tracks, or route them as pre-routes. No reserved track was found unusable.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the release layout in ``build/eco/final.def``, the ECO's.
-The layout must exist already, either from ``make layout`` and ``make eco`` or from ``make signoff``,
-which runs synthesis, the layout, the ECO and the hand-off in turn. The target first runs the track check's own cases, then clears
-``build/handoff`` and runs the router twice, one run per corner. A timing model written with two
+``make handoff`` builds the views from the release layout in ``build/layout/final.def``. The layout
+must exist already, either from ``make layout`` or from ``make signoff``, which runs synthesis, the
+layout and the hand-off in turn. The target first runs the track check's own cases, then clears
+``build/handoff`` and runs the router twice, one run per corner, and twice more for the 1.1 GHz
+grade's models in ``build/handoff/fast``. A timing model written with two
 corners loaded would take its delays from both. Each run reads the corner's cell libraries, the
 macros' typical views, the routed DEF and ``rxc_views.sdc``, and extracts parasitics. The slow run
 also writes the abstract, the reserved track count (section Reserved tracks) and the tool's own
-abstract for the count to fail on. The target then copies the GDS and the constraints, runs the
-rule check, and runs the integration trial on the views it has written (section Reserved tracks). The tools that run each step are named in the project's tool notes (Tools).
+abstract for the count to fail on. The target then copies the GDS, writes each grade's constraints
+flat, runs the rule check, and runs the integration trial on the views it has written (section Reserved tracks). The tools that run each step are named in the project's tool notes (Tools).
 
 ``make view-check`` times twelve port arcs at each corner both on the routed block with its SPEF and
 on the Liberty model in a wrapper, under the same budgets. On the layout of run layout-13 the two
@@ -1097,9 +1098,12 @@ the timer takes it back out, which moved the arcs by 35 to 206 ps in a trial (ru
    * - ``rxc_slow.timing.rpt``, ``rxc_fast.timing.rpt``
      - worst setup and hold of each clock as seen by that run
    * - ``rxc_views.sdc``
-     - the constraints that the models were written with
-   * - ``rxc_func.sdc``, ``rxc_shift.sdc``, ``rxc_common.tcl``, ``rxc_ports.tcl``
-     - the block's constraints for the functional and shift modes
+     - the constraints that the models were written with, at 1.0 GHz
+   * - ``rxc_func.sdc``, ``rxc_shift.sdc``
+     - the block's constraints for the functional mode at 1.0 GHz and the shift mode, each written
+       out in full
+   * - ``fast/rxc_slow.lib``, ``fast/rxc_fast.lib``, ``fast/rxc_views.sdc``, ``fast/rxc_func.sdc``
+     - the same models, views constraints and functional constraints for the 1.1 GHz grade
    * - ``rxc_pins.csv``
      - pin order of the signal pins (section Pins)
    * - ``rule_check.rpt``
@@ -1111,8 +1115,9 @@ the timer takes it back out, which moved the arcs by 35 to 206 ps in a trial (ru
 ``rxc_views.sdc`` defines the two clocks as asynchronous, propagates them and holds ``scan_en`` at
 0. It sets no driving cell, load, port budget or derate, because a driving cell would be counted
 into every arc of the model and the chip sets its own. The models describe functional mode only.
-The block's constraints source their parts by the project's paths (``constraints/...``) and the
-sign-off tools' SDC procedures, so they are read from the root of a checkout.
+The hand-off copies of the block's constraints are written out in full, so each reads on its own,
+but for the sign-off command's SDC procedures (``at_mean_arrival``), which the functional constraints
+source and the top must provide too.
 
 Estimates
 ---------
