@@ -46,3 +46,4 @@ synth-02,release 3.0's RTL freeze (credit decisions in parallel and the start fi
 speed-03,release 2.2's RTL in release 3.0's flow (placed and routed SRAM input stages): no macro input over 217 ps; flow setup +3.2 ps at SS and hold +6.0 ps at FF; south inputs +2.8 ps through two hold cells; sign-off slack and electrical pass,routed (trial),0.0032,0.000,0.0060,,0,54992
 speed-04,release 3.0's RTL (run synth-02) laid out at 909 ps by release 3.0's flow: placed +17.5 ps before repair; routed flow setup +3.4 ps and hold +6.1 ps; 94109 cells; 7.21 % SLVT; no macro input over 217 ps,routed,0.0034,0.000,0.0061,0,0,54992
 signoff-09,release 3.0's layout (run speed-04); signoff run of both grades with --record; SIGNOFF PASS rxc_fast (setup +4.79 ps) and rxc (setup +95.79 ps); cell power 64.3 and 58.8 mW,signed off,0.0048,0.000,0.0036,,0,54992
+release-3.0,commit fb1310c from a clean clone: make signoff (26 of 26 steps; SIGNOFF PASS rxc_fast 30 and rxc 30 with the release bars and the record; busiest windows 75.9 and 69.0 mW),signed off (release),0.0048,0.000,0.0036,,0,54992

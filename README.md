@@ -41,7 +41,7 @@ typical-only SRAM views (power, IR drop, timing and slew at the macros) are esti
 | Hold at FF (10 ps uncertainty) | ≥ 0 | +3.6 ps (+11.4 ps at SS, +8.0 ps at TT) | the same | +4.0 ps | sign-off slack |
 | Hold at every input port at FF | ≥ 10 ps | +18.4 ps or more at both periods | | +18.5 ps | `make routed-timing`, `make routed-timing-fast` |
 | Cell power over the workload, TT | ≤ 65.5 mW; ≤ 59.5 mW | 64.3 mW | 58.8 mW | 63.0 mW; 57.6 mW | sign-off goals |
-| Cell power in the busiest window | ≤ 77.1 mW; ≤ 70.1 mW | «FAST_BUSY» | «SLOW_BUSY» | 67.4 mW at 1.0 ns | `signoff/rxc_fast_busy.toml`, `signoff/rxc_busy.toml` |
+| Cell power in the busiest window | ≤ 77.1 mW; ≤ 70.1 mW | 75.9 mW, drop 1.46 % | 69.0 mW, drop 1.37 % | 67.4 mW at 1.0 ns | `signoff/rxc_fast_busy.toml`, `signoff/rxc_busy.toml` in the release build |
 | Static IR drop, each rail | ≤ 3 % | 1.45 % (10.2 mV) | 1.37 % (9.56 mV) | 1.45 %; 1.36 % | sign-off ir |
 | Placed cells; hold cells | ≤ 97,844; ≤ 11,865 | 94,109; 5,768 | the same layout | 92,295; 5,759 | sign-off goals, `make hold-cell-check` |
 | SLVT share of the routed cells | ≤ 35 % (the plan's budget 20 %) | 7.21 % | the same layout | 4.76 % | `make area-vt-check` |
@@ -61,9 +61,20 @@ register path has more than 30 ps on the flow's extraction (run speed-04).
 
 ## Releases
 
-Release 3.0 is commit «RELEASE_COMMIT». «RELEASE_TEXT»
+Release 3.0 is commit fb1310c. From a clean clone of it with an empty HOME, `make signoff` ran
+end to end with every step passing: it rebuilt release 3.0's layout with the DEF of runs speed-04
+and signoff-09 (MD5 `afdc2bae...`), built release 2.2's routed block from its own commit with the
+DEF of run signoff-08 (`5c0a7bcf...`), passed the hand-off views of both grades and the integration
+trial, gave `SIGNOFF PASS rxc_fast: 30 passed` and `SIGNOFF PASS rxc: 30 passed` with the release
+bars, the lock compared and the record of run signoff-09, and passed both busiest windows' goals
+and every check of the project's own that it runs ([runs/release-3.0.rst](runs/release-3.0.rst)).
+The stand-in drc on the windows that no sign-off draw reads (`make drc-unread`) is not among them
+and was not run on release 3.0. The commits
+after fb1310c change only documents and run records. Release 3.0 was reviewed before release
+(design review, rows 83 to 92).
 
-Release 3.0 is the product at 1.1 GHz «AND_AT_1G». Release 2.2 stays buildable from its own commit,
+Release 3.0 is the product at 1.1 GHz and, since it meets release 2.1's goals at 1.0 ns too, at
+1.0 GHz, where it replaces release 2.2. Release 2.2 stays buildable from its own commit,
 79fbf71: `git checkout 79fbf71 && make signoff` builds its layout and sign-off as recorded in
 [runs/release-2.2.rst](runs/release-2.2.rst), and `make release-2.2` builds its routed block in a
 work tree of its own, which release 3.0's sign-off reads for its frozen pins and outline. Release
@@ -92,7 +103,9 @@ every reserved track open, the integration trial on it, timing models checked ag
 the rule check, the equivalence of the routed netlist with the RTL and of the two rewritten units
 with release 2.2's, the cycle in which a ring access takes effect with the crossing's offset
 checked on the routed block, and release 3.0's plan, its review and the release review (design
-review, rows 73 to 92). «CLOSED_STATUS»
+review, rows 73 to 92).
+Every target of release 3.0 is met at both grades, and [signoff/](signoff/) lists nothing as
+pending.
 
 Open:
 
@@ -123,7 +136,7 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks that CI runs (this is the test command): the sign-off command's lock, design, bench, coverage and mutants at 1.0 ns and its lock, design and bench at 0.909 ns, the planted faults at both periods, the bench's check cases, the trial, header log, hold record and stage constraint checks' cases, and the flow through placement (with the placed SRAM input stage) with its checks and the equivalence of the placed netlist, 21 steps |
-| `make signoff` | everything from a clean checkout: synthesis, release 3.0's layout to GDS, release 2.2's routed block from its own commit for the frozen pins and outline, the hand-off views of both grades with the integration trial, the sign-off of both grades with the release bars and `--record`, both grades' busiest windows, and the project's own checks |
+| `make signoff` | everything from a clean checkout: synthesis, release 3.0's layout to GDS, release 2.2's routed block from its own commit for the frozen pins and outline, the hand-off views of both grades with the integration trial, the sign-off of both grades with the release bars against the record in runs/signoff.csv (written beforehand by `signoff run ... --record`), both grades' busiest windows, and the project's own checks |
 | `make synth`, `make place`, `make layout` | synthesis at 909 ps, layout through placement with the placed SRAM input stage (`make macro-inputs`), layout to GDS with the hold repairs after the tree, on the global routes and after detailed routing and the routed SRAM input stage (`make macro-inputs-routed`) |
 | `make release-2.2`, `make grade-design` | release 2.2's routed block built from commit 79fbf71 in a work tree under build/, and the 1.1 GHz grade's design file with the period of its functional SDC |
 | `make macro-views`, `make macro-slew` | the SRAM views with the input transition limit, and the slew at every macro input of the release block at SS and FF on the flow's and sign-off's extraction |
