@@ -7,7 +7,7 @@ CHECKS_SIM := poppy sim --timescale 1ns/1ps --seed 1
 
 .PHONY: scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases reset-sync-check reset-sync-check-cases
 
-# the RTL of the four-state reset check: release 2.1's unless a caller names release 2.2's copy
+# the RTL of the four-state reset check: the files of rtl/ unless a caller names another copy
 CHECKS_RTL_FILES ?= $(RTL_FILES)
 
 # scan shift on the netlist of the layout

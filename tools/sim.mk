@@ -1,8 +1,10 @@
-# Bench runs in the simulator (poppy), one per test of design.json.
+# Bench runs in the simulator (poppy), one per test of design.json and one per run of the project's own
+# (OWN_BENCH_RUNS, which the sign-off command's bench does not run). The simulator exits 1 on a failed
+# assertion of the RTL as on a failed check of the bench.
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_TESTS ?= $(shell python3 -c "import json; print(' '.join(p.split()[0].split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_TESTS ?= $(shell python3 -c "import json; print(' '.join(p.split()[0].split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))") $(OWN_BENCH_RUNS)
 
 # The bench runs at each core clock period of BENCH_PERIODS: 1.0 ns and the 1.1 GHz grade's, which its
 # functional constraints set.
@@ -19,6 +21,45 @@ bench:
 	    status=$$?; echo "$$test at $$period ns: $$(tail -1 $$log)"; [ $$status -eq 0 ] || exit 1; \
 	  done; \
 	done
+
+# the project's own runs alone, at every period of BENCH_PERIODS
+.PHONY: bench-own
+bench-own:
+	@$(MAKE) --no-print-directory bench BENCH_TESTS="$(OWN_BENCH_RUNS)"
+
+# Each bad case patches a copy of the RTL's assertions, and the run that its .expect file names in the
+# first line must then end with exit 1 and a failed assertion in the file that the second line names, at
+# every period of BENCH_PERIODS. The unpatched RTL passes that run in make bench-own.
+BENCH_ASSERT_DIR := $(BUILD)/bench_asserts
+BENCH_ASSERT_CASES ?= tests/cases/bench_asserts
+
+.PHONY: bench-assert-cases
+bench-assert-cases:
+	@count=0; missed=0; \
+	for patch in $(BENCH_ASSERT_CASES)/*.patch; do \
+	  name=$$(basename $$patch .patch); dir=$(BENCH_ASSERT_DIR)/$$name; count=$$((count + 1)); \
+	  test=$$(sed -n 1p $(BENCH_ASSERT_CASES)/$$name.expect); where=$$(sed -n 2p $(BENCH_ASSERT_CASES)/$$name.expect); \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  if [ -z "$$test" ] || [ -z "$$where" ]; then \
+	    echo "bad case $$name: its .expect file names no run or no file"; missed=$$((missed + 1)); continue; \
+	  fi; \
+	  if ! patch -p1 -s -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "bad case $$name: the patch does not apply"; missed=$$((missed + 1)); continue; \
+	  fi; \
+	  for period in $(BENCH_PERIODS); do \
+	    poppy sim $(MODEL_FILES) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) --top rxc_tb +test=$$test \
+	      +period_ns=$$period --seed 1 > $$dir/run.$$period.log 2>&1; status=$$?; \
+	    hit=$$(grep -F "[ProcAssertFail]" $$dir/run.$$period.log | grep -F -- "$$where" | head -1); \
+	    if [ $$status -eq 1 ] && [ -n "$$hit" ]; then \
+	      echo "bad case $$name: run $$test fails at $$period ns as expected: $$hit"; \
+	    else \
+	      echo "bad case $$name: exit $$status at $$period ns, expected exit 1 with a failed assertion in $$where"; \
+	      missed=$$((missed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "bench assertion cases: $$count run at $(BENCH_PERIODS) ns, $$missed not failing as expected"; \
+	[ $$count -gt 0 ] && [ $$missed -eq 0 ]
 
 # Each planted fault patches a copy of the RTL and must
 # add a failure to its bench run, at every period of BENCH_PERIODS, that the run on the clean copy at that
