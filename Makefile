@@ -6,6 +6,9 @@ THREADS ?= 8
 FLOW_SDC := constraints/fast/rxc_func.sdc
 RTL_FILES = $(shell cat rtl/rxc.f)
 MODEL_FILES = models/fakeregfile_128x64.v models/fakeram7_64x256.v models/ICGx2_ASAP7_75t_L.v
+# Runs of the project's own on the bench, beside the twelve of the design file, which the sign-off
+# command runs: link drops at the edges around a flit boundary (design review, row 93)
+OWN_BENCH_RUNS := dropedges
 
 .PHONY: all ci bench model synth equiv place early floorplan-check signoff clean
 
@@ -212,7 +215,7 @@ $(BUILD)/layout/placed.v: $(BUILD)/layout/placed.def
 	LAYOUT_DEF=$< NETLIST=$@ openroad -exit -no_init scripts/def_to_verilog.tcl > $(BUILD)/layout/placed_netlist.log 2>&1
 
 # No input port reaches the header log's inputs without a register (design review, mutant 16)
-# release 2.1's RTL unless a caller names release 2.2's copy
+# on the RTL in rtl/ unless a caller names another copy
 HEADER_LOG_RTL ?= rtl
 header-log-inputs-check: header-log-inputs-cases
 	mkdir -p $(CHECKS_DIR)

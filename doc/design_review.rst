@@ -1139,6 +1139,39 @@ ones. Rows 83 to 86 are the serious ones.
      - ``make equiv-units`` on release 3.0's netlist, and the checker's unit proofs against release
        2.2's RTL, recorded.
 
+The verdict alignment across a link drop
+========================================
+
+The start finder's checks on the verdict alignment assumed that every flit taken gets a verdict.
+A flit whose beat 3 is followed by ``dl_link_up`` = 0 at the first or second edge after it gets
+none (specification, Link state), and row 33 qualified only the gate's stall check by the link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 93
+     - Link up, flits back to back, ``dl_link_up`` sampled 0 at the second edge after flit *k*'s
+       beat 3, with beat 0 of flit *k* + 1 taken at the first edge. Flit *k* gets no verdict, and
+       when that beat 0 reaches stage 3 of the start finder the check that every earlier flit has
+       its verdict fails, at 1.0 and 0.909 ns, although the input is legal and every output that
+       follows is right. The chain's other checks and the parser's, the data buffer's included,
+       hold on a cut flit.
+     - minor
+     - The check holds while ``link_up`` is high, as the stall check of row 33 does. No beat is
+       taken while it is low, and it stays low for at least 32 cycles, so the check is as strong
+       as before on a link that stays up. The assertion alone changes, and no gate.
+     - Bench run dropedges, a run of the project's own (``make bench-own``): drops at the first,
+       second and third edge after a flit's beat 3, with the next beat 0 taken or late, in
+       directed and mixed traffic, each followed by a new link's traffic. ``make
+       bench-assert-cases`` puts the unqualified check back and must see the run fail on it at
+       both periods.
+
 Status of the checks
 ====================
 

@@ -3081,6 +3081,71 @@ def register_meets(scenario):
     scenario.quiet()
 
 
+def cut_by_drop(scenario, bodies, drop_edge, beat0_gap=0, then=None):
+    """Sends the flits of bodies back to back and takes dl_link_up low at the drop_edge-th edge after the last
+    flit's beat 3, while beat 0 of one more flit arrives at the first edge after it (beat0_gap cycles later
+    with beat0_gap > 0). A flit whose beat 3 is followed by dl_link_up = 0 at the first or second edge after
+    it gets no verdict and no Ack or Nak, sends nothing east and takes no credits, so the model leaves it
+    out; from the third edge on it is checked as usual. The link then stays low for 40 cycles, comes up
+    from sequence number 1, and then() sends the new link's traffic."""
+    raws = [scenario.payload_flit(body) for body in bodies]
+    extra = scenario.payload_flit(fill([mwr(scenario.rng, 1), mwr(scenario.rng, 2)]))
+    for raw in raws[:-1]:
+        scenario.send(raw)
+    if drop_edge <= 2:
+        scenario.model.set_link(0)
+    scenario.send(raws[-1])
+    beat3 = scenario.west_free - 1
+    if drop_edge > 2:
+        scenario.model.set_link(0)
+    scenario.send(extra, gap_mask=1 if beat0_gap else 0, gap_length=beat0_gap)
+    scenario.wait_until(beat3 + drop_edge)
+    scenario.command(OP_LINK, 0)
+    scenario.wait(40)
+    scenario.link(1)
+    scenario.quiet()
+    if then is not None:
+        then()
+    settle(scenario)
+
+
+def run_dropedges(scenario):
+    """Link drops at the edges around a flit boundary with the next flit's beat 0 taken at the first edge
+    after the last flit's beat 3: at the first, second and third edge after that beat 3, with that beat 0
+    late, in directed flits of small posted writes and in mixed traffic, each followed by a new link's
+    traffic. The drop at the second edge cuts a flit that gets no verdict while the next flit's beat 0 is
+    already in the start finder."""
+    rng = scenario.rng
+    control = control_value(max_payload=5, vc1=False, tc_map=0)
+    start(scenario, control, cap_control=1 << 8)
+    scenario.set_ready(READY_DATA | READY_HEADER, READY_RANDOM)
+    choose = mixed_chooser(scenario, tc_values=[0])
+
+    def small_writes(count):
+        return [fill([mwr(rng, 1 + (index % 3), ts=index % 2) for _ in range(2)])
+                for index in range(count)]
+
+    def new_link():
+        stream(scenario, choose, 6)
+
+    # Directed: four flits of small posted writes, then the drop
+    for drop_edge in (2, 1, 3):
+        scenario.phase()
+        cut_by_drop(scenario, small_writes(4), drop_edge, then=new_link)
+    scenario.phase()
+    cut_by_drop(scenario, small_writes(4), 2, beat0_gap=2, then=new_link)
+
+    # Mixed traffic that fits the partner's credits, then the drop at the second edge
+    for drop_edge in (2, 1, 3):
+        scenario.phase()
+        cut_by_drop(scenario, pack(scenario, choose, 5), drop_edge, then=new_link)
+
+    # Back to back: a drop at the second edge on the first flits of a new link
+    scenario.phase()
+    cut_by_drop(scenario, small_writes(1), 2, then=new_link)
+    scenario.write(0x118, 0)
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "small": (run_small, 15),
@@ -3094,6 +3159,7 @@ RUNS = {
     "ecrc": (run_ecrc, 91),
     "guards": (run_guards, 101),
     "meets": (run_meets, 111),
+    "dropedges": (run_dropedges, 121),
 }
 
 

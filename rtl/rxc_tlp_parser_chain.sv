@@ -481,13 +481,17 @@ module rxc_tlp_parser_chain
     end
   end
 
+  // A flit whose beat 3 is followed by link_up low at the first or second edge after it never gets
+  // its verdict, so from the drop until link_start clears the pipeline the count keeps it, and the
+  // next flit's beat 0, taken at the first edge, may reach stage 3 or wait at the gate. The two
+  // checks that pair every flit taken with its verdict therefore hold while link_up is high. No beat
+  // is taken while it is low, and it stays low for at least 32 cycles, so each check is as strong as
+  // before on a link that stays up.
   always_ff @(posedge clk) begin
     if (!rst && !link_start) begin
       assert (!vd_valid || beat3_seen[VERDICT_DELAY-1]);
-      assert (!(s3_valid && s3_idx == 2'd0) || flits_awaiting == {2'd0, vd_valid});
+      assert (!link_up || !(s3_valid && s3_idx == 2'd0) || flits_awaiting == {2'd0, vd_valid});
       assert (!(vd_valid && !verdict_pop && verdict_count == 2'd2));
-      // A flit cut by a link drop never gets its verdict, and beats behind it may then be lost
-      // until link_start clears the pipeline.
       assert (!link_up || !s5.valid || ready6);
     end
   end

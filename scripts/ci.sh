@@ -28,6 +28,8 @@ front() {
         signoff run signoff/rxc_fast.toml --only lock,design,bench --out build/signoff-ci-fast -j 4
     step front "planted faults that run meets must catch, at 1.0 and 0.909 ns" make bench-faults
     step front "bench checks failing on their bad cases" make bench-check-cases
+    step front "the project's own bench runs at 1.0 and 0.909 ns" make bench-own
+    step front "assertion bad cases failing the project's own runs" make bench-assert-cases
     step front "integration trial check's cases" scripts/check_integration_trial_cases.sh build/ci/trial_cases
     step front "header log inputs behind registers" make header-log-inputs-check
     step front "hold record tables and their bad cases" scripts/hold_record_cases.sh
