@@ -158,8 +158,9 @@ Edge 0 is the core clock edge that samples a flit's beat 3 from the west pins.
    * - ``ring_out_*``, response
      - end of this node's register access
      - first two consecutive ring cycles that the pass-through pipeline leaves idle, with no
-       upper bound. On an idle ring 12 ring cycles from request header in to response header out
-       (unit test).
+       upper bound. On an idle ring with a 2.5 ns ring clock, from request header in to response
+       header out: 12 ring cycles at a 1.0 ns core clock, and 11 or 12 by the two clocks' phase
+       at 909 ps (simulation).
 
 The flit verdict rules are in the specification, section Flit verdict.
 
@@ -170,16 +171,28 @@ West
 ----
 
 The PHY sends one beat per cycle at most and is never held. Capture counts valid beats modulo 4,
-and ``phy_rx_sof`` must be 1 on beat index 0 and only there. Valid may drop between beats, and
+and ``phy_rx_sof`` must be 1 on beat index 0 and only there. ``phy_rx_sof`` and
+``phy_rx_fec_uncorr`` are ignored while ``phy_rx_valid`` is 0. Valid may drop between beats, and
 the beat index does not restart on a gap. Beats that arrive while ``link_up_q`` is 0 are dropped.
+Capture takes beats from the second edge after the edge that first samples ``dl_link_up`` = 1
+(with ``dl_link_up`` held at 1 through a core reset, from the sixth edge after ``core_rst_n``
+rises), and the first beat taken must be beat 0 of a flit. A flit whose beat 0 comes earlier is
+cut, and every later flit of that link then has a framing error.
 
 South
 -----
 
 ``dl_tx_next_seq`` and ``dl_tx_ackd_seq`` are registered, and the transmit window check of a flit
-uses the values sampled at edge 0 of that flit. ``dl_link_up`` is registered as ``link_up_q``,
+uses the values sampled at edge 0 of that flit. With every flit sent acknowledged,
+``dl_tx_ackd_seq`` = prev(``dl_tx_next_seq``), which is 1023 with ``dl_tx_next_seq`` = 1 after
+``link_start``. ``dl_link_up`` is registered as ``link_up_q``,
 and the cycle after a rising edge of ``link_up_q`` starts the link (specification, section Link
 state). ``dl_link_up`` must stay low for at least 32 core cycles once it falls.
+
+The six initial updates on ``dl_fc_*`` are shown in the cycles that begin with the third to the
+eighth edge after the edge that first samples ``dl_link_up`` = 1. An update shown before the third
+edge carries the old link's totals, from a release that reached the block just before the link came
+up, and is ignored.
 
 After a link event the six initial updates on ``dl_fc_*`` carry the credits that are free at
 that moment, which are fewer than the advertised ones while the switch core still holds TLPs of
@@ -218,7 +231,9 @@ their count on ``sw_data``, and find a TLP's payload from its descriptor's data 
 fields. Holding ``sw_data_ready`` low until a descriptor arrives breaks the stall rule. With
 ``sw_data_ready`` held at 1 the port sustains one beat per cycle. A flit that holds no payload
 byte is not forwarded. A digest DW counts as no payload, so a flit whose only content besides
-headers is the digest DW of a TLP from the flit before is not forwarded either. Descriptors leave
+headers is the digest DW of a TLP from the flit before is not forwarded either. The payload of a
+TLP dropped as Malformed, FCPE or Receiver Overflow counts: a flit that holds it is forwarded and
+counted on ``sw_data``, though no descriptor names it. Descriptors leave
 on ``sw_hdr`` in TLP order. A TLP cut by a link event sends nothing east. A message is shown on
 ``sw_msg_*`` for one cycle and is taken in that cycle.
 
@@ -236,6 +251,10 @@ credits per class on ``sw_fc_release_*`` as those queues drain, and only for des
 taken. A release with ``sw_fc_release_valid`` = 1 grows the allocated credits of its VC and
 class by ``sw_fc_release_hdr`` and ``sw_fc_release_data``. Type 11 is ignored. The advertised
 credits are in the specification, section Credits.
+
+A core reset sets the block's allocated credits to the advertised values. With the core reset the
+switch core therefore empties the port's queues before ``dl_link_up`` rises again, and sends no
+release for a descriptor that it took before the reset, or the new partner could overflow them.
 
 Descriptor
 ----------
@@ -304,9 +323,11 @@ and it is 0 otherwise.
 * The response is inserted only where the output would otherwise be idle for two consecutive
   cycles, so pass-through traffic is never delayed. The response waits for such a gap with no
   upper bound, so the ring master must leave gaps. On an idle ring the response header leaves
-  12 ring cycles after the request header arrives (unit test).
-* At most one request to this node may be outstanding. A second request to this node that arrives
-  before the first response has left is dropped without a response.
+  12 ring cycles after the request header arrives at a 1.0 ns core clock, and 11 or 12 by the
+  two clocks' phase at 909 ps.
+* At most one request to this node may be outstanding. A second request to this node whose header
+  word is sampled before the ring edge that puts the first response's data word on
+  ``ring_out_*`` is dropped without a response. One sampled at that edge or later is served.
 * While the core is in reset, a request to this node gets an error response (status 01, data 0)
   and no register is touched.
 * After ``ring_rst_n`` rises, the node takes ring words from the fifth rising edge of ``ring_clk``
@@ -561,7 +582,8 @@ Concurrent requests
    * - a header log write and a configuration read
      - the read returns the head and the header log status as they stood at the start of that
        cycle. An entry written in the same cycle shows from the next read on.
-   * - a write that removes the head and a new log entry in one cycle
+   * - a write that removes the head, and a new log entry in the cycle in which the removal acts
+       (cycle *n* + 1 of its write)
      - the head is removed first, and the new entry goes behind the remaining entries (it
        becomes the head if the log is then empty)
    * - a credit release and a consumption of one class in one cycle
@@ -580,7 +602,9 @@ Concurrent requests
      - pass-through goes first and is never delayed. The request is consumed, and its response
        waits, with no upper bound, for two consecutive idle output cycles.
    * - a second ring request to this node while one is outstanding
-     - the second is dropped without a response
+     - dropped without a response if its header word is sampled before the ring edge that puts
+       the first response's data word on ``ring_out_*``. One sampled at that edge or later is
+       served.
    * - a core reset during a register access
      - the access ends with an error response (status 01). Register contents are reset in any
        case.

@@ -327,7 +327,9 @@ event wait until the beat that holds its last DW has passed the gate, and the de
 written 3 to 5 cycles after that. A TLP that a link event cuts therefore sends nothing east and
 takes no credits. A flit that holds no payload byte is not stored, since its headers travel as
 descriptors. A digest DW is not payload, so a flit whose only content besides headers is the
-digest DW of a TLP from the flit before is not stored either.
+digest DW of a TLP from the flit before is not stored either. The payload of a TLP dropped as
+Malformed, FCPE or Receiver Overflow counts as payload: a flit that holds it is stored, forwarded
+and counted on ``sw_data``, though no descriptor names it.
 
 TLP format and parsing
 ======================
@@ -835,49 +837,50 @@ We set ``HDR_SLOTS`` to 4. Eight slots over the two beats of a half flit match t
 of eight TLPs per half flit, but a single beat can start six TLPs, so the bound needs a proof.
 
 Let *s*\ :sub:`b` be the non-NOP starts in beat *b* and *c*\ :sub:`b` the backlog, the starts
-still waiting after the cycle of beat *b*. With four slots,
+still waiting after the cycle of beat *b*. Starts are served in stream order, the backlog first,
+and a start whose header runs into the next beat is served like any other, in its own beat's cycle
+when a slot is free, and waits in the park for its tail (section Parser operation). With four
+slots,
 
-   *c*\ :sub:`b` = max(*c*\ :sub:`b−1` + *s*\ :sub:`b` − 4, *x*\ :sub:`b`, 0)
+   *c*\ :sub:`b` = max(*c*\ :sub:`b−1` + *s*\ :sub:`b` − 4, 0)
 
-where *x*\ :sub:`b` is 1 when the last start of beat *b* has a header that runs into the next
-beat, which cannot be served until that beat arrives. Only one start per beat can do so, because
-the TLP after it would have to begin past the end of the beat. No start is lost while
-*c*\ :sub:`b` ≤ 4, because the whole backlog is then served in the next cycle while its beat is
-still in the window. We take one beat per cycle, the worst case, since a cycle without a beat
-cannot raise the backlog.
+No start is lost while *c*\ :sub:`b` ≤ 4, because the whole backlog is then served in the next
+cycle while its beat is still in the window. We take one beat per cycle, the worst case, since a
+cycle without a beat cannot raise the backlog.
 
 Three facts hold for a flit that keeps the packing rule:
 
 1. A beat of 16 DW holds at most 6 starts, because the smallest non-NOP TLP is 3 DW (an MRd or
    Cpl with a 3-DW header), so 3 (*s* − 1) ≤ 15. Beat 3 has 11 TLP DW and at most 4 starts.
 2. A beat with 6 starts has them at DW 0, 3, 6, 9, 12 and 15. It begins with a start and its last
-   header runs into the next beat. A beat that begins inside a header (*x* = 1 for the beat before
-   it) has at most 5 starts, so two beats with 6 starts cannot follow each other.
-3. The two beats of a half flit have at most 8 starts between them.
+   header runs into the next beat. A beat that begins inside a header has at most 5 starts, so two
+   beats with 6 starts cannot follow each other.
+3. The two beats of a half flit have at most 8 starts between them, and at most 7 when a TLP
+   continues into the half flit from before.
 
 **Claim.** For a stream of flits that keep the packing rule, the backlog is at most 4 after every
 beat and at most 2 after the last beat of each half flit.
 
 **Proof.** By induction over half flits. The backlog is 0 after ``link_start``. Let a half flit
-with beats *p* and *q* begin with a backlog *c* ≤ 2, and write *A* = *c* + *s*\ :sub:`p` − 4.
-After beat *p* the backlog is at most 2 + 6 − 4 = 4. After beat *q* there are three cases.
+with beats *p* and *q* begin with a backlog *c* ≤ 2. After beat *p* the backlog is at most
+2 + 6 − 4 = 4, and after beat *q* it is
 
-* *A* ≥ 1. Then *c*\ :sub:`p` = *A* and *c*\ :sub:`q` =
-  max(*c* + *s*\ :sub:`p` + *s*\ :sub:`q` − 8, *x*\ :sub:`q`, 0) ≤ max(*c*, 1) ≤ 2 by fact 3.
-* *A* ≤ 0 and *x*\ :sub:`p` = 1. Then *c*\ :sub:`p` = 1, beat *q* begins inside a header,
-  *s*\ :sub:`q` ≤ 5 by fact 2, and *c*\ :sub:`q` ≤ max(1 + 5 − 4, 1) = 2.
-* *A* ≤ 0 and *x*\ :sub:`p` = 0. Then *c*\ :sub:`p` = 0 and
-  *c*\ :sub:`q` ≤ max(6 − 4, 1) = 2.
+   *c*\ :sub:`q` = max(*c* + *s*\ :sub:`p` + *s*\ :sub:`q` − 8, *s*\ :sub:`q` − 4, 0)
+   ≤ max(*c*, 2, 0) = 2
 
-The next half flit therefore begins with a backlog of at most 2 as well. In half flit 1 beat *q*
-is beat 3, whose 4 starts only make the bound easier. Flits that the parser does not take add
-cycles without starts. ∎
+by facts 3 and 1. In half flit 1 beat *q* is beat 3, whose 4 starts only make the bound easier.
+Flits that the parser does not take add cycles without starts. ∎
 
-The bound of 4 is reached. A flit with 2, 5, 6 and 2 starts in its beats has backlogs of 1, 2,
-4 and 2. Beat 0 ends with a TLP at DW 13 whose 4-DW header runs into DW 0 of beat 1, beat 1 has
-3-DW TLPs at DW 1, 4, 7, 10 and 13, and beat 2 has six. An assertion in the parser checks, on
-every accepted half flit, that a backlog above the bound or a dropped start comes only with a
-packing violation.
+A legal stream in fact reaches a backlog of 3 at most. A half flit that ends with a backlog of 2
+gets it from six starts in its last beat, since otherwise *c*\ :sub:`q` ≤ *c* + *s*\ :sub:`p` +
+*s*\ :sub:`q` − 8 ≤ 1: by induction a half that begins with 2 has a TLP continuing into it and so
+at most 7 starts (fact 3). The last of those six runs into the next half flit, whose first beat
+then holds at most 5 starts (fact 2), so the backlog after it is at most 2 + 5 − 4 = 3, and after
+a half flit that ended with 1 or less it is at most 1 + 6 − 4 = 3. A flit with 2, 5, 6 and 2 starts
+in its beats has backlogs of 0, 1, 3 and 1. Beat 0 ends with a TLP at DW 13 whose 4-DW header runs
+into DW 0 of beat 1, beat 1 has 3-DW TLPs at DW 1, 4, 7, 10 and 13, and beat 2 has six. An
+assertion in the parser checks, on every accepted half flit, that a backlog above the bound or a
+dropped start comes only with a packing violation.
 
 At three slots the same window loses headers of a legal flit. Take the flit with 6, 2, 6 and 2
 starts (3-DW TLPs at DW 0, 3, ..., 15 in beats 0 and 2). The backlogs are 3, 2 and 5, and in the
@@ -886,12 +889,14 @@ still waiting when beat 2 leaves the window, so two headers are lost. The PHY ca
 3 is not used.
 
 Only accepted flits reach the header slots, so the garbage lengths of a bad flit never count
-here. A flit with a good CRC that breaks the packing rule can, however, leave more. With 6 and 3
-starts in half flit 1 it ends with a backlog of 3, and the next flit, although it keeps the rule,
-would then lose a start. The parser therefore drops any backlog above 2 at the end of each half
-flit, and any above 4 after other beats. By the claim only a half that broke the rule leaves
-more, so the next legal flit starts within the bound (design review, finding 19). Dropped starts
-get no descriptor and take no credit, and the flit that broke the rule reports its DLPE.
+here. A flit with a good CRC that breaks the packing rule can, however, leave more. After a
+backlog of 1, a half flit 0 with 6 and 4 starts, whose second beat ends where a TLP ends, leaves a
+backlog of 3, and 6 starts in the next beat would then leave 5, one more than the slots serve
+before that beat leaves the window. The parser therefore drops the starts above the recurrence's
+cap: any backlog above 2 at the end of each half flit, and any above 4 after other beats. By the
+claim only a half that broke the rule leaves more, so the next half flit starts within the bound
+(design review, finding 19). Dropped starts get no descriptor and take no credit, and the flit
+that broke the rule reports its DLPE.
 
 Data buffer and header queue
 ----------------------------
@@ -1168,7 +1173,8 @@ With Multiple Header Recording Enable set, the log keeps up to 64 entries, count
 the staging queue. An event that finds the staging queue or the log full is not recorded and sets
 Header Log Overflow in the next cycle. With the enable clear, the log keeps one entry. An event is
 then recorded only when the log and the staging queue are both empty at the start of the cycle,
-and only the first such event of the cycle. The others are dropped without an overflow.
+and only the first such event of the cycle. The others are dropped without an overflow. Clearing
+the enable removes no entry: the entries already held stay and are read out in order.
 
 The First Error Pointer and the Header Log registers show the head entry, which is kept in flops.
 Writing 1 to the Uncorrectable Status bit that the First Error Pointer names removes the head one
@@ -1188,10 +1194,12 @@ The response header goes out in a cycle in which no pass-through word moves to t
 word arriving on ``ring_in_*`` is idle, and its data word follows in the next cycle. The response
 thus waits for two free word slots in a row, with no upper bound, and pass-through traffic is
 never delayed. The ring master must leave such gaps, or the response waits for as long as the
-ring stays busy. On an idle ring the unit test measured 12 ring cycles from the request's header
-word at the input to the response's header word at the output. The response carries the request's
-tag and offset. At most one request to this node may be outstanding, and a second one that
-arrives before the first response has left is dropped without a response.
+ring stays busy. On an idle ring with a 2.5 ns ring clock the response's header word leaves 12 ring
+cycles after the request's header word arrives at a 1.0 ns core clock, and 11 or 12 by the two
+clocks' phase at the 1.1 GHz grade's 909 ps. The response carries the request's
+tag and offset. At most one request to this node may be outstanding: a second one whose header
+word is sampled before the ring edge that puts the first response's data word on ``ring_out_*`` is
+dropped without a response, and one sampled at that edge or later is served.
 
 The crossing is a request and acknowledge handshake with toggle signals through two-flop
 synchronizers (``rxc_sync``). Each half is reset by either domain's reset, each synchronized into
@@ -1263,7 +1271,9 @@ released, every ``sw_*_valid`` and ``dl_*_valid`` output is 0, and the block ign
 inputs. The ready inputs are sampled by flops without a reset, and a ready seen in the last reset
 cycle can let an item out two cycles later, which the ready latency allows. The link state
 (expected sequence number, credits) is lost with it, so the chip must take the port's data link
-down with the core reset. Out of reset the block drops every beat until it sees ``dl_link_up`` = 1,
+down with the core reset. The credits restart at the advertised values, so the switch core empties
+the port's queues before ``dl_link_up`` rises again and sends no release for a descriptor that it
+took before the reset. Out of reset the block drops every beat until it sees ``dl_link_up`` = 1,
 and the first cycle out of reset with ``dl_link_up`` = 1 counts as a rising edge, which starts
 the link as described below. The ring node keeps forwarding other nodes' packets during a core
 reset and answers requests to this node with an error response (status 01, data 0) without
@@ -1286,7 +1296,11 @@ Link state
 
 ``dl_link_up`` is registered as ``link_up_q``. While ``link_up_q`` = 0, capture drops every beat.
 In the cycle after a rising edge of ``link_up_q`` a one-cycle pulse, ``link_start``, resets all
-per-link state:
+per-link state. Capture takes beats from the second edge after the edge that first samples
+``dl_link_up`` = 1 (with ``dl_link_up`` held at 1 through a core reset, from the sixth edge after
+``core_rst_n`` rises), and the first beat taken must be beat 0 of a flit: a flit whose beat 0
+comes earlier is cut, and every later flit of that link then has a framing error. ``link_start``
+resets:
 
 * the beat counter and the flit CRC state
 * *E* := 1 and *NP* := 0
