@@ -1875,7 +1875,9 @@ routed database, so that its placement, clock tree, routes, pins and outline sta
 floorplan takes release 2.2 in place of release 2.1 unchanged. Release 2.1's RTL and flow scripts
 stay as they are, and ``make layout`` still rebuilds its database exactly.
 
-The RTL change is the patch ``eco/rtl.patch``, which ``make eco-rtl`` applies to a copy of the RTL:
+The ECO runs from commit 79fbf71, where its files sit at the paths named below; the tree keeps
+them in ``eco/release-2.2/`` (``eco/README.rst``). The RTL change is the patch ``eco/rtl.patch``,
+which ``make eco-rtl`` applies to a copy of the RTL:
 
 * ECRC Check Enable reaches the parser's decode through two flops. The parser decodes a TLP's
   start two cycles after its slot serves it, and the TLP checks read the enable as it stood when
