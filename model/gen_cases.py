@@ -3140,7 +3140,7 @@ def run_dropedges(scenario):
         scenario.phase()
         cut_by_drop(scenario, pack(scenario, choose, 5), drop_edge, then=new_link)
 
-    # Back to back: a drop at the second edge on the first flits of a new link
+    # One flit alone, then the drop at the second edge
     scenario.phase()
     cut_by_drop(scenario, small_writes(1), 2, then=new_link)
     scenario.write(0x118, 0)
