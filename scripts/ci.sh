@@ -69,9 +69,9 @@ echo "##### summary"
 cat build/ci/*.result
 total=$(cat build/ci/*.result | wc -l)
 failed=$(grep -c "^FAIL" build/ci/*.result | awk -F: '{sum += $2} END {print sum + 0}')
-# Twenty-one steps in all; a lane that stopped early leaves fewer lines.
-if [ "$total" -ne 21 ]; then
-    echo "ci: $total of 21 steps reported"
+# Twenty-three steps in all; a lane that stopped early leaves fewer lines.
+if [ "$total" -ne 23 ]; then
+    echo "ci: $total of 23 steps reported"
     failed=$((failed + 1))
 fi
 echo "ci: $((total - failed)) passed, $failed failed"

@@ -78,6 +78,8 @@ step "control outputs known after reset" make reset-xcheck
 step "reset synchronizer unit bench" make reset-sync-check
 step "header log inputs behind registers" make header-log-inputs-check
 step "planted faults that the bench's run meets must catch" make bench-faults
+step "the project's own bench runs at 1.0 and 0.909 ns" make bench-own
+step "assertion bad cases failing the project's own runs" make bench-assert-cases
 step "static drop at the timer's default activity" make ir-review IR_DEF=$release_def
 
 for name in "${failures[@]}"; do
