@@ -1180,8 +1180,10 @@ signoff-09): the bench, gate-level simulation, coverage (100 % of lines, 99.27 %
 mutants (29 of 30 and 19 of 20, with mutants 16 and 102 surviving as before), equivalence of the
 routed netlist with release 3.0's RTL, crossings, the frozen ports, pins, pin order and outline,
 timing, electrical limits, power, drop, drc and lvs, all passing. The two rewritten units were
-proved against release 2.2's RTL (run synth-02). The table below gives the state of each check as
-release 2.2 left it.
+proved against release 2.2's RTL (run synth-02). Release 3.0.1 changes one assertion (row 93):
+its synthesis and layout are release 3.0's byte for byte, and the project's own run dropedges
+passes in the simulator at 1.0 and 0.909 ns (run bench-01). The table below gives the state of
+each check as release 2.2 left it.
 
 The checks below ran on release 2.2's RTL (release 2.1's with the ECO's patch) or on its routed
 block (run eco-02, signed off in run signoff-08 and rebuilt in run release-2.2), unless the row
@@ -1208,9 +1210,12 @@ estimates.
        and a head removal against an error in the cycles around their landing. Release 2.1's RTL fails run meets at 1.0
        and 0.909 ns. Eleven planted faults fail run meets at both periods with a compared value
        (``make bench-faults``), and the bench's own checks fail on their bad cases (``make
-       bench-check-cases``).
+       bench-check-cases``). The project's own run dropedges (row 93) passes in the simulator at
+       1.0 and 0.909 ns on release 3.0.1's RTL and ends on the start finder's check with that
+       check put back as release 3.0 had it (run bench-01).
      - 22 of run meets' 32 landings read K+4 or K+5, by their design (row 62); the watchdog at
-       ring periods of 3.0 ns and more (row 61)
+       ring periods of 3.0 ns and more (row 61); the sign-off command does not run dropedges,
+       so no coverage or mutant figure includes it
    * - Coverage
      - passes: 100 % of lines and 99.3 % of branches (run signoff-08, and after the bench change)
      -

@@ -23,6 +23,18 @@ pin order file and the flow's scan chain report) because no run record gives the
 marked "layout-13". Figures that depend on the SRAM macros' timing or power are estimates, because
 the macros have typical views only (section Estimates).
 
+Changes in release 3.0.1
+========================
+
+Release 3.0.1 mends one assertion of the RTL: the start finder's check that every earlier flit
+has its verdict when a beat 0 reaches stage 3 now holds only while the link is up, because a flit
+cut by a link drop at the second edge after its beat 3 never gets a verdict (design review, row
+93). A chip simulation of release 3.0's RTL with assertions enabled can stop on that check at a
+legal link drop; release 3.0.1's does not. No gate changes: synthesis and the layout give release
+3.0's netlist and routed DEF byte for byte, so the GDS, abstract, timing models, constraints and
+every figure of release 3.0 stand, and a chip that holds release 3.0's views needs only the new
+RTL.
+
 Changes in release 3.0
 ======================
 
