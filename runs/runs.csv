@@ -48,3 +48,4 @@ speed-04,release 3.0's RTL (run synth-02) laid out at 909 ps by release 3.0's fl
 signoff-09,release 3.0's layout (run speed-04); signoff run of both grades with --record; SIGNOFF PASS rxc_fast (setup +4.79 ps) and rxc (setup +95.79 ps); cell power 64.3 and 58.8 mW,signed off,0.0048,0.000,0.0036,,0,54992
 release-3.0,commit fb1310c from a clean clone: make signoff (26 of 26 steps; SIGNOFF PASS rxc_fast 30 and rxc 30 with the release bars and the record; busiest windows 75.9 and 69.0 mW),signed off (release),0.0048,0.000,0.0036,,0,54992
 bench-01,run dropedges (link drops at the first to third edge after a flit's beat 3): on release 3.0's RTL the start finder's verdict check fails in the three drops at the second edge at 1.0 and 0.909 ns with every compared value right; after the mend BENCH PASS at both; synthesis and layout of the mended RTL give run speed-04's netlist and DEF byte for byte,bench,,,,,,
+release-3.0.1,commit 450316a from a clean clone: make signoff (28 of 28 steps; SIGNOFF PASS rxc_fast 30 and rxc 30 with the release bars and the record of signoff-09; netlist and DEF of speed-04 byte for byte; busiest windows 75.9 and 69.0 mW); make drc-unread on its build fails on 8 LIG.SDT.S.8 markers inside the 8 DFFASRHQNx1 cells,signed off (release),0.0048,0.000,0.0036,,0,54992

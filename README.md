@@ -12,7 +12,7 @@ switch places 18 copies of it.
 
 ![rxc routed block](runs/pictures/block.png)
 
-The layout of release 3.0 (run speed-04): macros outlined and named, standard cells shaded by unit,
+The layout of releases 3.0 and 3.0.1 (run speed-04): macros outlined and named, standard cells shaded by unit,
 long signal wires dimmed, supplies left out (`make readme-picture`). The PHY is on the west (left)
 edge and the switch core on the east.
 
@@ -27,10 +27,18 @@ stage's ECRC registers in closed form. Both are proved equal to release 2.2's RT
 the ports or registers changes. The flow now synthesizes and repairs at 909 ps and repairs the SRAM
 inputs in a placed and a routed stage of their own.
 
+Release 3.0.1 is release 3.0 with one assertion of the start finder mended: the check that every
+earlier flit has its verdict stopped a simulation with assertions enabled at a legal link drop, and
+now holds while the link is up (design review, row 93). It changes no gate. Synthesis and the layout
+give release 3.0's netlist and routed DEF byte for byte, so the figures below are release 3.0's, and
+the sign-off command passed them again on release 3.0.1's build
+([runs/release-3.0.1.rst](runs/release-3.0.1.rst)).
+
 The figures come from the sign-off runs that recorded release 3.0's figures on its layout (run
 signoff-09, [runs/signoff-09-release-3.0.rst](runs/signoff-09-release-3.0.rst)), whose DEF the
-release build of commit fb1310c reproduced byte for byte in a clean clone
-([runs/release-3.0.rst](runs/release-3.0.rst)), unless a row names another source. Release 2.2's
+release builds of commits fb1310c (release 3.0) and 450316a (release 3.0.1) reproduced byte for
+byte in clean clones ([runs/release-3.0.rst](runs/release-3.0.rst),
+[runs/release-3.0.1.rst](runs/release-3.0.1.rst)), unless a row names another source. Release 2.2's
 figures are those of its own records (runs signoff-08 and speed-01). Figures that rest on the
 typical-only SRAM views (power, IR drop, timing and slew at the macros) are estimates.
 
@@ -52,7 +60,7 @@ typical-only SRAM views (power, IR drop, timing and slew at the macros) are esti
 | Die area; outline, pins, pin order | 57,094 um²; release 2.2's | 57,093.5 um²; unchanged (sign-off frozen check against release 2.2's routed block) | the same layout | 57,093.5 um² | sign-off goals and frozen |
 | Scan netlist at RTL freeze | reported against 45 % (13,163 um²); at most 13,710 um² | 13,430.5 um² (45.49 %) | the same netlist | 13,137 um² | `make area-vt-check` (run synth-02) |
 | Integration trial | every chip net on its reserved track, no marker | 1,176 of 1,176 M6 and 741 of 741 M7 tracks open; guided routes on track with no marker | the same layout | the same | `make handoff` |
-| Landing checks | about 20 minutes | 6.5 minutes in a clean clone of commit 99e206a, 21 steps passing | | 5.7 minutes | `.ci/run` with an empty HOME |
+| Landing checks | about 20 minutes | 10.8 minutes in a clean clone of commit 450316a beside a release build, 23 steps passing | | 5.7 minutes | `.ci/run` with an empty HOME |
 
 Release 3.0 keeps 4.8 ps of setup at SS at 909 ps on the south inputs (`dl_tx_next_seq` to the
 Ack/Nak unit), whose hold cells, not logic, fill the 229 ps that their 650 ps budget leaves inside
@@ -61,6 +69,13 @@ register path has more than 30 ps on the flow's extraction (run speed-04).
 
 ## Releases
 
+Release 3.0.1 is commit 450316a. From a clean clone of it with an empty HOME, `make signoff` ran
+end to end in 182 minutes with all 28 steps passing, the project's own bench run and its assertion
+bad case among them: it rebuilt release 3.0's netlist and layout byte for byte (DEF MD5
+`afdc2bae...`), and the sign-off command passed both grades with the release bars against the
+record of run signoff-09 ([runs/release-3.0.1.rst](runs/release-3.0.1.rst)). The commits after
+450316a change only documents and run records.
+
 Release 3.0 is commit fb1310c. From a clean clone of it with an empty HOME, `make signoff` ran
 end to end with every step passing: it rebuilt release 3.0's layout with the DEF of runs speed-04
 and signoff-09 (MD5 `afdc2bae...`), built release 2.2's routed block from its own commit with the
@@ -68,13 +83,13 @@ DEF of run signoff-08 (`5c0a7bcf...`), passed the hand-off views of both grades 
 trial, gave `SIGNOFF PASS rxc_fast: 30 passed` and `SIGNOFF PASS rxc: 30 passed` with the release
 bars, the lock compared and the record of run signoff-09, and passed both busiest windows' goals
 and every check of the project's own that it runs ([runs/release-3.0.rst](runs/release-3.0.rst)).
-The stand-in drc on the windows that no sign-off draw reads (`make drc-unread`) is not among them
-and was not run on release 3.0. The commits
+The stand-in drc on the windows that no sign-off draw reads (`make drc-unread`) is not among them;
+it ran on release 3.0.1's build of the same layout and fails (open items). The commits
 after fb1310c change only documents and run records. Release 3.0 was reviewed before release
 (design review, rows 83 to 92).
 
-Release 3.0 is the product at 1.1 GHz and, since it meets release 2.1's goals at 1.0 ns too, at
-1.0 GHz, where it replaces release 2.2. Release 2.2 stays buildable from its own commit,
+Release 3.0.1 is the product at 1.1 GHz and, since release 3.0's layout meets release 2.1's goals
+at 1.0 ns too, at 1.0 GHz, where it replaces release 2.2; it replaces release 3.0 at both. Release 2.2 stays buildable from its own commit,
 79fbf71: `git checkout 79fbf71 && make signoff` builds its layout and sign-off as recorded in
 [runs/release-2.2.rst](runs/release-2.2.rst), and `make release-2.2` builds its routed block in a
 work tree of its own, which release 3.0's sign-off reads for its frozen pins and outline. Release
@@ -82,6 +97,9 @@ work tree of its own, which release 3.0's sign-off reads for its frozen pins and
 ([runs/release-2.0.rst](runs/release-2.0.rst)), release 1.1 commit 767ec60
 ([runs/release-1.1.rst](runs/release-1.1.rst)) and release 1.0 commit 0c40933
 ([runs/release-1.0.rst](runs/release-1.0.rst)); each builds from its own commit the same way.
+Release 3.0's layout needs no ECO. The ECO scripts and patches of releases 1.1 and 2.2 stay in
+[eco/](eco/README.rst) and tools/eco/, outside the build and the landing checks; they run at
+commits 767ec60 and 79fbf71.
 
 A release 3.0 copy takes a release 2.2 copy's place in the chip's floorplan unchanged, with new
 views and constraints (integration notes, Changes in release 3.0). The crossing's toggle reaches
@@ -102,8 +120,10 @@ class, routing, GDS, the hand-off views of both grades (`make handoff`) with an 
 every reserved track open, the integration trial on it, timing models checked against the block,
 the rule check, the equivalence of the routed netlist with the RTL and of the two rewritten units
 with release 2.2's, the cycle in which a ring access takes effect with the crossing's offset
-checked on the routed block, and release 3.0's plan, its review and the release review (design
-review, rows 73 to 92).
+checked on the routed block, release 3.0's plan, its review and the release review (design
+review, rows 73 to 92), and link drops at the first to third edge after a flit's beat 3 in the
+project's own bench run dropedges, which the start finder's mended check passes (row 93, run
+bench-01).
 Every target of release 3.0 is met at both grades, and [signoff/](signoff/) lists nothing as
 pending.
 
@@ -111,6 +131,8 @@ Open:
 
 - the south inputs meet setup at 909 ps by 4.8 ps only; their hold cells, not logic, take the
   cycle, and a margin that frees them needs a layout trial of its own (design review, row 84);
+- run dropedges runs in the four-state simulator only: the sign-off command's bench takes at most
+  the design file's twelve runs, so no coverage or mutant figure includes it (run bench-01);
 - mutants 16 and 102 survive; no stimulus at the ports tells either apart, which the design review
   shows (section The surviving mutants);
 - the clock gate of the parser's older window beat saves only clock power, so no bench can catch a
@@ -127,15 +149,19 @@ Open:
 - the static IR figures are the block's own share with the supply at every M9 strap; the chip's grid
   above adds to them;
 - tool: the sign-off command's drc draws skip the windows over the SRAM macros, whose layout is a
-  black box, so on release 2.2 its draws read 414 of the 589 windows (70.3 %); the stand-in check
-  of the kit's deck on the other windows (`make drc-unread`) ran on release 2.2's layout (run
-  signoff-08) and was not run on release 3.0's.
+  black box. Tried again with version 1.6d on release 3.0.1's build, each grade's run read the same
+  118 of the 589 windows (release 2.2's draws: 414). The stand-in check of the kit's deck on the
+  other 471 windows (`make drc-unread`) fails there on 8 markers of LIG.SDT.S.8, one inside each
+  of the 8 DFFASRHQNx1_ASAP7_75t_L cells (the reset synchronizers' cleared flops, near the north
+  edge). The kit's layout of that master gives the same marker on its own, but the check has no
+  stock sample of that master, so it stays failed (run release-3.0.1). On release 2.2 it passed
+  (run signoff-08).
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks that CI runs (this is the test command): the sign-off command's lock, design, bench, coverage and mutants at 1.0 ns and its lock, design and bench at 0.909 ns, the planted faults at both periods, the bench's check cases, the trial, header log, hold record and stage constraint checks' cases, and the flow through placement (with the placed SRAM input stage) with its checks and the equivalence of the placed netlist, 21 steps |
+| `make ci` | the landing checks that CI runs (this is the test command): the sign-off command's lock, design, bench, coverage and mutants at 1.0 ns and its lock, design and bench at 0.909 ns, the planted faults at both periods, the bench's check cases, the trial, header log, hold record and stage constraint checks' cases, the project's own bench run with its assertion bad case, and the flow through placement (with the placed SRAM input stage) with its checks and the equivalence of the placed netlist, 23 steps |
 | `make signoff` | everything from a clean checkout: synthesis, release 3.0's layout to GDS, release 2.2's routed block from its own commit for the frozen pins and outline, the hand-off views of both grades with the integration trial, the sign-off of both grades with the release bars against the record in runs/signoff.csv (written beforehand by `signoff run ... --record`), both grades' busiest windows, and the project's own checks |
 | `make synth`, `make place`, `make layout` | synthesis at 909 ps, layout through placement with the placed SRAM input stage (`make macro-inputs`), layout to GDS with the hold repairs after the tree, on the global routes and after detailed routing and the routed SRAM input stage (`make macro-inputs-routed`) |
 | `make release-2.2`, `make grade-design` | release 2.2's routed block built from commit 79fbf71 in a work tree under build/, and the 1.1 GHz grade's design file with the period of its functional SDC |
@@ -152,7 +178,8 @@ Open:
 | `make hold-record` | hold slack at FF of every endpoint by path class at each saved stage, estimates against extraction, and every hold cell by the stage that inserted it, with area and power (from the sign-off command's power table when present) |
 | `make hold-cell-check CHECKS_DEF=...`, `make stage-constraints-check` | hold cells against release 2.1's target and no hold buffer outside hold repair or on an output port; the constraints of every stage carry the sign-off budgets alone; each with its bad cases |
 | `make equiv EQUIV_NETLIST=...`, `make equiv-units EQUIV_NETLIST=...` | equivalence of a flat netlist with the RTL, whole and unit by unit |
-| `make bench` | every run of the top-level bench in the simulator at 1.0 and 0.909 ns (`BENCH_PERIODS`) |
+| `make bench` | every run of the top-level bench in the simulator at 1.0 and 0.909 ns (`BENCH_PERIODS`): the design file's twelve and the project's own (`OWN_BENCH_RUNS`, run dropedges) |
+| `make bench-own`, `make bench-assert-cases` | the project's own runs alone, and the bad assertions (tests/cases/bench_asserts) that must end them, at both periods |
 | `make reset-sync-check`, `make header-log-inputs-check` | the reset synchronizer's unit bench, and the trace showing that no input port reaches the header log's inputs without a register, each with its bad case |
 | `make unit-synth` | synthesis with each unit and the parser's parts kept apart, for the area records (scripts/unit_breakdown.py) |
 | `make grid-compare GRID_REFERENCE=...` | the floorplan's supply grid against a reference layout's, shape by shape |
