@@ -946,7 +946,7 @@ five minor ones. Rows 73 to 77 are the serious ones.
      - minor
      - The change selects the two-DW or three-DW form by the beat index, as the current function
        does through its limit.
-     - eqcheck of ``rxc_tlp_parser_chain`` against release 2.2's, and bench runs with a checked TLP
+     - The equivalence checker on ``rxc_tlp_parser_chain`` against release 2.2's, and bench runs with a checked TLP
        open across beat 3.
    * - 79
      - The class at +34.0 ps is named the open TLP's ECRC compare, and the plan turns down a
@@ -1014,7 +1014,7 @@ ones. Rows 83 to 86 are the serious ones.
      - The busy window of the 1.1 GHz grade (``signoff/rxc_fast_busy.toml`` lines 11 to 14) keeps the
        1.0 GHz window of 150 to 4150 ns and states that it lies inside the line-rate stream at either
        period. The workload's case files are timed in core cycles, so the stream shrinks with the
-       period. A run of the bench's workload with a monitor on the ports (Poppy, RTL, seed 1) gives a
+       period. A run of the bench's workload with a monitor on the ports (the simulator, RTL, seed 1) gives a
        continuous ``phy_rx_valid`` from 105.9 to 3828.3 ns and ``sw_data_valid`` from 121.4 to
        3843.7 ns at 0.909 ns, against 111.5 to 4206.5 ns and 128.5 to 4223.5 ns at 1.0 ns. The last
        306 to 322 ns of the 4000 ns window, about 8 %, are therefore past the stream at 909 ps. The

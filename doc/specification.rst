@@ -2027,7 +2027,7 @@ Changes by class
 ----------------
 
 Every RTL change below is a rewrite of combinational logic between the same registers, equal to
-release 2.2's RTL at every register and port in every cycle. eqcheck proves each changed unit
+release 2.2's RTL at every register and port in every cycle. The equivalence checker proves each changed unit
 against release 2.2's RTL of that unit, so no latency moves and nothing the interface specifies
 at the ports can move: the Ack/Nak schedule (5 edges), the cycle in which a ring write applies and
 a read samples, the cycle in which ECRC Check Enable is read for a TLP, and the rule that an ECRC

@@ -20,7 +20,7 @@ Synthesis and the layout gave run speed-04's netlist and routed DEF byte for byt
 mended RTL (run bench-01). The GDS files differ in their MD5 between builds, as a GDS carries its
 time of writing. Release 2.2's routed block came out of its own commit with the MD5 of runs eco-02
 and signoff-08 (``5c0a7bcf...``). In the project's checkout, ``make equiv`` proved the routed
-netlist (``build/layout/final.v``) equal to the mended RTL (eqcheck: ``EQUIVALENT``, exit 0), and
+netlist (``build/layout/final.v``) equal to the mended RTL (the equivalence checker's verdict ``EQUIVALENT``, exit 0), and
 the sign-off command's equiv check proved 17,970 of 17,970 registers and 855 of 855 outputs of the
 routed block equal to the synthesized netlist at both grades.
 
